@@ -33,7 +33,9 @@ bits      field
 
 The extra-bit counts follow RFC 1951, section 3.2.5. Length symbols 257 to 264 and 285 have
 no extra bits, and symbol 265 + 4k to 268 + 4k has k + 1 (k = 0 to 4). Distance codes 0 to 3
-have none, and code c of 4 and above has c / 2 - 1 (integer division).
+have none, and code c of 4 and above has c / 2 - 1 (integer division). Symbol 284 with the
+extra value 31 means length 258, which RFC 1951 sends as symbol 285. No rule below rejects it,
+so it is accepted and sent as given (zlib decodes it as length 258).
 
 A token is malformed when any of these holds:
 
@@ -55,9 +57,11 @@ A stream starts with the first token after reset or after a token with ``last``.
 well-formed tokens are cut into groups of 2,048 and each group into eight windows of 256.
 A window closes on its 256th well-formed token or on ``last``. A group closes with its eighth
 window or on ``last``. The last group of a stream may therefore be short, and only its last
-window may be partial. A window that would hold no tokens (``last`` on a malformed token)
-does not exist: it only closes its group. If the group then holds no window at all, the
-group is empty and is sent as one final block that holds only end-of-block.
+window may be partial. A token that closes the eighth window and carries ``last`` ends the
+stream with that group, and no empty group follows it. A window that would hold no tokens
+(``last`` on a malformed token) does not exist: it only closes its group. If the group then
+holds no window at all, the group is empty and is sent as one final block that holds only
+end-of-block.
 
 Every block is dynamic (BTYPE 10), never crosses a group, and ends with end-of-block
 (symbol 256). BFINAL is set on the last block of the last group of a stream and nowhere
@@ -98,6 +102,9 @@ where z is the number of literal/length symbols with c(s) > 0 (end-of-block incl
 number of distance codes with d(x) > 0, and ``hdr_base`` and ``hdr_per_symbol`` are the group's
 settings. L never exceeds 11 because N' is at most 2,049. The cost is below 2^18.
 
+The symbols that code construction adds to a code (its step 1) are not part of the estimate,
+and a run without matches (D = 0) has no distance terms.
+
 Split search
 ------------
 
@@ -135,9 +142,13 @@ The same procedure builds the literal/length code (286 symbols, limit 15), the d
    sorted list get length 1, the bl(2) before them length 2, and so on.
 7. Codes are canonical as in RFC 1951, section 3.2.2.
 
+Among equal weights the larger symbol number sorts nearer the heaviest end, so it never gets
+the longer length. For the code-length code, the symbols 0 and 1 of step 1 are the code-length
+symbols 0 and 1.
+
 A literal/length or distance code never exceeds 15 bits: a Huffman code longer than 15 bits
 needs a total weight of at least 2,584 (the Fibonacci bound), and a block weighs at most
-2,049 (2,048 tokens and end-of-block). Steps 4 and 5 therefore never act for those codes and
+2,049 (2,048 tokens and end-of-block). Step 5 therefore never acts for those codes and
 the builders have no 15-bit limiter. The 7-bit limit of the code-length code can act.
 
 Block header
@@ -145,8 +156,9 @@ Block header
 
 HLIT is the number of literal/length codes minus 257, up to the highest symbol with a
 nonzero length. HDIST is the number of distance codes minus 1, up to the highest code with
-a nonzero length. The HLIT + 257 literal/length lengths and the HDIST + 1 distance lengths
-form one sequence, which is run-length coded from its start:
+a nonzero length. HDIST is at least 1, because every distance code has two used symbols.
+The HLIT + 257 literal/length lengths and the HDIST + 1 distance lengths form one sequence,
+which is run-length coded from its start:
 
 - at a zero with a run of r zeros: r >= 11 gives symbol 18 for min(r, 138) zeros; r from 3
   to 10 gives symbol 17 for r zeros; else one symbol 0;
@@ -172,7 +184,8 @@ and distance extra bits; a literal sends only its code. A block ends with the en
 code. Output words carry the stream least significant bit first: stream bit k of a word is
 ``out_data[k]``, so byte i is ``out_data[8i+7:8i]``. The last word of a stream has
 ``out_last`` set, and ``out_keep`` marks its valid bytes from byte 0 upward; every other word
-has ``out_keep`` all ones.
+has ``out_keep`` all ones. The bytes of a last word above its valid bytes are zero. A stream
+that fills its last word ends with ``out_keep`` all ones and ``out_last`` set.
 
 Settings and status
 -------------------
@@ -188,8 +201,11 @@ split enable              1       1        search block boundaries; else one blo
 
 A group takes a copy of the settings when its first well-formed token is accepted and keeps
 it through pricing, split and header. New settings are applied at a group boundary, or at
-once when no group is open. With enable = 0 the open group still finishes and ``tok_ready``
-then stays low.
+once when no group is open. A group is open from its first well-formed token until it
+closes; malformed tokens open no group. With enable = 0 the open group still finishes and
+``tok_ready`` then stays low until settings with enable = 1 arrive. After a core reset the
+core runs on the reset values until the ring's current settings arrive, and a group opened
+before that keeps the reset values (interface note, Resets).
 
 Status: accepted tokens (32 bits, every handshake), dropped tokens (16), groups closed (24),
 blocks sent (24), output bytes (32), sticky malformed flag, sticky core-reset flag, core in
@@ -293,3 +309,300 @@ synchronized reset, so they fall as soon as the reset pin asserts. Clock gates s
 level behind ``henc_clock_gate``, opened by ``scan_en``. Synthesis maps flops to non-scan cells;
 the flow swaps them for scan flops and stitches 16 chains by placement (15 on ``clk``, chain 15
 on ``ring_clk``).
+
+Cycle model
+-----------
+
+The goal is a group every 2,500 cycles at 16 lanes when a group splits into at most two
+blocks. Token buffer T(g mod 2) holds group g until PACK has sent it, so ingest of group
+g + 2 waits for the end of group g's packing. With O the cycles from a group's last token to
+the start of its token packing, plus the second header and any PACK stall inside the group,
+the steady-state period is
+
+    P = 2,048 + ceil(O / 2)
+
+The step costs below are estimates. They come from the architecture note (Schedule and
+throughput) and are replaced by the RTL's own cycle counts as the units are written.
+``model/cycles.py`` computes every figure in this section.
+
+Schedule
+~~~~~~~~
+
+Cycles after the group's last token, at 16 lanes, with n used literal/length symbols in the
+first block (end-of-block included):
+
+==============================================================  ==========
+step                                                            cycles
+==============================================================  ==========
+drain window 7, price runs (0..7) to (7..7) as the drain runs   170
+split and block list                                            5
+CB front end: 20 count reads, sort, merge, node depths          20 + 1.5n
+CB back end: leaf lengths two a cycle                           0.5n
+HDR: run-length codes four lengths a cycle, code-length code    140
+header of block 1                                               60
+header of block 2 and PACK stall                                60
+O                                                               455 + 2n
+==============================================================  ==========
+
+Pricing. A run is 20 prefix words of 16 fields, 320 fields. Window j's close prices j + 1
+runs at ceil(320 / LANES) cycles each, and the drain of the window (72 histogram words, about
+76 cycles) bounds it from below. Window j's pricing starts when the window closes or when
+window j - 1's pricing ends, whichever is later. At 16 lanes every window's pricing ends
+inside the next window, and window 7 ends 8 x 20 + 10 = 170 cycles after the last token.
+With fewer lanes window 6 can overrun its window, and window 7 inherits the backlog (24 cycles
+at 8 lanes).
+
+Length stream. The unit interface sends a block's code lengths from CB to HDR two a beat, in
+158 beats whatever n is, after the leaf lengths have been dealt. HDR can run-length code the
+beats as they arrive and is then left with the code-length code (about 40 cycles) and the
+header word writes (about 21). This second schedule has a back end of 0.5n + 158 and an HDR
+step of 61, which is 79 cycles more than the table:
+
+=====  ==========  ==========  ==============  ==============
+n      O, table    P, table    O, interface    P, interface
+=====  ==========  ==========  ==============  ==============
+120    695         2,396       774             2,435
+220    895         2,496       974             2,535
+286    1,027       2,562       1,106           2,601
+=====  ==========  ==========  ==============  ==============
+
+The table schedule meets 2,500 up to n = 224, the interface schedule only up to n = 185.
+The gap is the dealing pass in front of the length stream. It closes if the back end deals
+each symbol's length from its sorted rank as it streams the lengths, which removes the 0.5n
+pass, or if the stream carries four lengths a beat. Until the RTL's counts are in, we hold
+CB and HDR to the table, and the workload run's ``FIGURE group_cycles`` decides. At n = 286
+the period is over 2,500 in both schedules, as the architecture note allows.
+
+One-window first block
+~~~~~~~~~~~~~~~~~~~~~~
+
+CB has two stages. Block 2's front end starts when block 1's front end ends, its back end
+when block 1's back end ends, and HDR takes it after block 1. In the table schedule PACK
+starts block 1's tokens at 395 + 2n1 and is free again at 651 + 2n1 for a 256-token block 1,
+while block 2's header words are ready at 355 + 1.5n1 + 2n2. The stall before block 2's header
+is therefore
+
+    stall = max(0, 2n2 - 0.5n1 - 296),    O = 455 + 2n1 + stall
+
+=====  =====  =====  ======  ======
+n1     n2     stall  O       P
+=====  =====  =====  ======  ======
+120    220    84     779     2,438
+150    200    29     784     2,440
+220    220    34     929     2,513
+286    286    133    1,160   2,628
+=====  =====  =====  ======  ======
+
+A one-window first block misses the goal only when both blocks use about 220 symbols or
+more, and a 256-token block with 220 symbols is almost all distinct literals. The workload's
+one-window first blocks use 132 to 141 symbols, for an estimated P of 2,417 to 2,430.
+
+Lanes
+~~~~~
+
+==========  ===========  ==============  ==========  ==========
+``LANES``   cycles/run   drain + price   P, n = 220  largest n
+==========  ===========  ==============  ==========  ==========
+8           40           354             2,588       132
+10          32           266             2,544       176
+12          27           226             2,524       196
+14          23           194             2,508       212
+15          22           186             2,504       216
+16          20           170             2,496       224
+==========  ===========  ==============  ==========  ==========
+
+The table schedule meets 2,500 at n = 220 with 16 lanes only, with 4 cycles to spare, so
+``LANES`` stays at 16 unless the RTL's counts come in lower than the estimate.
+
+Code table port
+~~~~~~~~~~~~~~~
+
+A K bank has one port and one owner at a time. CB claims the bank and writes words 0 to 142
+in step with the length beats (word w holds the two symbols of beat w). HDR writes the
+header words from word 143 after the last beat and then hands the block to PACK, which reads
+the header words and then one code word per token until it releases the bank. Blocks
+alternate between K0 and K1, so the table write of block b + 1 runs while PACK reads block b
+from the other bank, and no access ever waits for another on one bank.
+
+Sizes and margins
+-----------------
+
+Area
+~~~~
+
+=================================  =======  ==============  ============
+item                               count    each (um2)      total (um2)
+=================================  =======  ==============  ============
+standard cells, 0.12 um2 each      50,000                   6,000
+T0, T1 (2048 x 39)                 2        20.3 x 166.6    6,764
+H0, H1 (128 x 64, 1R1W)            2        8.4 x 33.6      564
+P0, P1 (256 x 256)                 2        33.3 x 84.0     5,594
+W (256 x 128)                      1        16.7 x 84.0     1,403
+K0, K1 (256 x 64)                  2        16.7 x 42.0     1,403
+cells and macros                                            21,728
+core at 52% utilization                                     41,785
+=================================  =======  ==============  ============
+
+The mean cell area is an estimate (a scan flop, SDFHx1, is 0.36 um2 and a NAND2xp5 far
+less), and the first synthesis replaces it. We plan the core at 190 x 221 um (42,000 um2,
+height over width 1.16). Across the width the west macro column (T1, a 7 um pin channel, T0)
+takes 47.6 um, the prefix pair with its 40 um channel 106.6 um and the K column 16.7 um,
+170.9 um in all, which leaves 19 um for halos and the channels between columns. Along the
+height the token macros take 166.6 of 221 um and leave 54 um below them for the token pins,
+ING, H0 and H1; P0 and P1 (84 um) over W (84 um) take 168 um.
+
+Port timing
+~~~~~~~~~~~
+
+The budgets use the scan flop at SS, mid-table: 36 ps setup and 80 ps clock to output
+(SDFHx1, RVT; the SLVT cell gives 21 ps and 49 ps).
+
+===================================  =======  ========  ===========  ============  ===========
+path                                 period   external  uncertainty  flop          left (ps)
+===================================  =======  ========  ===========  ============  ===========
+``tok_data``, ``tok_valid`` to flop  1,110    720       33           36 setup      321
+``tok_ready`` flop to pin            1,110    720       33           80 clock-Q    277
+``out_ready`` to flop                1,110    500       33           36 setup      541
+``out_*`` flop to pin                1,110    500       33           80 clock-Q    497
+ring inputs and ``ring_out``         10,000   4,000     300          80 clock-Q    5,620
+===================================  =======  ========  ===========  ============  ===========
+
+The 321 ps of the token inputs cover the wire from the west pins and one buffer, so the input
+flops sit at the pins and take no logic in front of them. The 277 ps of ``tok_ready`` cover
+the clock insertion delay of its flop and the wire to the pin, so that flop sits at the pin
+with nothing after it, and the clock tree must reach it in well under 250 ps at SS.
+
+Histogram loop
+~~~~~~~~~~~~~~
+
+The gate delays are estimates at about 30 ps a level at SS (a NAND2xp5 at light load is 23
+to 41 ps).
+
+========================================  ======================  ============
+stage                                     macro read path (ps)    loop (ps)
+========================================  ======================  ============
+H0/H1 clock to output, +10%, or flop      240                     80
+forwarding select (word being written)    40                      40
+field select, 4 to 1                      60                      60
+16-bit increment                          180                     180
+field insert into the write word          30                      30
+write register setup                      36                      36
+setup uncertainty                         33                      33
+total of 1,110                            619                     459
+========================================  ======================  ============
+
+Widths
+~~~~~~
+
+==========================  ===================================================  ======
+quantity                    bound                                                bits
+==========================  ===================================================  ======
+N' = N + 1                  2,049                                                12
+lg8                         127 (x = 65,535)                                     7
+trial length L              11                                                   4
+lane product c x L          2,049 x 11 = 22,539                                  15
+literal/length terms        2,049 x 11 = 22,539                                  15
+distance terms              2,048 x 11 = 22,528                                  15
+header estimate             65,535 + 255 x 316 = 146,115                         18
+run cost                    22,539 + 22,528 + 146,115 = 191,182 < 2^18           18
+best(j)                     8 x 191,182 = 1,529,456 < 2^21                       21
+==========================  ===================================================  ======
+
+Here 316 is every literal/length symbol and distance code used at once. Prefix fields are
+16 bits and window counts at most 256.
+
+Floorplan and clocking
+----------------------
+
+The data flow runs west to east: tokens enter at the west pins into ING, T0/T1 and the
+histograms in the south-west, the prefix pair and the lanes take the north centre, CB, W and
+HDR the south centre, and PACK with K0/K1 the east, beside the output pins. The ring and scan
+pins and ``clk`` and ``rst_n`` are on the south edge.
+
+``clk`` enters at the south centre. The critical sinks are the input and ready flops at the
+west pins, about 95 um across and 20 um up from the root, and the farthest are the flops beside
+the north end of T0/T1, about 300 um of Manhattan path away. The ready flop's budget above
+limits the insertion delay on the west branch. Because the trunk is confined to M5 and M6 at double spacing, with every
+fourth M6 track reserved, the trunk to the west port flops is planned as a short branch of
+its own ahead of the north branches. ``ring_clk`` drives only RING and chain 15 and is placed
+beside the south ring pins.
+
+Verification
+------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/henc.py`` follows this note bit for bit and runs the block token by token, with the
+testbench's events (below). For every finished stream it decodes the output with zlib as raw
+Deflate and compares the result with a plain LZ77 expansion of the stream's well-formed
+tokens. It also checks every code for Kraft equality and its length limit, and every cost
+and best(j) for the widths above. ``python3 -m unittest discover -s tests`` runs its own
+tests.
+
+Vector cases
+~~~~~~~~~~~~
+
+``model/gen_cases.py`` writes each case into ``tests/cases/<case>/``, and
+``python3 model/gen_cases.py --check`` fails when the committed files differ from a fresh
+generation. A case holds its tokens, its events, the expected output words, the counts, and
+a summary of every group (window sizes, settings, the split the model chose, and per block
+the used symbols and header fields).
+
+==============  ======  ======  ======  ====================================================
+case            tokens  words   events  covers
+==============  ======  ======  ======  ====================================================
+workload        24,576  3,928   0       12 groups, one block or two with 120 to 220 used
+                                        symbols, split at every window edge 0 to 6,
+                                        (0..0)(1..7) three times
+backpressure    4,840   780     0       mixed streams and malformed tokens; the testbench
+                                        adds gaps and output stalls
+stream_ends     8,156   1,356   0       ``last`` on the first token, the 256th, the 2,048th
+                                        and the 2,049th, on malformed tokens (two empty
+                                        groups), short streams, every malformed rule
+code_corners    7,654   777     2       one distance code (0, and 6), no matches, one
+                                        literal, the end-of-block-only block, the 7-bit
+                                        limit acting, 14-bit literal/length and 12-bit
+                                        distance codes
+prefix_release  20,480  2,925   0       back-to-back splits after windows 0, 1, 2, 0, then
+                                        groups of three to eight blocks
+settings        19,433  3,275   11      split enable, ``hdr_base``, ``hdr_per_symbol`` at
+                                        and inside group boundaries; enable off and on inside
+                                        a group, at a boundary and while idle
+resets          17,438  2,206   10      core and ring resets in mid-traffic and while idle,
+                                        tokens right after each
+==============  ======  ======  ======  ====================================================
+
+Events
+~~~~~~
+
+An event belongs to a token index and takes place before that token is offered; the token
+count as index means after the last token. Events on one index are taken in file order.
+
+==============  ==================================================================================
+event           testbench action and expected outcome
+==============  ==================================================================================
+SETTINGS        Waits until every earlier token is accepted, writes the settings through the
+                ring with an update, and waits until ``pending`` reads 0. The settings apply to
+                every group whose first well-formed token comes later.
+DRAIN           Waits until every expected word up to this point has arrived and the status
+                reports idle.
+CORE_RESET      Pulses ``rst_n`` once every earlier token is accepted. The stream in progress
+                is abandoned and has no expected words: the testbench discards every word
+                that arrives after the last DRAIN and before the reset. A case puts a DRAIN
+                at the first token of each stream that a reset abandons. The next token
+                starts a new stream, and the core takes the ring's current settings.
+RING_RESET      Pulses ``ring_rst_n``. The ring's settings return to their reset values and
+                the core keeps its own, so the output does not change.
+==============  ==================================================================================
+
+Enable. After settings with enable = 0 the core takes the tokens of the group that is open
+when they arrive and then holds ``tok_ready`` low, or holds it low at once when no group is
+open. A case therefore places the next SETTINGS event, with enable = 1, no later than the
+first token after the open group, and at the same index when no group is open. The model
+rejects a case that offers a token to a stopped core.
+
+Core reset and settings. Whether the settings transfer after a core reset lands before or
+after the first group of the new stream opens depends on the testbench's timing. The
+generator runs every case both ways and fails if the output differs, so no case depends on
+it.
