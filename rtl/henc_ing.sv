@@ -1,0 +1,299 @@
+// Token ingest: port flops, skid buffer, token check, group and window counting.
+module henc_ing
+  import henc_pkg::*;
+(
+  input  logic           clk,
+  input  logic           reset_n,
+
+  // TOKEN PORT
+  input  logic           tok_valid,
+  output logic           tok_ready,
+  input  logic [35:0]    tok_data,
+
+  // SETTINGS
+  input  logic           cfg_update,
+  input  logic           cfg_enable,
+  input  logic           cfg_split_enable,
+  input  logic [15:0]    cfg_hdr_base,
+  input  logic [7:0]     cfg_hdr_per_symbol,
+
+  // TOKEN STORE
+  output logic           ts_wr_en,
+  output logic           ts_wr_bank,
+  output logic [10:0]    ts_wr_addr,
+  output logic [38:0]    ts_wr_data,
+  input  logic           tbank_release,
+  input  logic           tbank_release_bank,
+
+  // HISTOGRAMS
+  output logic           ht_valid,
+  output logic [8:0]     ht_symbol,
+  output logic [4:0]     ht_dcode,
+  output logic           ht_match,
+  output logic           hc_valid,
+  output window_record_t hc_record,
+  input  logic           hist_next_free,
+
+  // STATUS
+  output logic [31:0]    stat_accepted,
+  output logic [15:0]    stat_dropped,
+  output logic [23:0]    stat_groups,
+  output logic           stat_malformed,
+  output logic           idle
+);
+
+  // PORT REGISTERS
+  logic        ready_q;
+  logic        ready_next;
+  logic        port_valid_q;
+  logic        port_ready_q;
+  logic [35:0] port_data_q;
+  logic        accepted;
+
+  // Valid and data have no reset so that nothing but a flop sits behind the pins;
+  // port_ready_q qualifies them.
+  always_ff @(posedge clk) begin
+    port_valid_q <= tok_valid;
+    port_data_q <= tok_data;
+  end
+
+  // Ready resets high: it is masked by reset_n and may rise as soon as the reset ends
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ready_q <= 1'b1;
+      port_ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+      port_ready_q <= ready_q;
+    end
+  end
+
+  assign tok_ready = ready_q & reset_n;
+  assign accepted = port_valid_q & port_ready_q;
+
+  // SKID BUFFER
+  logic [1:0]  skid_count_q;
+  logic [1:0]  skid_count_next;
+  logic [35:0] skid_first_q;
+  logic [35:0] skid_second_q;
+  logic        skid_held;
+  logic        skid_push;
+  logic        skid_pop;
+  logic        take;
+
+  assign skid_held = skid_count_q != 2'd0;
+  assign skid_pop = skid_held & take;
+  assign skid_push = accepted & (skid_held | !take);
+
+  always_comb begin
+    skid_count_next = skid_count_q;
+    if (skid_push && !skid_pop) begin
+      skid_count_next = skid_count_q + 2'd1;
+    end else if (skid_pop && !skid_push) begin
+      skid_count_next = skid_count_q - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      skid_count_q <= 2'd0;
+    end else begin
+      skid_count_q <= skid_count_next;
+    end
+  end
+
+  // Loads into empty entries are harmless, which keeps the enables short
+  always_ff @(posedge clk) begin
+    if (skid_count_q == 2'd2 && skid_pop) begin
+      skid_first_q <= skid_second_q;
+    end else if (!skid_held || skid_pop) begin
+      skid_first_q <= port_data_q;
+    end
+    if (skid_count_q != 2'd2 || skid_pop) begin
+      skid_second_q <= port_data_q;
+    end
+  end
+
+  // HEAD TOKEN
+  logic        head_valid;
+  logic [35:0] head;
+  logic        malformed;
+  logic [2:0]  length_count;
+  logic [3:0]  distance_count;
+  logic        well_formed;
+  logic        last;
+
+  assign head_valid = skid_held | accepted;
+  assign head = skid_held ? skid_first_q : port_data_q;
+
+  henc_ing_check u_check (
+    .token          (head[31:0]),
+    .reserved       (head[35:33]),
+    .malformed      (malformed),
+    .length_count   (length_count),
+    .distance_count (distance_count)
+  );
+
+  assign well_formed = !malformed;
+  assign last = head[32];
+
+  // SETTINGS
+  logic        enable_q;
+  logic        split_enable_q;
+  logic [15:0] hdr_base_q;
+  logic [7:0]  hdr_per_symbol_q;
+  logic        settings_pending_q;
+  logic        settings_waiting;
+  logic        settings_apply;
+  logic        group_open_q;
+  logic        group_open_next;
+
+  // Settings apply in a cycle with no group open and no token taken. A token
+  // waits one cycle while older settings are still pending, so a group never
+  // opens on settings that should already have been applied.
+  assign settings_waiting = settings_pending_q | cfg_update;
+  assign settings_apply = settings_waiting & !group_open_q & !take;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      enable_q <= 1'b1;
+      split_enable_q <= 1'b1;
+      hdr_base_q <= DEFAULT_HDR_BASE;
+      hdr_per_symbol_q <= DEFAULT_HDR_PER_SYMBOL;
+      settings_pending_q <= 1'b0;
+    end else begin
+      settings_pending_q <= settings_waiting & !settings_apply;
+      if (settings_apply) begin
+        enable_q <= cfg_enable;
+        split_enable_q <= cfg_split_enable;
+        hdr_base_q <= cfg_hdr_base;
+        hdr_per_symbol_q <= cfg_hdr_per_symbol;
+      end
+    end
+  end
+
+  // GROUP AND WINDOW STATE
+  logic [10:0] token_index_q;          // next token of the group, also its store address
+  logic [1:0]  bank_free_q;
+  logic        group_bank_q;           // group counter parity
+  logic        window_start;
+  logic        opens_group;
+  logic        open_blocked;
+  logic        window_blocked;
+  logic        close_window;
+  logic        close_group;
+
+  assign window_start = token_index_q[7:0] == 8'd0;
+
+  // A malformed token opens a group only when it ends the stream. The blocking
+  // terms ignore the token check, so that take comes from flops alone; a dropped
+  // token then merely waits where a well-formed one would.
+  assign opens_group = !group_open_q & (well_formed | last);
+  assign open_blocked = !group_open_q & !(enable_q & bank_free_q[group_bank_q]);
+  assign window_blocked = window_start & !hist_next_free;
+  assign take = head_valid & !open_blocked & !window_blocked & !(settings_pending_q & !group_open_q);
+
+  assign close_window = take & (last | (well_formed & token_index_q[7:0] == 8'hFF));
+  assign close_group = take & (last | (well_formed & token_index_q == 11'h7FF));
+  assign group_open_next = (group_open_q | (take & opens_group)) & !close_group;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      group_open_q <= 1'b0;
+      group_bank_q <= 1'b0;
+      token_index_q <= 11'd0;
+    end else begin
+      group_open_q <= group_open_next;
+      if (close_group) begin
+        group_bank_q <= !group_bank_q;
+        token_index_q <= 11'd0;
+      end else if (take && well_formed) begin
+        token_index_q <= token_index_q + 11'd1;
+      end
+    end
+  end
+
+  // TOKEN BANKS
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      bank_free_q <= 2'b11;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (tbank_release && tbank_release_bank == 1'(bank)) begin
+          bank_free_q[bank] <= 1'b1;
+        end else if (take && opens_group && group_bank_q == 1'(bank)) begin
+          bank_free_q[bank] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // TOKEN STORE WRITE
+  assign ts_wr_en = take & well_formed;
+  assign ts_wr_bank = group_bank_q;
+  assign ts_wr_addr = token_index_q;
+  assign ts_wr_data = {distance_count, length_count, head[31:0]};
+
+  // HISTOGRAM TOKENS
+  assign ht_valid = take & well_formed;
+  assign ht_symbol = head[8:0];
+  assign ht_dcode = head[18:14];
+  assign ht_match = head[8];
+
+  // WINDOW CLOSE
+  assign hc_valid = close_window;
+
+  always_comb begin
+    hc_record.window = token_index_q[10:8];
+    hc_record.group_end = last | token_index_q[10:8] == 3'd7;
+    hc_record.stream_end = last;
+    hc_record.empty = malformed & window_start;
+    hc_record.tokens = {1'b0, token_index_q[7:0]} + {8'd0, well_formed};
+    hc_record.tbank = group_bank_q;
+    hc_record.split_enable = split_enable_q;
+    hc_record.hdr_base = hdr_base_q;
+    hc_record.hdr_per_symbol = hdr_per_symbol_q;
+  end
+
+  // READY
+  // Ready is decided a cycle ahead, so up to two tokens can still arrive after it
+  // falls: it stays high only while the skid buffer could take both.
+  logic room;
+  logic running;
+
+  assign room = skid_count_next == 2'd0 || (skid_count_next == 2'd1 && !ready_q);
+  assign running = group_open_next | (settings_waiting ? cfg_enable : enable_q);
+  assign ready_next = room & running;
+
+  // STATUS
+  // Drops and group closes are counted a cycle late to keep the counters off the token path
+  logic dropped_q;
+  logic group_closed_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      dropped_q <= 1'b0;
+      group_closed_q <= 1'b0;
+      stat_accepted <= 32'd0;
+      stat_dropped <= 16'd0;
+      stat_groups <= 24'd0;
+      stat_malformed <= 1'b0;
+    end else begin
+      dropped_q <= take & malformed;
+      group_closed_q <= close_group;
+      if (accepted) begin
+        stat_accepted <= stat_accepted + 32'd1;
+      end
+      if (dropped_q) begin
+        stat_dropped <= stat_dropped + 16'd1;
+        stat_malformed <= 1'b1;
+      end
+      if (group_closed_q) begin
+        stat_groups <= stat_groups + 24'd1;
+      end
+    end
+  end
+
+  assign idle = !group_open_q & !skid_held & !accepted & !dropped_q & !group_closed_q;
+
+endmodule
