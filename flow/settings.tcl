@@ -1,0 +1,127 @@
+# COMMON
+set design_name herse_henc
+set build_dir build/flow
+if {[info exists ::env(FLOW_BUILD_DIR)]} {
+  set build_dir $::env(FLOW_BUILD_DIR)
+}
+set thread_count 8
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# Vt flavours by library tag; the first gives the flops and clock buffers
+set vt_tags {L R SL}
+set vt_names {L LVT R RVT SL SLVT}
+set slvt_share_max 0.35
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach tag $vt_tags {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+
+set macro_masters {fakeram7_2048x39 fakeregfile_128x64 fakeram7_256x256 fakeram_256x128 fakeram_256x64}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# Liberty by corner: ss for setup (WC, 0.63 V, 100 C), ff for hold (BC)
+proc corner_libs {corner} {
+  global platform_dir vt_tags vt_names
+  set kit_corner [dict get {ss SS ff FF tt TT} $corner]
+  set files {}
+  foreach tag $vt_tags {
+    set vt [dict get $vt_names $tag]
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_${date}.lib.gz
+    }
+    lappend files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# Cells kept out of every step: tiny drives, the Q flop without a scan twin
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+set port_buffer_cell BUFx4_ASAP7_75t_L
+
+
+# SYNTHESIS
+set synth_corner ss
+set synth_clock_ps 1110
+set synth_driver_cell BUFx2_ASAP7_75t_L
+set synth_load_ff 3.898
+set synth_flop_lib_vt L
+set clock_gate_map flow/clock_gate_map.v
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+
+# FLOORPLAN
+set core_utilization 0.52
+set aspect_ratio 1.16
+set aspect_min 1.0
+set aspect_max 1.25
+set core_margin 2.16
+set site_name asap7sc7p5t
+set macro_halo 2.0
+set token_channel 7.0
+set prefix_channel 40.0
+set macro_gap 15.0
+set row_min_width 14.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_min_distance 0.192
+set stream_band 50.0
+# Macro rails sit on a 768 nm period, three reserved-track periods: the
+# macro's origin is chosen so that its rails fall between reserved tracks.
+set reserved_layers {M6 M7}
+set reserved_every 4
+set reserved_phase 0
+
+# POWER GRID
+set supply_pin_layer M9
+set supply_strap_layers {M8 M9}
+set strap_width 1.6
+set strap_pitch_m9 10.24
+set strap_offset_m9 2.048
+set strap_pitch_m8 10.24
+set strap_offset_m8 3.072
+set rail_via_periods 2
+set macro_via_periods 8
+set macro_pin_keepout 2.0
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+set via_cut_pitch_m8_m9 0.114
+
+# SCAN
+set scan_chain_count 16
+set ring_chain 15
+set flop_to_scan {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# PLACEMENT
+# The scan enable is left free in the flow so that shift paths get hold
+# repair; the test mode stays at its functional value.
+set flow_free_ports {scan_en}
+set place_density 0.62
+set place_timing_driven 1
+set padding_sites 1
+set padding_min_signal_pins 5
+
+# REPAIR
+set setup_margin_ps 0
+set hold_margin_ps 10
+set repair_max_utilization 80
+set wns_target_ps -55
+
+# CLOCK TREE
+# Trunks from the root to the last buffer level route on M5 and M6 at double
+# spacing; the clock tree stage applies them.
+set clock_trunk_layers {M5 M6}
+set clock_trunk_spacing 2
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
