@@ -227,8 +227,8 @@ PFX        prefix update at each window close, prefix store,           P0, P1
            port arbitration, run subtraction
 COST       ``LANES`` lanes and one accumulator per run                 none
 SPLIT      best-cost search and block list                             none
-CB         block counts, sort, Huffman lengths, canonical codes,       W, K (write)
-           distance code builder
+CB         block counts, weight tally, Huffman merge, lengths and      W, K (write)
+           canonical codes of both alphabets
 HDR        run-length coding, code-length code, header words           K (write)
 PACK       header and token emission, bit accumulator, output          T, K (read)
 RING       serial settings and status, crossings                       none
@@ -245,7 +245,11 @@ Memory word layouts
   of windows 0 to w of the group. Words 0 to 17 hold literal/length symbols 16k to 16k+15,
   word 18 distance codes 0 to 15, word 19 distance codes 16 to 29 in fields 0 to 13, the token
   count N in field 14 and the match count D in field 15. Field f is bits [16f+15:16f].
-- W (256 x 128): code builder working store, private to CB.
+- W (256 x 128), private to CB. Words 32s to 32s + 19 hold block slot s (s = 0 to 2), the low
+  bytes of its 20 count words, and words 32s + 20 and 32s + 21 the side lists of its
+  literal/length and distance counts of 256 and more. Words 96 to 127 hold the tally's counts
+  of weights 63 to 255, eight a word, words 128 to 163 the tree nodes, eight a word, and words
+  164 to 236 and 240 to 247 the literal/length and distance merge logs, four entries a word.
 - K0/K1 (256 x 64): words 0 to 142 hold the literal/length codes, symbol 2w in bits [31:0]
   and 2w+1 in bits [63:32]; an entry holds the bit-reversed code in [14:0] and the length in
   [19:16], other bits zero, length 0 for an unused symbol. Words 143 to 255 hold the header:
@@ -298,6 +302,75 @@ taken every cycle it is valid.
 - PACK: releases the K bank after a block and the token bank after the last block of a group
   (``tbank_release``). ING opens a group only in a released token bank.
 
+Code builder
+~~~~~~~~~~~~
+
+CB builds both codes of a block in W without sorting the counts. Each block passes through
+the stages below, first for the literal/length alphabet and then for the distance alphabet,
+which uses the same stages and has no builder of its own.
+
+===========  ==============================================================  ==============
+stage        work                                                            cycles
+===========  ==============================================================  ==============
+count read   the block's 20 count words from PFX into its slot in W, the     24
+             low byte of each count; a count of 256 or more also goes to
+             the side list of its alphabet (at most eight, since a block
+             weighs at most 2,049)
+tally        four counts a cycle: weights 1 to 62 counted in flops, 63 to    about 80
+             255 in W (at most 32 symbols), 256 and more in a sorted list
+             of eight; then the leaves stream out in (weight, symbol)
+             order, two a cycle
+merge        the two-queue method of Code construction, one merge a cycle,   n + 10 to 25
+             with the node queue and a merge log in W
+walk         one log read per depth gives the leaf count of the depth and    about 32
+             the lightest leaf with that length or less
+emit         two symbols a cycle in symbol order: length, canonical code,    191
+             K word, length beat, distance entry
+===========  ==============================================================  ==============
+
+The emit compares a symbol's (weight, symbol) key with the lightest leaf of each depth, which
+deals the lengths of step 6 in symbol order without a sorted list. It sends the 143
+literal/length beats, then the tree stage walks the distance log (18 cycles), and the 15
+distance beats follow at two cycles each, 191 cycles whatever n is. From the count request to
+the first length beat a block takes about 150 + n cycles (the front end). On the unit bench
+one block takes 280, 367 and 437 cycles to its first beat and 471, 558 and 628 to its last,
+for n = 120, 220 and 286.
+
+CB holds up to three blocks, one slot of W each. The next block's count read, tally and merge
+run under the emit of the one before, and the W port serves the count read first (PFX sends
+its words without back-pressure), then the merge and walk, then the tally, then the emit. A
+count read is held off while a tally pass runs. After reset CB writes zeros to the 32
+histogram words of W before it takes a block, because the macro powers up with unknown data,
+and every tally clears the words it used.
+
+Header encoder
+~~~~~~~~~~~~~~
+
+HDR takes a block's lengths two a beat and makes its first run-length pass on them as they
+arrive, counting the 19 code-length symbols. The lengths are kept in two clock-gated shift
+registers. After the last beat the small builder (``henc_small_builder``, 19 symbols, limit 7,
+9-bit weights, at most 72 cycles) builds the code-length code. The second pass reads the
+lengths back four a cycle, in 72 + ceil((HDIST + 1) / 4) cycles (at most 80), and packs the
+header bits into 48-bit words, which are written to K from word 143. HDR holds one block, so it
+takes the next block's first beat only after PACK has accepted the hand-off.
+
+=================================  ===========  ===========  ===========
+HDR step, cycles                   unit bench   unit bench   workload
+                                   mean         max
+=================================  ===========  ===========  ===========
+code-length code (small builder)   51           69
+last length beat to hand-off       138          158          142 to 146
+=================================  ===========  ===========  ===========
+
+Packer
+~~~~~~
+
+PACK is a six-stage pipeline that issues one item a cycle: a header word, a token, the
+end-of-block code or the final flush. It takes a block from HDR after the previous block's
+end-of-block and leaves one idle cycle between blocks, so a block of H header words and t
+tokens occupies it for H + t + 2 cycles. The token bank is released H + t + 1 cycles after the
+hand-off of the group's last block.
+
 Clocking, resets and scan
 -------------------------
 
@@ -314,105 +387,166 @@ Cycle model
 -----------
 
 The goal is a group every 2,500 cycles at 16 lanes when a group splits into at most two
-blocks. Token buffer T(g mod 2) holds group g until PACK has sent it, so ingest of group
-g + 2 waits for the end of group g's packing. With O the cycles from a group's last token to
-the start of its token packing, plus the second header and any PACK stall inside the group,
-the steady-state period is
+blocks. Token buffer T(g mod 2) holds group g until PACK has sent it, so the last token of
+group g + 2 comes at least 2,047 cycles after group g's bank is released. With O the cycles
+from a group's last token to the release of its bank, less 2,048, each bank takes a group
+every 4,096 + O cycles and the mean period between group starts is
 
     P = 2,048 + ceil(O / 2)
 
-The step costs below are estimates. They come from the architecture note (Schedule and
-throughput) and are replaced by the RTL's own cycle counts as the units are written.
-``model/cycles.py`` computes every figure in this section.
+Single periods do not settle at P. The bench dates a group by its first accepted token, which
+ING takes right after the previous group's last token, and ING then waits for the group's
+bank if it is not yet free. With equal O for every group a period of 2,048 cycles is followed
+by one of 2,047 + O, and the two alternate. The workload run's ``FIGURE group_cycles`` is the
+largest single period, so it reports up to 2,047 + O of one group rather than P.
+
+The step counts below are the RTL's, from the unit benches of CB and HDR and from a traced run
+of the workload case. ``model/cycles.py`` computes every model figure in this section, and with
+``--workload`` it runs the workload's groups back to back.
 
 Schedule
 ~~~~~~~~
 
-Cycles after the group's last token, at 16 lanes, with n used literal/length symbols in the
-first block (end-of-block included):
+Cycles after the group's last token at 16 lanes, for one block with n used literal/length
+symbols (end-of-block included) and H header words, beside the plan's estimate:
 
-==============================================================  ==========
-step                                                            cycles
-==============================================================  ==========
-drain window 7, price runs (0..7) to (7..7) as the drain runs   170
-split and block list                                            5
-CB front end: 20 count reads, sort, merge, node depths          20 + 1.5n
-CB back end: leaf lengths two a cycle                           0.5n
-HDR: run-length codes four lengths a cycle, code-length code    140
-header of block 1                                               60
-header of block 2 and PACK stall                                60
-O                                                               455 + 2n
-==============================================================  ==========
+==================================================================  ============  ==========
+step                                                                RTL           plan
+==================================================================  ============  ==========
+drain window 7, price runs (0..7) to (7..7), split, count request   189           175
+CB front end: count read, tally, merge, walk                        150 + n       20 + 1.5n
+CB emit: 158 length beats and the distance walk                     193           0.5n
+HDR: last length beat to hand-off                                   144           140
+PACK: header words and end-of-block                                 H + 1         120
+O                                                                   677 + n + H   455 + 2n
+==================================================================  ============  ==========
 
 Pricing. A run is 20 prefix words of 16 fields, 320 fields. Window j's close prices j + 1
 runs at ceil(320 / LANES) cycles each, and the drain of the window (72 histogram words, about
 76 cycles) bounds it from below. Window j's pricing starts when the window closes or when
-window j - 1's pricing ends, whichever is later. At 16 lanes every window's pricing ends
-inside the next window, and window 7 ends 8 x 20 + 10 = 170 cycles after the last token.
-With fewer lanes window 6 can overrun its window, and window 7 inherits the backlog (24 cycles
-at 8 lanes).
+window j - 1's pricing ends, whichever is later. At 16 lanes window 7's pricing ends
+8 x 20 = 160 cycles after the last token, and the first count request follows 29 cycles
+later. With fewer lanes window 6 can overrun its window, and window 7 inherits the backlog
+(24 cycles at 8 lanes).
 
-Length stream. The unit interface sends a block's code lengths from CB to HDR two a beat, in
-158 beats whatever n is, after the leaf lengths have been dealt. HDR can run-length code the
-beats as they arrive and is then left with the code-length code (about 40 cycles) and the
-header word writes (about 21). This second schedule has a back end of 0.5n + 158 and an HDR
-step of 61, which is 79 cycles more than the table:
+CB and HDR. The front end and emit are those of the code builder above. The emit's 191
+cycles grow by the cycles it waits for the W port, which the next block's front end takes
+first: 193 is typical in the workload, and block 1 of a group waited up to 17 more. The
+HDR step is the workload's.
 
-=====  ==========  ==========  ==============  ==============
-n      O, table    P, table    O, interface    P, interface
-=====  ==========  ==========  ==============  ==============
-120    695         2,396       774             2,435
-220    895         2,496       974             2,535
-286    1,027       2,562       1,106           2,601
-=====  ==========  ==========  ==============  ==============
+Header words. H = ceil((480 + 2n) / 48) fits the workload's headers, which take 16 to 19
+words for 125 to 214 symbols. The plan charged 60 cycles to each of two headers instead.
 
-The table schedule meets 2,500 up to n = 224, the interface schedule only up to n = 185.
-The gap is the dealing pass in front of the length stream. It closes if the back end deals
-each symbol's length from its sorted rank as it streams the lengths, which removes the 0.5n
-pass, or if the stream carries four lengths a beat. Until the RTL's counts are in, we hold
-CB and HDR to the table, and the workload run's ``FIGURE group_cycles`` decides. At n = 286
-the period is over 2,500 in both schedules, as the architecture note allows.
+=====  ====  =====  ======  ==============  ========
+n      H     O      P       largest period  P, plan
+=====  ====  =====  ======  ==============  ========
+120    15    812    2,454   2,859           2,396
+220    20    917    2,507   2,964           2,496
+286    22    985    2,541   3,032           2,562
+=====  ====  =====  ======  ==============  ========
 
-One-window first block
-~~~~~~~~~~~~~~~~~~~~~~
+At n = 286 the period is 2,541 cycles. A one-block group meets P <= 2,500 up to n = 208,
+against n = 224 in the plan.
 
-CB has two stages. Block 2's front end starts when block 1's front end ends, its back end
-when block 1's back end ends, and HDR takes it after block 1. In the table schedule PACK
-starts block 1's tokens at 395 + 2n1 and is free again at 651 + 2n1 for a 256-token block 1,
-while block 2's header words are ready at 355 + 1.5n1 + 2n2. The stall before block 2's header
-is therefore
+Two blocks
+~~~~~~~~~~
 
-    stall = max(0, 2n2 - 0.5n1 - 296),    O = 455 + 2n1 + stall
+CB runs block 2's count read, tally and merge under block 1's emit. HDR holds one block, so
+block 2's length stream starts only when HDR hands block 1 to PACK, and block 2's header is
+ready 338 cycles later (one cycle, 193 of emit and 144 of HDR). PACK is done with block 1
+H1 + t1 + 2 cycles after that hand-off, so it waits
+
+    stall = max(0, 336 - H1 - t1)
+
+before block 2, and for a group of two blocks
+
+    O = 691 + n1 + H1 + H2 + stall
+
+Here 691 includes the 12 cycles that block 2's count read, 106 cycles after block 1's, takes
+from block 1's front end. The stall is 60 to 65 cycles for a one-window first block (t1 = 256)
+and zero from two windows on. Block 2's own front end ends 65 + n2 cycles after block 1's,
+which adds to the stall only for n2 above about 270.
 
 =====  =====  =====  ======  ======
 n1     n2     stall  O       P
 =====  =====  =====  ======  ======
-120    220    84     779     2,438
-150    200    29     784     2,440
-220    220    34     929     2,513
-286    286    133    1,160   2,628
+120    220    65     911     2,504
+150    200    63     940     2,518
+220    220    60     1,011   2,554
+286    286    71     1,092   2,594
 =====  =====  =====  ======  ======
 
-A one-window first block misses the goal only when both blocks use about 220 symbols or
-more, and a 256-token block with 220 symbols is almost all distinct literals. The workload's
-one-window first blocks use 132 to 141 symbols, for an estimated P of 2,417 to 2,430.
+Workload
+~~~~~~~~
+
+The workload case sends 12 groups back to back, and the bench reports ``FIGURE group_cycles
+2906``. A traced run of the same case gives each group's O from its bank release. The period
+of a group runs from its first token to the next group's first token.
+
+=====  ==============  ==========  =========  ======  =========  ======
+group  blocks          n           O          O       period     period
+                                   measured   model   measured   model
+=====  ==============  ==========  =========  ======  =========  ======
+0      (0..7)          168         859        862     2,127
+1      (0..0)(1..7)    138, 199    970        965     2,048      2,048
+2      (0..3)(4..7)    162, 211    895        889     2,906      2,909
+3      (0..6)(7..7)    199, 125    944        925     2,159      2,151
+4      (0..7)          167         865        861     2,831      2,833
+5      (0..1)(2..7)    178, 207    907        906     2,208      2,187
+6      (0..0)(1..7)    141, 172    924        931     2,752      2,769
+7      (0..5)(6..7)    209, 164    942        937     2,250      2,232
+8      (0..2)(3..7)    166, 190    899        893     2,769      2,794
+9      (0..4)(5..7)    214, 172    948        942     2,268      2,238
+10     (0..0)(1..7)    132, 192    919        922     2,726      2,750
+11     (0..7)          177         872        871                2,287
+=====  ==============  ==========  =========  ======  =========  ======
+
+The model comes within 7 cycles of every group's O except group 3, whose first emit waited 17
+cycles for the W port. Group 1's O includes about 40 cycles in which its first block waited for
+PACK to finish group 0. The groups' O lie between 859 and 970, with a mean of 912, so the mean
+period is about 2,504 cycles, and the largest mean of two consecutive periods is 2,533 (from
+group 2's start to group 4's, set by group 1's O). The largest single period, 2,906, is group
+0's 2,047 + O: group 1 started right behind group 0, so group 2 waited for group 0's bank for
+the whole of group 0's O.
+
+Throughput as built
+~~~~~~~~~~~~~~~~~~~
+
+This RTL does not meet the 2,500-cycle goal. The workload's figure is 2,906, its mean period
+about 2,504, and its O up to 970 against the 900 that the goal allows. Against the plan:
+
+- the CB front end is about 150 + n instead of 20 + 1.5n, which costs most at small n (the
+  count read, the four-lane tally and the walk are about 136 cycles whatever n is);
+- the emit streams all 158 length beats, 193 cycles against 0.5n;
+- HDR builds the code-length code only after the last length, about 144 cycles to the
+  hand-off, and holds one block, so a one-window first block stalls PACK by 60 to 65 cycles
+  before block 2.
+
+The plan's two header emissions of 60 cycles shrink to H + 1, about 18, which hides part of
+this. Note that even at O = 900 the largest single period would be 2,947. The workload's
+figures and the changes that would close the gap are kept in the throughput run record in
+``runs/``.
 
 Lanes
 ~~~~~
 
-==========  ===========  ==============  ==========  ==========
-``LANES``   cycles/run   drain + price   P, n = 220  largest n
-==========  ===========  ==============  ==========  ==========
-8           40           354             2,588       132
-10          32           266             2,544       176
-12          27           226             2,524       196
-14          23           194             2,508       212
-15          22           186             2,504       216
-16          20           170             2,496       224
-==========  ===========  ==============  ==========  ==========
+==========  ===========  =============  ==========  ==========  ==========
+``LANES``   cycles/run   count request  P, n = 220  largest n   P, plan
+==========  ===========  =============  ==========  ==========  ==========
+8           40           373            2,599       31          2,588
+10          32           285            2,555       116         2,544
+12          27           245            2,535       154         2,524
+14          23           213            2,519       185         2,508
+15          22           205            2,515       192         2,504
+16          20           189            2,507       208         2,496
+==========  ===========  =============  ==========  ==========  ==========
 
-The table schedule meets 2,500 at n = 220 with 16 lanes only, with 4 cycles to spare, so
-``LANES`` stays at 16 unless the RTL's counts come in lower than the estimate.
+Here the largest n is the largest one-block n whose P meets 2,500. In the plan 16 was the only
+lane count whose P met 2,500 at n = 220, so the size rule (the count nearest 50,000 placed
+cells among those that meet it) had one candidate, and ``LANES`` is 16 although the design is
+well above 50,000 cells (Cells below). With the RTL's counts no lane count meets 2,500 at
+n = 220. 16, the most lanes the architects accept, gives the shortest period, so ``LANES``
+stays 16.
 
 Code table port
 ~~~~~~~~~~~~~~~
@@ -427,29 +561,66 @@ from the other bank, and no access ever waits for another on one bank.
 Sizes and margins
 -----------------
 
+Cells
+~~~~~
+
+The first synthesis of the full design (the flow's synthesis step, flat, SS libraries, 16
+lanes) gives 65,952 standard cells, of which 11,840 are flops and 4,933 buffers, beside the
+nine macros. After scan replacement, placement and repair the design holds 70,145 standard
+cells (9,980 um2) before the clock tree. The plan estimated 50,000 placed cells. The figures
+below replace that estimate, and no logic was added or cut to reach it.
+
+We also synthesized each unit alone with the same script. Each unit run keeps its own port
+buffers and constants, so the units add up to about 3,200 cells more than the flat run.
+
+====================================================  ==========  ===========
+unit                                                  plan        synthesized
+====================================================  ==========  ===========
+ING 1,214, token store 148, HIST 5,420, PFX 5,435     8,000       12,217
+COST (16 lanes and run accumulators)                  16,000      8,809
+SPLIT                                                 1,500       1,666
+CB                                                    10,000      24,482
+HDR, with its small builder (6,313)                   3,000       14,112
+PACK 6,110 and code tables 530                        7,000       6,640
+RING, resets, clock gates (RING only)                 2,500       1,226
+sum of the units                                      48,000      69,152
+flat synthesis                                                    65,952
+hold buffers, repair and ties                         2,000       4,193
+clock tree                                                        not built
+total placed                                          50,000      70,145
+====================================================  ==========  ===========
+
+CB and HDR are the two units far above the plan. CB keeps its weight counts, side lists and
+per-depth results in flops beside W (3,619 flops), and HDR keeps a block's 316 lengths and the
+small builder's tree in flops (2,608 flops).
+
 Area
 ~~~~
 
-=================================  =======  ==============  ============
-item                               count    each (um2)      total (um2)
-=================================  =======  ==============  ============
-standard cells, 0.12 um2 each      50,000                   6,000
-T0, T1 (2048 x 39)                 2        20.3 x 166.6    6,764
-H0, H1 (128 x 64, 1R1W)            2        8.4 x 33.6      564
-P0, P1 (256 x 256)                 2        33.3 x 84.0     5,594
-W (256 x 128)                      1        16.7 x 84.0     1,403
-K0, K1 (256 x 64)                  2        16.7 x 42.0     1,403
-cells and macros                                            21,728
-core at 52% utilization                                     41,785
-=================================  =======  ==============  ============
+====================================  =======  ===============  ============
+item                                  count    each (um)        total (um2)
+====================================  =======  ===============  ============
+standard cells, synthesized           65,952                    8,936
+T0, T1 (2048 x 39)                    2        20.33 x 166.60   6,774
+H0, H1 (128 x 64, 1R1W)               2        8.36 x 33.60     562
+P0, P1 (256 x 256)                    2        33.25 x 84.00    5,586
+W (256 x 128)                         1        16.72 x 84.00    1,404
+K0, K1 (256 x 64)                     2        16.72 x 42.00    1,404
+cells and macros                                                24,667
+core at 52% utilization                                         47,437
+====================================  =======  ===============  ============
 
-The mean cell area is an estimate (a scan flop, SDFHx1, is 0.36 um2 and a NAND2xp5 far
-less), and the first synthesis replaces it. We plan the core at 190 x 221 um (42,000 um2,
-height over width 1.16). Across the width the west macro column (T1, a 7 um pin channel, T0)
-takes 47.6 um, the prefix pair with its 40 um channel 106.6 um and the K column 16.7 um,
-170.9 um in all, which leaves 19 um for halos and the channels between columns. Along the
-height the token macros take 166.6 of 221 um and leave 54 um below them for the token pins,
-ING, H0 and H1; P0 and P1 (84 um) over W (84 um) take 168 um.
+The cell area is the sum of the cells' LEF sizes, 0.135 um2 a cell on average. The
+floorplan step sets the core to 202.23 x 234.63 um (47,449 um2, height over width 1.16,
+rounded to sites and rows) in a die of 206.55 x 238.95 um. Placed and repaired, the cells take
+9,980 um2, 54.2% with the macros.
+
+Across the width the west macro column (T1, a 7 um pin channel, T0) spans 2.2 to 49.8 um,
+the prefix pair 64.8 to 171.3 um with its 40 um channel, and the K column 187.7 to 204.4 um
+at the east edge. Along the height the token macros take 69.1 to 235.7 um and leave 67 um
+below them for the token pins, ING, H0 and H1. P0 and P1 take the top 84 um, and W stands
+below the prefix channel from the south edge up to 86.2 um. K1 sits in the north-east corner
+and K0 in the south-east corner.
 
 Port timing
 ~~~~~~~~~~~
@@ -520,7 +691,7 @@ HDR the south centre, and PACK with K0/K1 the east, beside the output pins. The 
 pins and ``clk`` and ``rst_n`` are on the south edge.
 
 ``clk`` enters at the south centre. The critical sinks are the input and ready flops at the
-west pins, about 95 um across and 20 um up from the root, and the farthest are the flops beside
+west pins, about 100 um across and 20 um up from the root, and the farthest are the flops beside
 the north end of T0/T1, about 300 um of Manhattan path away. The ready flop's budget above
 limits the insertion delay on the west branch. Because the trunk is confined to M5 and M6 at double spacing, with every
 fourth M6 track reserved, the trunk to the west port flops is planned as a short branch of

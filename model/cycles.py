@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Cycle estimate of the group schedule (specification, Cycle model).
+"""Cycle model of the group schedule (specification, Cycle model).
 
-Step costs are estimates until the RTL's own counts replace them. Times are
-core cycles after a group's last token.
+Step counts are the RTL's, as measured on the bench. Times are core cycles
+after a group's last token. The plan's estimate is kept beside it for
+comparison.
 """
 
 import argparse
@@ -17,34 +18,32 @@ GROUP_TOKENS = 2048
 WINDOWS = 8
 RUN_FIELDS = 320           # 20 prefix words of 16 fields
 DRAIN_CYCLES = 76          # 72 histogram words and the pipeline
-PRICE_PIPELINE = 10
-SPLIT_CYCLES = 5
-HEADER_EMIT = 60
-LENGTH_BEATS = 143 + 15    # literal/length and distance lengths, two a beat
 TARGET_PERIOD = 2500
+HEADER_WORD_BITS = 48
 
+# PRICING AND SPLIT
+# At 16 lanes window 7's pricing ends 8 x 20 cycles after the last token. The
+# last run's pipeline, the split search and the block list take 29 more cycles
+# up to the first count request.
+SPLIT_TAIL = 29
 
-class Schedule(NamedTuple):
-    name: str
-    back_base: float       # CB back end: back_base + back_per_symbol x n
-    back_per_symbol: float
-    header: float          # HDR after the block's last length beat
+# CODE BUILDER
+FRONT_BASE = 150           # count request to first length beat: 150 + n
+SECOND_READ = 12           # the second block's count read delays the first one
+NEXT_FRONT_BASE = 65       # a later block's front end ends 65 + n after the previous one
+BACK_CYCLES = 193          # 143 beats, distance walk 18, 15 distance beats at two cycles, work-store waits
 
-
-# the architecture's table: HDR run-length codes four lengths a cycle after the back end
-TABLE = Schedule("table", 0, 0.5, 140)
-# the unit interface: 158 length beats after the dealing pass; HDR codes the
-# lengths as they arrive and then builds the code-length code (about 40) and
-# writes the header words (about 21)
-INTERFACE = Schedule("interface", LENGTH_BEATS, 0.5, 61)
-SCHEDULES = (TABLE, INTERFACE)
+# HEADER ENCODER AND PACKER
+HDR_CYCLES = 144           # last length beat to hand-off
+PACK_GAP = 2               # end-of-block and the bubble before the next block
+PACK_RELEASE = 1           # end-of-block, then the token bank is released
 
 
 def run_cycles(lanes):
     return math.ceil(RUN_FIELDS / lanes)
 
 
-def drain_and_price(lanes):
+def pricing_end(lanes):
     """Cycles from the last token until run (7..7) is priced, with the pricing backlog of windows 0 to 6."""
     per_run = run_cycles(lanes)
     end = -GROUP_TOKENS
@@ -52,63 +51,136 @@ def drain_and_price(lanes):
         close = 256 * (window + 1) - GROUP_TOKENS
         start = max(close, end)
         end = start + max(DRAIN_CYCLES, (window + 1) * per_run)
-    return end + PRICE_PIPELINE
+    return end
 
 
-def front_end(symbols):
-    return 20 + 1.5 * symbols
+def count_request(lanes):
+    """Cycles from the last token to the first block's count request."""
+    return pricing_end(lanes) + SPLIT_TAIL
 
 
-def period(overhead):
+def header_words(symbols):
+    """Header words of a block with n used literal/length symbols, fitted to the workload's headers."""
+    return math.ceil((480 + 2 * symbols) / HEADER_WORD_BITS)
+
+
+class Block(NamedTuple):
+    symbols: int           # used literal/length symbols, end-of-block included
+    tokens: int
+    words: int             # header words
+
+
+class Units:
+    """Times at which HDR takes the next block's lengths and PACK the next block."""
+
+    def __init__(self):
+        self.header_free = -math.inf
+        self.pack_free = -math.inf
+
+
+class GroupTimes(NamedTuple):
+    release: int           # token bank released after the last block
+    stall: int             # packer idle between the group's blocks
+
+
+def schedule_group(blocks, lanes, units, last_token=0):
+    """Run one group's blocks through CB, HDR and PACK.
+
+    A block's length stream starts when its front end is done and HDR has handed the
+    previous block to PACK. PACK takes a block after the previous block's end-of-block.
+    """
+    request = last_token + count_request(lanes)
+    front = None
+    release = None
+    stall = 0
+    for index, block in enumerate(blocks):
+        if index == 0:
+            front = request + FRONT_BASE + block.symbols + (SECOND_READ if len(blocks) > 1 else 0)
+        else:
+            front = front + NEXT_FRONT_BASE + block.symbols
+        first_beat = max(front, units.header_free)
+        header_done = first_beat + BACK_CYCLES + HDR_CYCLES
+        if index > 0:
+            stall += max(0, header_done - units.pack_free)
+        handoff = max(header_done, units.pack_free)
+        units.header_free = handoff + 1
+        units.pack_free = handoff + block.words + block.tokens + PACK_GAP
+        release = handoff + block.words + block.tokens + PACK_RELEASE
+    return GroupTimes(release, stall)
+
+
+def group_overhead(blocks, lanes=16):
+    """O of a group whose units are idle when its last token arrives."""
+    return schedule_group(blocks, lanes, Units()).release - GROUP_TOKENS
+
+
+def one_block_overhead(symbols, lanes=16):
+    return group_overhead([Block(symbols, GROUP_TOKENS, header_words(symbols))], lanes)
+
+
+def mean_period(overhead):
+    """Mean period between group starts: each token bank takes a group every 4,096 + O cycles."""
     return GROUP_TOKENS + math.ceil(overhead / 2)
 
 
-def group_overhead(blocks, lanes=16, schedule=TABLE):
-    """O of a group from its blocks [(used symbols, tokens)], with the packer stall between blocks.
-
-    CB has two stages: a block's front end starts when the previous front end is
-    done, its back end when its own front end and the previous back end are done.
-    HDR takes blocks in order. PACK sends a block's header when HDR is done with it
-    and the previous block's tokens are out. A one-block group is charged one more
-    header, as the architecture's table does.
-    """
-    ready = drain_and_price(lanes) + SPLIT_CYCLES
-    front_done = ready
-    back_done = ready
-    header_done = ready
-    pack_free = None
-    pack_start = None
-    stall = 0
-    for symbols, tokens in blocks:
-        front_done = front_done + front_end(symbols)
-        back_done = max(front_done, back_done) + schedule.back_base + schedule.back_per_symbol * symbols
-        header_done = max(back_done, header_done) + schedule.header
-        if pack_free is None:
-            pack_start = header_done + HEADER_EMIT
-            pack_free = pack_start + tokens
-            continue
-        stall += max(0, header_done - pack_free)
-        pack_free = max(pack_free, header_done) + HEADER_EMIT + tokens
-    return pack_start + HEADER_EMIT * max(1, len(blocks) - 1) + stall
+def largest_period(overhead):
+    """Period after a group that started right behind the previous one, as the periods alternate."""
+    return GROUP_TOKENS - 1 + overhead
 
 
-def estimate_overhead(symbols, lanes=16, schedule=TABLE):
-    """O of a one-block group of n used symbols (the architecture's O = 455 + 2n at 16 lanes)."""
-    return group_overhead([(symbols, GROUP_TOKENS)], lanes, schedule)
-
-
-def estimate_period(symbols, lanes=16, schedule=TABLE):
-    return period(estimate_overhead(symbols, lanes, schedule))
-
-
-def largest_symbols(lanes, schedule):
-    """Largest n whose one-block period meets the target."""
+def largest_symbols(lanes):
+    """Largest n whose one-block mean period meets the target."""
     best = None
     for symbols in range(2, 287):
-        if estimate_period(symbols, lanes, schedule) <= TARGET_PERIOD:
+        if mean_period(one_block_overhead(symbols, lanes)) <= TARGET_PERIOD:
             best = symbols
     return best
 
+
+def run_groups(groups, lanes=16):
+    """Last-token and release times of consecutive full groups of one stream.
+
+    Group k's last token comes 2,048 cycles after group k-1's, or 2,047 cycles after
+    the release of its token bank by group k-2, whichever is later.
+    """
+    units = Units()
+    last_tokens = []
+    releases = []
+    for index, blocks in enumerate(groups):
+        last_token = 0 if index == 0 else last_tokens[-1] + GROUP_TOKENS
+        if index >= 2:
+            last_token = max(last_token, releases[index - 2] + GROUP_TOKENS - 1)
+        last_tokens.append(last_token)
+        releases.append(schedule_group(blocks, lanes, units, last_token).release)
+    return last_tokens, releases
+
+
+# PLAN
+# The plan's estimate before the RTL: O = 455 + 2n at 16 lanes, one more header
+# charged to a one-block group.
+
+PLAN_PRICE_PIPELINE = 10
+PLAN_SPLIT = 5
+PLAN_HEADER_EMIT = 60
+PLAN_HEADER = 140
+
+
+def drain_and_price(lanes):
+    return pricing_end(lanes) + PLAN_PRICE_PIPELINE
+
+
+def estimate_overhead(symbols, lanes=16):
+    """O of a one-block group of n used symbols in the plan's estimate."""
+    ready = drain_and_price(lanes) + PLAN_SPLIT
+    lengths_done = ready + 20 + 1.5 * symbols + 0.5 * symbols
+    return lengths_done + PLAN_HEADER + 2 * PLAN_HEADER_EMIT
+
+
+def estimate_period(symbols, lanes=16):
+    return mean_period(estimate_overhead(symbols, lanes))
+
+
+# WORKLOAD
 
 def workload_groups():
     import gen_cases
@@ -118,37 +190,54 @@ def workload_groups():
     return [group for stream in encoder.streams for group in stream.groups]
 
 
+def group_blocks(group):
+    return [Block(block.litlen_used, block.tokens, math.ceil(block.header.bits / HEADER_WORD_BITS))
+            for block in group.blocks]
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Print the cycle estimate of the group schedule.")
-    parser.add_argument("--workload", action="store_true", help="also estimate every workload group")
+    parser = argparse.ArgumentParser(description="Print the cycle model of the group schedule.")
+    parser.add_argument("--workload", action="store_true", help="also run the workload's groups back to back")
     options = parser.parse_args()
 
-    for schedule in SCHEDULES:
-        print("schedule %s" % schedule.name)
-        print("lanes  run  drain+price  O(120)  P(120)  O(220)  P(220)  O(286)  P(286)  n max")
-        for lanes in range(8, 17):
-            row = "%5d  %3d  %11d" % (lanes, run_cycles(lanes), drain_and_price(lanes))
-            for symbols in (120, 220, 286):
-                overhead = estimate_overhead(symbols, lanes, schedule)
-                row += "  %6d  %6d" % (overhead, period(overhead))
-            row += "  %5s" % largest_symbols(lanes, schedule)
-            print(row)
-        print("one-window first block, 16 lanes:  n1   n2      O      P")
-        for first, second in ((120, 220), (150, 200), (220, 220), (286, 286)):
-            overhead = group_overhead([(first, 256), (second, 1792)], 16, schedule)
-            print("%37d  %3d  %5d  %5d" % (first, second, overhead, period(overhead)))
-        print()
+    print("one-block groups, 16 lanes")
+    print("    n   H      O      P  largest  plan P")
+    for symbols in (120, 220, 286):
+        overhead = one_block_overhead(symbols)
+        print("%5d  %2d  %5d  %5d  %7d  %6d" % (symbols, header_words(symbols), overhead, mean_period(overhead),
+                                               largest_period(overhead), estimate_period(symbols)))
+
+    print()
+    print("lanes  run  request  P(220)  n max  plan P(220)")
+    for lanes in range(8, 17):
+        print("%5d  %3d  %7d  %6d  %5s  %11d" % (lanes, run_cycles(lanes), count_request(lanes),
+                                                 mean_period(one_block_overhead(220, lanes)),
+                                                 largest_symbols(lanes), estimate_period(220, lanes)))
+    print()
+    print("two blocks at 16 lanes, the first one window:  n1   n2   stall      O      P")
+    for first, second in ((120, 220), (150, 200), (220, 220), (286, 286)):
+        blocks = [Block(first, 256, header_words(first)), Block(second, 1792, header_words(second))]
+        times = schedule_group(blocks, 16, Units())
+        overhead = times.release - GROUP_TOKENS
+        print("%49d  %3d  %6d  %5d  %5d" % (first, second, times.stall, overhead, mean_period(overhead)))
 
     if options.workload:
-        print("workload groups, 16 lanes: split, n per block, O and P per schedule")
-        for group in workload_groups():
-            blocks = [(block.litlen_used, block.tokens) for block in group.blocks]
-            split = "".join("(%d..%d)" % span for span in group.split)
-            row = "  %-16s %-12s" % (split, [symbols for symbols, _ in blocks])
-            for schedule in SCHEDULES:
-                overhead = group_overhead(blocks, 16, schedule)
-                row += "  %5d %5d" % (overhead, period(overhead))
-            print(row)
+        groups = workload_groups()
+        blocks = [group_blocks(group) for group in groups]
+        last_tokens, releases = run_groups(blocks)
+        print()
+        print("workload groups back to back, 16 lanes; period from the group's first token to the next group's")
+        print("group  split          n            O alone    O  period")
+        for index, group in enumerate(groups):
+            split = "".join("(%d..%d)" % (block.first_window, block.last_window) for block in group.blocks)
+            symbols = [block.symbols for block in blocks[index]]
+            overhead = releases[index] - last_tokens[index] - GROUP_TOKENS
+            period = "" if index == 0 else "%d" % (last_tokens[index] - last_tokens[index - 1])
+            print("%5d  %-13s  %-11s  %7d  %4d  %s" % (index, split, symbols, group_overhead(blocks[index]),
+                                                       overhead, period))
+        # The bench takes the periods that end at the starts of groups 3 to 11.
+        periods = [last_tokens[index] - last_tokens[index - 1] for index in range(2, len(groups) - 1)]
+        print("largest period after the first two groups %d" % max(periods))
     return 0
 
 

@@ -1,0 +1,110 @@
+Throughput of the workload run
+==============================
+
+The bench's workload run sends 12 groups of 2,048 tokens back to back, with blocks of 120 to
+220 used literal/length symbols, split at every window edge from 0 to 6 and as (0..0)(1..7)
+three times. We ran it on the RTL at 16 lanes and 1.11 ns, with ``+verbose`` for the group
+starts. The output is correct, and the period misses the goal of 2,500 cycles::
+
+    test workload case workload traffic full seed 1 period 1.110 ns: 24576 tokens, 3928 words, 0 events, 1 streams
+    group 2 of stream 0 starts at cycle 5668, 2048 after the previous
+    group 3 of stream 0 starts at cycle 8574, 2906 after the previous
+    group 4 of stream 0 starts at cycle 10733, 2159 after the previous
+    FIGURE group_cycles 2906
+    FIGURE cycles 38377
+    BENCH PASS
+
+The period from each group's start to the next group's start:
+
+=========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+group      0      1      2      3      4      5      6      7      8      9      10
+=========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+cycles     2,127  2,048  2,906  2,159  2,831  2,208  2,752  2,250  2,769  2,268  2,726
+=========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+Diagnosis
+---------
+
+We traced the same case with prints on the handshakes between the units (count requests,
+first and last length beats, hand-offs to PACK, bank releases). The trace is a local build of
+the bench and is not kept. Group 0, one block of 168 symbols and 17 header words::
+
+    EV 3618 last_token 2047
+    EV 3807 count_request 0 7
+    EV 4122 first_beat
+    EV 4315 last_beat
+    EV 4459 handoff
+    EV 6525 t_release
+
+Group 0's O (bank release less last token less 2,048) is 859. Group 1 started right behind
+group 0, so group 2's tokens waited for bank 0 for the whole of that O, and the period from
+group 2's start to group 3's is 2,047 + 859 = 2,906. The figure is therefore set by a
+one-block group, not by a split. Because the two token banks each take a group every
+4,096 + O cycles, the periods then alternate long and short. With the same O for every group
+the largest single period is 2,047 + O, so at the planned O = 900 the figure would read 2,947.
+The mean period is 2,048 + O/2, about 2,504 on this run (O from 859 to 970, mean 912), and the
+largest mean of two consecutive periods is 2,533, set by group 1.
+
+Against the plan, group 0's steps are:
+
+======================================  ======  ==========  ==========
+step after the last token               plan    model       traced
+======================================  ======  ==========  ==========
+pricing, split, count request           175     189         189
+CB front end, to the first beat         272     318         315
+CB emit, 158 length beats               84      193         193
+HDR, last beat to hand-off              140     144         144
+PACK, header words and end-of-block     120     18          18
+O                                       791     862         859
+======================================  ======  ==========  ==========
+
+The CB front end (count read 24, four-lane tally about 80, merge n + 10 to 25, walk about 32)
+has about 136 fixed cycles, against the plan's 20. The emit streams all 158 beats whatever n
+is, and HDR builds the code-length code only after the last beat. The header emission is far
+shorter than planned and hides part of this.
+
+Two blocks add a stall when the first block is one window. HDR holds one block, so block 2's
+lengths start only after block 1's hand-off, and its header is ready 338 cycles later, while
+PACK finishes block 1 (256 tokens) in about 275. Group 1, (0..0)(1..7)::
+
+    EV 6526 handoff
+    EV 6533 first_beat
+    EV 6726 last_beat
+    EV 6801 k_release
+    EV 6872 handoff
+
+PACK released block 1's table at 6801 and waited until 6872. Group 1's first hand-off also
+waited 40 cycles for PACK to finish group 0, which is why its last beat to hand-off read 184
+cycles. That figure is a PACK wait, not HDR time. HDR itself took 142 to 146 cycles wherever its
+hand-off did not wait for PACK.
+
+Fix
+---
+
+The changes below would shorten O. The gains are estimates from the stage counts and have not
+been run.
+
+==========================================================  =========  ==============
+change                                                      one block  one-window
+                                                                       first block
+==========================================================  =========  ==============
+CB tally at eight lanes                                     about -36  about -36
+distance code built beside the literal/length emit          about -18  about -18
+HDR takes block 2's lengths while it finishes block 1       0          -60 to -65
+tally the count words as PFX sends them, as planned         about -24  about -24
+==========================================================  =========  ==============
+
+The third change needs a second length store in HDR, so that block 2's lengths can stream in
+while block 1's code-length code and header words are made. With all four, group 0's O would be
+about 784 (P about 2,440) and a (0..0)(1..7) group's about 790. The largest single period would
+still be 2,047 + O, about 2,830, so the figure as the bench takes it stays above 2,500 even
+then. The goal's P is the mean of two consecutive periods, and the bench does not report it
+yet.
+
+Status
+------
+
+The miss stays listed as pending under ``bench_group_cycles`` with the figure 2,906. Not
+checked here: the CB and HDR unit-bench counts quoted in the specification (we did not rerun
+those benches), n = 286 (model only, since no workload block uses more than 214 symbols), a
+one-window first block with 220 or more symbols, and the period under output back-pressure.
