@@ -86,7 +86,8 @@
       "+test=prefix_release",
       "+test=settings +traffic=random +seed=4",
       "+test=resets +traffic=random +seed=5",
-      "+test=ring +case=stream_ends"
+      "+test=ring +case=stream_ends",
+      "+test=count_corners"
     ]
   },
   "spec": "doc/specification.rst",

@@ -639,6 +639,95 @@ def case_resets():
     return case
 
 
+def case_count_corners():
+    case = Case("count_corners")
+    rng = Random(97)
+    source = Source(rng)
+
+    # seven literals of one histogram word counted 256 times or more in one block
+    heavy = {96: 300, 97: 270, 98: 265, 99: 280, 100: 260, 107: 290, 108: 275}
+    light = [symbol for symbol in range(32, 127) if symbol not in heavy]
+    tokens = [lz77.literal_token(symbol) for symbol, count in heavy.items() for _ in range(count)]
+    while len(tokens) < 2048:
+        tokens.append(lz77.literal_token(light[rng.below(len(light))]))
+    rng.shuffle(tokens)
+    tokens[-1] = with_last(tokens[-1])
+    case.add(tokens)
+    case.expected.append(((0, 7),))
+    case.notes.append("stream 0: literals %s counted 256 or more in one block" % sorted(heavy))
+
+    # a count one eighth below a trial length step decides the split
+    source.new_stream()
+    plan = ((0, 3), (4, 6), (7, 7))
+    for _ in range(40):
+        saved = source.history
+        rate = rng.between(430, 460) / 1000
+        shapes = [random_shape(rng, rng.between(20, 60), rng.between(3, 8), rng.uniform() * 0.3, skew=0.5)
+                  for _ in range(3)]
+        windows = []
+        for window in range(8):
+            shape = shapes[0] if window < 4 else shapes[1] if window < 7 else shapes[2]
+            window_tokens = []
+            for _ in range(256):
+                if window < 7 and rng.uniform() < rate:
+                    window_tokens.append(source.literal(101))
+                else:
+                    token = source.draw(shape)
+                    window_tokens.append(source.literal(102) if token & 0x1FF == 101 else token)
+            windows.append(window_tokens)
+        if count_corner(windows, plan):
+            break
+        source.history = saved
+    else:
+        raise RuntimeError("count_corners: no group with a count at a trial length step")
+    group = [token for window in windows for token in window]
+    group[-1] = with_last(group[-1])
+    case.add(group)
+    case.expected.append(plan)
+    case.notes.append("stream 1: symbol 101 in windows 0 to 6 sits one eighth below a trial length step")
+
+    # a 15-bit literal/length code from 1,972 tokens: the lightest weights that reach depth 15
+    weights = [1] * 8
+    depth_total = {2: 3, 3: 5}
+    for depth in range(4, 16):
+        depth_total[depth] = depth_total[depth - 1] + depth_total[depth - 2] + 1
+        if depth >= 5:
+            weights.append(depth_total[depth - 2] + 1)
+    symbols = list(range(0, 16, 2)) + list(range(1, 21, 2)) + [24]
+    tokens = [lz77.literal_token(symbol) for symbol, weight in zip(symbols, weights) for _ in range(weight)]
+    rng.shuffle(tokens)
+    tokens[-1] = with_last(tokens[-1])
+    case.settings(DEFAULT_SETTINGS._replace(split_enable=0))
+    case.add(tokens)
+    case.settings(DEFAULT_SETTINGS)
+    case.expected.append(((0, 7),))
+    case.notes.append("stream 2: weights %s, code lengths up to 15, split disabled" % weights)
+    return case
+
+
+def count_corner(windows, plan):
+    """Split plan is chosen, and the run of windows 0 to 6 would win if the count of
+    symbol 101 had a base-2 logarithm one eighth larger."""
+    if group_spans(windows) != plan:
+        return False
+    run = henc.Counts()
+    for window in windows[:7]:
+        for token in window:
+            run.add_token(token)
+    count = run.litlen[101]
+    total = run.tokens + 1
+    step = (henc.lg8(total) - henc.lg8(count) + 7) % 8 == 0 and henc.trial_length(total, count) > 1
+    parts = []
+    for first, last in ((0, 3), (4, 6)):
+        counts = henc.Counts()
+        for window in windows[first:last + 1]:
+            for token in window:
+                counts.add_token(token)
+        parts.append(henc.run_cost(counts, DEFAULT_SETTINGS))
+    margin = henc.run_cost(run, DEFAULT_SETTINGS) - sum(parts)
+    return step and 0 < margin < count
+
+
 CASES = {
     "workload": case_workload,
     "backpressure": case_backpressure,
@@ -647,6 +736,7 @@ CASES = {
     "prefix_release": case_prefix_release,
     "settings": case_settings,
     "resets": case_resets,
+    "count_corners": case_count_corners,
 }
 
 
@@ -725,6 +815,13 @@ def check_case(case, encoder):
         kinds = [kind for _, kind, _ in case.events]
         require(kinds.count(henc.EVENT_CORE_RESET) >= 2 and kinds.count(henc.EVENT_RING_RESET) >= 2, "resets missing")
         require(len(encoder.abandoned) >= 2, "fewer than two abandoned streams")
+    elif case.name == "count_corners":
+        first = henc.Counts()
+        for token in case.tokens[:2048]:
+            first.add_token(token)
+        heavy = [symbol for symbol, count in enumerate(first.litlen) if count >= 256]
+        require(len(heavy) == 7 and len({symbol >> 4 for symbol in heavy}) == 1, "heavy literals %s" % heavy)
+        require(max(blocks[-1].litlen_lengths) == 15, "no 15-bit literal/length code")
 
 
 def build(case):

@@ -1,0 +1,132 @@
+Mutant survivors of the RTL testbench
+=====================================
+
+We ran the mutant check on the RTL with the testbench's nine runs, which already
+passed with 99% line and 98.6% branch coverage::
+
+    signoff run signoff/herse_henc.toml --only mutants --out build/signoff_mutants
+
+It caught 23 of the 30 mutants drawn over all modules, where 26 are required, and 17
+of the 20 drawn in control logic, where 14 are required. We read the RTL behind each
+survivor to find the inputs that reach it, wrote a new vector case for the ones that
+can reach an output, and argued the rest. The draw and the RTL were not changed.
+
+Results
+-------
+
+=====================  ==========  ==========  ========
+draw                   before      after       required
+=====================  ==========  ==========  ========
+all modules            23 of 30    26 of 30    26
+control logic          17 of 20    18 of 20    14
+=====================  ==========  ==========  ========
+
+The new case
+------------
+
+The generator gained the case ``count_corners`` (three streams, 6,068 tokens) and the
+testbench a tenth run, ``+test=count_corners``. It takes 0.3 s on the RTL. Every
+existing case is unchanged (``python3 model/gen_cases.py --check`` passes), and the
+nine earlier runs and the new one pass on the clean RTL.
+
+- Stream 0 is one block in which seven literals of one 16-symbol histogram word (96 to
+  100, 107 and 108) are each counted 256 times or more. The code builder keeps the
+  high part of such a count in a list of at most eight entries per alphabet, and this
+  stream fills seven of them from a single work store word.
+- Stream 1 is a group whose split is (0..3), (4..6), (7..7). Symbol 101 is counted 822
+  times over windows 0 to 6, where lg8 of the count sits one eighth below a
+  trial length step (the specification, Cost estimate, Trial length). The one-run
+  alternative (0..6) loses by less than that count, so one eighth of error in that
+  logarithm changes the split. The generator searches with a fixed seed until both
+  conditions hold.
+- Stream 2 carries the lightest literal/length weights that build a depth-15 tree
+  (1,972 tokens, weights 1, 1, ..., 6, 10, 16, ..., 754, where each depth needs the two
+  previous totals plus one). Two symbols get 15-bit codes, so code-length symbol 15
+  appears twice in the header, more often than symbol 17. The split is disabled for
+  this stream so that the block stays whole.
+
+The repeated check (``--out build/signoff_mutants_after``, 440 s on four cores) reports
+every new catch in the run ``test=count_corners``. What is left::
+
+    note: survivor 9 (all): rtl/henc_hist.sv:389: 'busy_q == 2'b00' stuck at 1 ...
+    note: survivor 11 (all): rtl/henc_ring_serial.sv:99: u_ring.u_serial.status_acknowledge stuck at 0 ...
+    note: survivor 18 (all): rtl/henc_hdr.sv:241: bit 0 of a constant inverted in 'prefix_size >= 7'd42' ...
+    note: survivor 19 (all): rtl/henc_clock_gate.sv:12: u_cost.u_sum_gate.enable_latched stuck at 1
+    note: survivor 98 (control): rtl/henc_prefix.sv:355: ...
+    note: survivor 100 (control): rtl/henc_pack.sv:222: ...
+
+The check still reports FAIL, but only because the pending row
+``herse_henc:mutants:all`` now covers nothing and must be removed.
+
+Survivors
+---------
+
+We repeated each mutant's own command with ``+test=count_corners`` in place of its
+last run. The bench reports, for example::
+
+    [4839000] cycle 4360: output word 0 differs
+    BENCH FAIL test=count_corners case=count_corners
+
+==========  =============================================  ========================================
+mutant      change                                         outcome
+==========  =============================================  ========================================
+4 (all)     side list word bit 0 stuck at 1, lane 11,      caught by stream 0, output word 0: the
+            sixth entry (``henc_cb_intake.sv`` line 132)   entry of symbol 107 names word 7
+6 (all)     weight tie term stuck at 1 for code-length     caught by stream 2, output word 289
+            symbol 15 (``henc_small_builder.sv`` 111)
+9 (all)     hist idle ignores the busy banks               no input reaches it, see below
+            (``henc_hist.sv`` 389)
+11 (all)    ring status copy sampled on every cycle of     no input reaches it, see below
+            the request (``henc_ring_serial.sv`` 99)
+12 (all)    lane 5 log mantissa bit 0 stuck at 1 for       caught by stream 1, output word 112: run
+            counts 512 to 1,023 (``henc_cost_log.sv`` 17)  (0..6) becomes the cheaper choice
+18 (all)    ``prefix_size >= 42`` becomes ``>= 43`` in     no input reaches it, see below
+            the second prefix piece (``henc_hdr.sv`` 241)
+19 (all)    cost sum stage clock gate always open          no input reaches it, see below
+            (``u_cost.u_sum_gate``)
+90 (ctrl)   lane 3 writes side list entry 6 whatever       caught by stream 0, output word 0: entry
+            its place (``henc_cb_intake.sv`` 130)          6 names lane 15
+98 (ctrl)   bit 1 of the next ``accept_word`` inverted     open, not analysed in this pass
+            in the prefix job state (``henc_prefix.sv``)
+100 (ctrl)  packer table read also on a flush item         open, an extra read whose data the flush
+            (``henc_pack.sv`` 222)                         item does not use
+==========  =============================================  ========================================
+
+Mutant 4 and mutant 90 need six and seven heavy literal counts in one block. No earlier
+case had more than three, because 2,049 counts leave room for at most eight of them.
+Mutant 6 needs a 15-bit code. We first took that to be out of reach within one group,
+as a chain of Fibonacci-like weights needs 2,206 counts. A search over small trees
+with the reference model showed that balanced subtrees reach depth d with fewer counts
+(3, 5, 9, 15, 25 for depths 2 to 6, so 1,973 for depth 15), and stream 2 is built that
+way.
+
+The four mutants that no input can expose:
+
+- Mutant 9. A bank is busy from its first counted token until its window record is
+  drained. Every counted token belongs to an open group, so the ingest unit is not idle
+  then. When the group closes, the window record enters the close queue in the same
+  cycle, and the queue stays non-empty until the drain that clears the bank. The status
+  idle bit is the AND of all units, so dropping the busy term never changes it.
+- Mutant 11. The core changes its status word only in the cycle that raises its
+  request, and it raises the request only after the ring's acknowledge has fallen,
+  which follows the ring's synchronized request falling. Sampling again while the
+  synchronized request stays high therefore copies the same word. A ring reset drops
+  the acknowledge early, but it also holds the ring's synchronizers at zero for at
+  least one ring clock, so the core has settled on its next word before the ring
+  samples.
+- Mutant 18. The comparison only differs at ``prefix_size = 42``, where both arms give
+  an append count of zero. The size is 29 + 3 HCLEN and never equals 42 anyway.
+- Mutant 19. The sum registers load on every cycle instead of only after a valid
+  product. They are read only through the accumulator gates, which open on
+  ``sum_valid``, and ``sum_valid`` is set exactly in the cycle after the valid product
+  that loads them in either design.
+
+Not checked
+-----------
+
+- The arguments for mutants 9, 11, 18 and 19 are by reading, not by a formal proof. The
+  mutant check's own proofs for them stopped undecided.
+- Mutant 98 in the control draw was not analysed, and mutant 100 was not tested beyond
+  its reading. The control draw passes without them.
+- Coverage and the gate-level runs were not repeated with the tenth run. The tenth run
+  adds about 1 s to every gate-level pass.
