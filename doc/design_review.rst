@@ -25,16 +25,17 @@ or run has been done; a finding whose cover has not run is still open.
        no unread block of the previous group ends at it or starts after it.
      - bench run ``prefix_release``: groups split after windows 0, 1 and 2, groups of three to
        eight blocks, every word compared with the model
-     - open
+     - passed, bench run ``prefix_release`` (commit ``0e5ea86``)
    * - DR-2
      - A block with 286 used symbols: 285 dependent merges, 284 depth steps, a sort and 316
        run-length steps at one a cycle give O of at least 1,255 and a period of 2,676 cycles.
      - serious
      - Two-stage CB, depths and lengths two a cycle, run-length coding four lengths a cycle,
-       table write under HDR. Budget O = 455 + 2n.
+       table write under HDR. Budget O = 455 + 2n. The RTL as built is slower (code builder
+       front end about 150 + n, back end 191); the specification's cycle model has its counts.
      - cycle model in the specification; ``FIGURE group_cycles`` of bench run ``workload``
        held to 2,500 by the sign-off goal
-     - open
+     - missed: workload figure 2,906 cycles (runs/throughput.rst); pending
    * - DR-3
      - Every group split (0..0)(1..7): block 2 is ready about 250 cycles after block 1 is
        packed, against 60 budgeted. A mean over split points hid it.
@@ -42,14 +43,14 @@ or run has been done; a finding whose cover has not run is still open.
      - CB pipelining as in DR-2. The figure is the largest period after the first two groups,
        on a workload that includes the one-window first block.
      - bench run ``workload``
-     - open
+     - missed: see DR-2; the one-window first block is in the workload
    * - DR-4
      - The 72-word drain of window 7 paces slot 7, and seven more 20-cycle runs follow, about
        226 cycles against 200.
      - serious
      - Pricing runs word by word as the drain produces slot 7, one accumulator per run.
      - cycle model; bench run ``workload``
-     - open
+     - drain, pricing, split and first count request take 189 cycles in the traced workload run (plan 175); period goal still missed (DR-2)
    * - DR-5
      - With SRAM hold buffers the 16-lane design is about 51,000 cells, so "nearest 50,000"
        picks 15 lanes, whose pricing breaks the period.
@@ -57,7 +58,7 @@ or run has been done; a finding whose cover has not run is still open.
      - ``LANES`` is the value nearest 50,000 placed cells among those whose modelled period
        meets 2,500 cycles. Hold buffers are in the size estimate.
      - first synthesis count and the cycle model, recorded in the specification and runs/
-     - open
+     - done: only 16 lanes come near 2,500 in the cycle model, so ``LANES`` = 16; first synthesis 65,961 cells, corrected in the specification
    * - DR-6
      - One used distance code, or the end-of-block-only block: the two-queue method gives
        length 0, which decoders reject.
@@ -65,7 +66,7 @@ or run has been done; a finding whose cover has not run is still open.
      - Every code has at least two used symbols (symbols 0 and 1 added with weight 1).
      - bench run ``code_corners`` (one distance code, no distance code, end-of-block-only
        block), each decoded by the model's zlib check
-     - open
+     - passed, bench run ``code_corners``
    * - DR-7
      - ``rst_n`` pulsed in mid-traffic while the match engine kept sending: its next match
        pointed before the new stream.
@@ -73,7 +74,7 @@ or run has been done; a finding whose cover has not run is still open.
      - ``rst_n`` resets the whole channel. The block starts a new stream and sets a sticky
        core-reset flag in the ring domain.
      - bench run ``resets``: core reset in mid-traffic, token in the first allowed cycle
-     - open
+     - passed, bench run ``resets``
    * - DR-8
      - Capture or update during a core reset: stale status, a late snapshot overwrote
        settings in transit, a second update rewrote the shadow while pending.
@@ -81,34 +82,34 @@ or run has been done; a finding whose cover has not run is still open.
      - Status published continuously into the ring domain; capture copies it on its own edge;
        status bits for core in reset and transfer pending; the shadow is held while pending.
      - bench run ``ring``: capture and update during a core reset, two updates back to back
-     - open
+     - passed, bench run ``ring``
    * - DR-9
      - enable = 0 stopped the core at a group start, and enable = 1 then waited for a group
        start that never came.
      - serious
      - Settings apply at a group boundary, or at once when no group is open.
      - bench run ``settings``: enable off and on mid-group and while idle
-     - open
+     - passed, bench run ``settings``
    * - DR-10
      - The 15-bit limit can never act, and the trial length never exceeds 12.
      - minor
      - The specification states the bound. No 15-bit limiter is built. The 7-bit
        code-length limit is reachable.
      - bench run ``code_corners``: a code-length code that needs the 7-bit limit
-     - open
+     - passed, bench runs ``code_corners`` (7-bit limit acts) and ``count_corners`` (a 15-bit code, the longest the bound allows)
    * - DR-11
      - A ring shift in the two ring cycles after ``ring_rst_n`` rises was lost.
      - minor
      - The interface note states when each reset ends and the waits after it.
      - bench runs ``resets`` and ``ring``: accesses in the first allowed cycle
-     - open
+     - passed, bench runs ``resets`` and ``ring``
    * - DR-12
      - Group g's pricing runs after group g+1 starts, so a change applied at g+1's start
        reached g.
      - minor
      - Settings are copied per group.
      - bench run ``settings``: ``hdr_base`` and split enable changed at group boundaries
-     - open
+     - passed, bench run ``settings``
    * - DR-13
      - H0/H1 named both the histogram memories and the header settings.
      - minor
@@ -120,16 +121,16 @@ or run has been done; a finding whose cover has not run is still open.
      - minor
      - Only capture registers and subtractors sit in the channel.
      - density map of the first placed run
-     - open
+     - checked on the first placed run: the channel between P0 and P1 is nearly empty (runs/place_first.rst)
    * - DR-15
      - A full header held in flops costs 2,000 to 3,500 cells.
      - minor
      - Header words in K's spare words 143 to 255.
      - every bench run (headers are replayed from K)
-     - open
+     - passed, every bench run
    * - DR-16
      - ASAP7's only asynchronous-reset flop has no scan pins.
      - minor
      - ``tok_ready`` and ``out_valid`` come from scan flops gated by the synchronized reset.
      - scan shift simulation through every chain
-     - open
+     - open: scan shift simulation not yet run on the final netlist
