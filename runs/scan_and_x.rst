@@ -1,0 +1,129 @@
+Scan shift and four-state checks
+================================
+
+Two checks of our own run beside sign-off: a shift through every scan chain of the placed
+database (``make scan-check``) and a four-state simulation after reset (``make four-state``).
+Each has a damaged input that must fail (``make scan-check-bad``, ``make four-state-bad``).
+Both simulate in Icarus with cell models that Yosys writes from the kit's slow-corner Liberty,
+read in place, and with our own model of the ICG cells, which the Liberty reader leaves out.
+The macros use the behavioural models in ``rtl/macro_models``, whose memories start unknown.
+
+The runs below used ``build/flow/5_3_place.odb`` and ``build/flow/1_synth.v`` as built before
+commit ``4d099fe``. Both files predate the working-tree edits of ``henc_cost.sv`` and
+``henc_split.sv``. We ran the four targets with ``make -o`` on those files so that the flow
+was not rebuilt, each on one thread.
+
+Scan shift
+----------
+
+OpenROAD writes the netlist from the database without the tap and filler cells. A script walks
+each chain back from ``scan_out[i]`` to ``scan_in[i]`` through buffers, inverters and SDFH
+flops, and counts its flops and inversions. A chain that does not reach its scan input, or a
+scan flop on no chain, fails. The testbench then shifts with ``scan_en`` and ``scan_mode`` at 1
+and both resets released. ``clk`` runs at 10 ns and ``ring_clk`` at 13 ns, so a flop on the
+wrong clock breaks its chain. The first 96 bits into each chain are random. After the chain's
+length in shifts, each must appear at ``scan_out``, inverted when the count of inversions is odd.
+The bits that follow are zero, which keeps activity low: the simulation took 138 s with every
+bit random and 51 s with this pattern.
+
+::
+
+  CHAIN 7: 768 flops, 768 inversions, traced
+  CHAIN 15: 325 flops, 325 inversions, traced
+  PASS chain 0: 767 flops,     inverting, 96 bits after 767 shifts
+  PASS chain 2: 768 flops, not inverting, 96 bits after 768 shifts
+  PASS chain 15: 325 flops,     inverting, 96 bits after 325 shifts
+  SCAN SHIFT PASS 16 chains
+  SCAN CHECK PASS build/flow/5_3_place.odb
+
+All 11,836 scan flops are on the 16 chains, and each chain has only the inversions of its flops.
+The damaged copy leaves open the scan input of the middle flop of chain 7. Both the trace and
+the shift catch it, and only on chain 7::
+
+  CUT chain 7: SI of \dr_data[108]$_DFF_P_ left open, flop 385 of 768 back from scan_out[7]
+  FAIL chain 7: pin SI of \dr_data[108]$_DFF_P_ is open or tied, 385 flops back from scan_out[7]
+  FAIL 383 of 11836 scan flops are on no chain
+  FAIL chain 7: scan_out[7] is x at shift 385, expected 1 from shift 0
+  SCAN SHIFT FAIL 1 of 16 chains
+
+Four-state simulation
+---------------------
+
+Icarus 13 (``-g2012``) does not compile the RTL. It stops first at the unpacked array parameter
+``localparam int ORDER [19] = '{...}`` in ``henc_hdr.sv``, line 187 ("sorry: unpacked array
+parameters are not supported yet"). With that line rewritten in a scratch copy of the current
+RTL, 59 elaboration errors remain. Most are a loop variable that indexes a multi-dimensional
+packed array followed by a further select, such as ``count[lane][11:8]`` in an ``always_comb``
+loop (``henc_cb_intake.sv``, line 107: "A reference to a net or variable ('lane') is not
+allowed in a constant expression"). Assignments of a ternary to an enum (``henc_pack.sv``, line
+99; ``henc_cb_tally.sv``, line 690) want a cast, and ``henc_hdr_code.sv``, line 40 gives a
+zero-width concatenation. The script therefore tries the RTL, prints the first error and
+simulates ``build/flow/1_synth.v`` with the cell models.
+
+Both resets are held for four cycles of their clocks. From the cycle after each reset ends,
+every falling edge checks ``tok_ready``, ``out_valid``, ``out_last``, ``out_keep`` and ``ring_out``
+for X or Z, and ``out_data`` too while ``out_valid`` is high. During the core reset
+``tok_ready`` and ``out_valid`` must be 0. The first token is offered in the first cycle after the
+core reset ends. The stream has 48 tokens (literals, and matches with extra bits), with
+``out_ready`` low a quarter of the time. One ring capture and 159 shifts run meanwhile. The run
+takes about one minute::
+
+  FOUR STATE: Icarus does not compile the RTL: rtl/henc_hdr.sv:187: sorry: unpacked array parameters are not supported yet.
+  FOUR STATE: simulating build/flow/1_synth.v
+  FAIL out_last: unknown or wrong in 701 checks, first at 7770 ps, last at 784770 ps
+  FAIL out_keep: unknown or wrong in 701 checks, first at 7770 ps, last at 784770 ps
+  FAIL out_data with out_valid: unknown or wrong in 1 checks, first at 795870 ps, last at 795870 ps
+  CHECKED 1616 core cycles, 174 ring cycles, 4 core reset cycles; 48 tokens, 7 words
+  FOUR STATE FAIL 3 checks
+
+The check fails on the design. ``tok_ready``, ``out_valid`` and ``ring_out`` stay known throughout,
+and both handshakes are 0 during the reset.
+
+- ``out_last`` and ``out_keep`` are unknown from the first cycle after the reset until the first
+  word. ``henc_pack_output`` resets ``head_last_q`` and ``head_keep_q``, but loads them on every
+  cycle without a word, because ``head_load`` is high while the head is empty. They then take
+  ``emit_last`` and ``emit_keep`` from ``henc_pack``, which depend on ``s5_kind_q`` and
+  ``s5_count_q``, and those are not reset. In the RTL ``out_last`` is X in the same way, while
+  ``out_keep`` reads ``8'hff`` there only because an ``if`` on an unknown condition takes its
+  else branch. Loading the two flags only with a word, or resetting ``s5_kind_q``, would
+  remove both.
+- One word of the first block carries X in its data (``bc99XadXX96660df``). We traced it to the
+  header: ``henc_hdr`` writes code-table word 147 as ``0030XadXX96660df``. Its ``carry_code_q``
+  in ``henc_hdr_code`` goes unknown at 766 ns. It takes a code-length code from ``codes`` of
+  ``henc_small_builder`` for a length whose code is 5 bits long. We have not settled whether
+  the RTL reads state that was never written, which would corrupt a header after power-up, or
+  whether this is X pessimism of the gate-level netlist. A bench run of the RTL with random
+  initial values (Verilator ``--x-initial unique``, ``+verilator+rand+reset+2``) against the
+  reference model would tell.
+
+In the damaged copy, the port ``tok_ready`` is driven X, while the logic inside keeps the
+original net. It fails on that output::
+
+  FAIL tok_ready: unknown or wrong in 3008 checks, first at 6660 ps, last at 3344430 ps
+  FAIL tok_ready 0 in the core reset: unknown or wrong in 4 checks, first at 1110 ps, last at 4440 ps
+  FOUR STATE FAIL 6 checks
+
+Results
+-------
+
+=======================  ======================  ========  ===================================
+target                   input                   time      result
+=======================  ======================  ========  ===================================
+``scan-check``           ``5_3_place.odb``       1 m 34 s  pass, 16 chains, 96 bits each
+``scan-check-bad``       chain 7 cut             1 m 43 s  fails on chain 7 only, as required
+``four-state``           ``1_synth.v``           1 m 03 s  fails: ``out_last``, ``out_keep``,
+                                                           one ``out_data`` word
+``four-state-bad``       ``tok_ready`` driven X  1 m 30 s  fails on ``tok_ready``, as required
+=======================  ======================  ========  ===================================
+
+Not checked
+-----------
+
+- The shift is a zero-delay simulation, so shift timing (hold between flops, the clock tree) is
+  left to sign-off's shift mode. The placed database has no clock tree yet. The script takes
+  any later database as its argument.
+- Capture mode, the reset bypass in ``scan_mode`` with a reset asserted, and fault coverage are
+  not simulated. The four reset synchronizer flops are not on a chain.
+- The four-state run is on the synthesized netlist, not the RTL, and on one short stream with
+  the default settings. Both resets start together, and no reset is applied in mid-traffic.
+- No ring update is made. ``ring_out`` is checked through one capture and a full read.
