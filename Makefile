@@ -26,7 +26,8 @@ CONSTRAINTS := constraints/herse_henc_clocks.tcl constraints/herse_henc_common.t
 # sections, its input checkpoint and the tools. The key file is rewritten only
 # when that content changes, so a stage reruns only then.
 
-.PHONY: all synth floorplan scan pdn place stitch repair image check-floorplan \
+.PHONY: all synth floorplan scan pdn place stitch repair cts global_route route final gds lef lib netlist spef sdc views \
+	check-manufacturing check-manufacturing-bad check-targets signoff image check-floorplan \
 	check-floorplan-bad early ci-flow ci-model ci-bench ci clean FORCE
 
 all: repair
@@ -107,6 +108,120 @@ $(FLOW)/5_3_place.odb: $(KEYS)/repair.key
 
 repair: $(FLOW)/5_3_place.odb
 
+# CLOCK TREE
+$(KEYS)/cts.key: $(FLOW)/5_3_place.odb FORCE
+	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,REPAIR,CLOCK TREE" flow/cts.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
+
+$(FLOW)/6_1_cts.odb: $(KEYS)/cts.key
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
+	cat $(FLOW)/reports/cts.txt $(FLOW)/reports/cts_tree.txt
+
+cts: $(FLOW)/6_1_cts.odb
+
+# GLOBAL ROUTE
+$(KEYS)/grt.key: $(FLOW)/6_1_cts.odb FORCE
+	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,REPAIR,CLOCK TREE,ROUTING" flow/global_route.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
+
+$(FLOW)/6_2_grt.odb: $(KEYS)/grt.key
+	$(OPENROAD) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
+	grep -h -A3 "Final congestion report" $(LOGS)/global_route.log | tail -2
+	cat $(FLOW)/reports/global_route.txt
+
+global_route: $(FLOW)/6_2_grt.odb
+
+# DETAILED ROUTE
+$(KEYS)/route.key: $(FLOW)/6_2_grt.odb FORCE
+	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,CLOCK TREE,ROUTING" flow/route.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
+
+$(FLOW)/6_2_route.odb: $(KEYS)/route.key
+	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
+	grep -h "Total number of violations" $(LOGS)/route.log | tail -1
+
+route: $(FLOW)/6_2_route.odb
+
+# FILL AND EXTRACTION
+$(KEYS)/fill.key: $(FLOW)/6_2_route.odb FORCE
+	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,CLOCK TREE,ROUTING" flow/fill.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
+
+$(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.spef &: $(KEYS)/fill.key
+	$(OPENROAD) flow/fill.tcl > $(LOGS)/fill.log 2>&1 || (tail -20 $(LOGS)/fill.log; exit 1)
+	cat $(FLOW)/reports/final.txt
+
+final: $(FLOW)/6_final.odb
+
+# HAND-OFF VIEWS
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+KIT_LEFS := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram7_2048x39 fakeregfile_128x64 fakeram7_256x256 fakeram_256x128 fakeram_256x64,$(KIT_LEF_DIR)/$(macro).lef)
+
+# The fakeregfile has no layout in the kit, so its cell may stay empty.
+$(FLOW)/6_final.gds: $(FLOW)/6_final.def scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py $< $@ --top herse_henc --allow-empty "fake.*" \
+		--lef $(KIT_LEFS) \
+		> $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+	tail -1 $(LOGS)/gds.log
+
+VIEWS := $(FLOW)/views
+VIEW_SOURCES := flow/views.tcl flow/settings.tcl $(FLOW)/6_final.odb
+
+$(VIEWS)/herse_henc.v: $(VIEW_SOURCES)
+	VIEW=netlist $(OPENROAD) flow/views.tcl > $(LOGS)/view_netlist.log 2>&1 || (tail -20 $(LOGS)/view_netlist.log; exit 1)
+
+$(VIEWS)/herse_henc_%.sdc: $(VIEW_SOURCES) $(CONSTRAINTS) $(FLOW)/6_final.spef
+	VIEW=sdc_$* $(OPENROAD) flow/views.tcl > $(LOGS)/view_sdc_$*.log 2>&1 || (tail -20 $(LOGS)/view_sdc_$*.log; exit 1)
+
+$(VIEWS)/herse_henc_%.lib: $(VIEW_SOURCES) $(CONSTRAINTS) $(FLOW)/6_final.spef
+	VIEW=lib_$* $(OPENROAD) flow/views.tcl > $(LOGS)/view_lib_$*.log 2>&1 || (tail -20 $(LOGS)/view_lib_$*.log; exit 1)
+
+$(VIEWS)/herse_henc.lef: $(VIEW_SOURCES) flow/abstract.tcl
+	VIEW=lef $(OPENROAD) flow/views.tcl > $(LOGS)/view_lef.log 2>&1 || (tail -20 $(LOGS)/view_lef.log; exit 1)
+	grep -h "^ABSTRACT" $(LOGS)/view_lef.log
+
+gds: $(FLOW)/6_final.gds
+lef: $(VIEWS)/herse_henc.lef
+lib: $(VIEWS)/herse_henc_ss.lib $(VIEWS)/herse_henc_tt.lib $(VIEWS)/herse_henc_ff.lib
+netlist: $(VIEWS)/herse_henc.v
+spef: $(FLOW)/6_final.spef
+sdc: $(VIEWS)/herse_henc_func.sdc $(VIEWS)/herse_henc_shift.sdc
+views: gds lef lib netlist spef sdc
+
+# MANUFACTURABILITY AND TARGETS
+$(FLOW)/reports/manufacturing.txt: $(FLOW)/6_final.odb scripts/check_manufacturing.py
+	$(OPENROAD_PYTHON) scripts/check_manufacturing.py $< --report $@
+
+check-manufacturing: $(FLOW)/reports/manufacturing.txt
+
+# A damaged copy must fail, with each of the three counts above the clean
+# database's.
+check-manufacturing-bad: $(FLOW)/6_final.odb | $(LOGS)
+	mkdir -p $(FLOW)/tests
+	-$(OPENROAD_PYTHON) scripts/check_manufacturing.py $< --report $(FLOW)/tests/manufacturing_clean.txt > /dev/null 2>&1
+	$(OPENROAD_PYTHON) tests/cases/damage_manufacturing.py $< $(FLOW)/tests/damaged.odb
+	! $(OPENROAD_PYTHON) scripts/check_manufacturing.py $(FLOW)/tests/damaged.odb \
+		--report $(FLOW)/tests/manufacturing_damaged.txt > $(LOGS)/check_manufacturing_bad.log 2>&1
+	for count in TRUNK RESERVED PADDING; do \
+		clean=$$(awk -v name=$$count '$$1 == name {print $$2}' $(FLOW)/tests/manufacturing_clean.txt); \
+		damaged=$$(awk -v name=$$count '$$1 == name {print $$2}' $(FLOW)/tests/manufacturing_damaged.txt); \
+		[ -n "$$clean" ] && [ -n "$$damaged" ] && [ "$$damaged" -gt "$$clean" ] || { echo "not detected: $$count ($$clean clean, $$damaged damaged)"; exit 1; }; \
+		echo "$$count $$clean clean, $$damaged damaged"; \
+	done
+
+check-targets: $(FLOW)/6_final.odb
+	$(OPENROAD_PYTHON) scripts/check_targets.py $<
+
+# ROUTED PICTURE
+doc/images/routed.png: $(FLOW)/6_final.def scripts/routed_image.py
+	mkdir -p doc/images
+	$(PYTHON_EXE) scripts/routed_image.py $< $@ --lef $(KIT_LEFS)
+
+# SIGN-OFF
+# From a clean checkout: every stage to GDS, the views, the project's own
+# checks, then the sign-off command.
+signoff:
+	$(MAKE) final
+	$(MAKE) views check-manufacturing check-manufacturing-bad check-targets check-floorplan scan-check
+	signoff run signoff/herse_henc.toml --out build/signoff/herse_henc
+
 # PICTURE
 doc/images/placed.png: $(FLOW)/5_3_place.odb
 	mkdir -p doc/images
@@ -147,3 +262,32 @@ clean:
 	rm -rf $(FLOW)
 
 FORCE:
+
+# SCAN SHIFT CHECK
+# A random pattern shifts through every chain of the placed database. The
+# damaged copy has chain 7 cut in the middle and must fail on that chain alone.
+.PHONY: scan-check scan-check-bad
+
+scan-check: $(FLOW)/5_3_place.odb
+	bash scripts/scan_shift.sh $<
+
+scan-check-bad: $(FLOW)/5_3_place.odb
+	mkdir -p build/scan
+	! bash scripts/scan_shift.sh --cut 7 $< > build/scan/cut_7.log 2>&1
+	grep -q "^FAIL chain 7: pin SI of .* is open" build/scan/cut_7.log
+	grep -q "^FAIL chain 7: scan_out\[7\] is" build/scan/cut_7.log
+	grep -q "^SCAN SHIFT FAIL 1 of 16 chains" build/scan/cut_7.log
+	grep -E "^(CUT|FAIL|SCAN)" build/scan/cut_7.log
+
+# Four-state simulation after reset, on the RTL where Icarus compiles it and
+# else on the synthesized netlist. The damaged copy drives tok_ready X.
+.PHONY: four-state four-state-bad
+
+four-state: $(FLOW)/1_synth.v
+	bash scripts/four_state.sh $<
+
+four-state-bad: $(FLOW)/1_synth.v
+	mkdir -p build/four_state
+	! bash scripts/four_state.sh --x-output tok_ready $< > build/four_state/x_tok_ready.log 2>&1
+	grep -q "^FAIL tok_ready: unknown" build/four_state/x_tok_ready.log
+	grep -E "^(FAIL|FOUR STATE)" build/four_state/x_tok_ready.log

@@ -121,7 +121,25 @@ set wns_target_ps -55
 # spacing; the clock tree stage applies them.
 set clock_trunk_layers {M5 M6}
 set clock_trunk_spacing 2
+# Landing metal of the via stacks at the M1 pins, not trunk wire
+set clock_pin_access_um 0.5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_wire_layer M5
+# Clock-pin slew is held at the slow corner to the typical corner's limit.
+set clock_slew_max_ps 60
+set port_skew_max_ps 30
+set port_budget_ports {tok_* out_* ring_in ring_out ring_shift ring_capture ring_update scan_in* scan_out*}
 
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
+# Share of each layer's tracks that global routing leaves to the detailed router
+set routing_adjustment 0.25
+set congestion_iterations 50
+set route_threads 8
+# Plain fillers only: decap cells carry M1 that can break spacing to routed wires.
+set fill_cells {}
+foreach tag $vt_tags {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}

@@ -33,9 +33,12 @@ def main():
     arguments = parser.parse_intermixed_args()
 
     files = list(arguments.files)
+    texts = list(arguments.text)
     if arguments.design:
-        files.append(arguments.design)
-        files.extend(json.load(open(arguments.design))["files"])
+        # Only the top and the RTL file list count; bench runs do not change synthesis.
+        design = json.load(open(arguments.design))
+        texts.append(json.dumps({"top": design["top"], "files": design["files"]}))
+        files.extend(design["files"])
 
     digest = hashlib.sha256()
     lines = []
@@ -46,7 +49,7 @@ def main():
     sections = [name.strip() for name in arguments.sections.split(",") if name.strip()]
     if sections:
         lines.append(hashlib.sha256(settings_sections(arguments.settings, sections).encode()).hexdigest() + "  settings " + " ".join(sections))
-    for text in arguments.text:
+    for text in texts:
         lines.append(hashlib.sha256(text.encode()).hexdigest() + "  text")
     key = "\n".join(lines) + "\n"
 

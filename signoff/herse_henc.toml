@@ -1,5 +1,7 @@
 include = "signoff/herse_henc.limits.toml"
 design = "design.json"
+# DRC, LVS and gate simulation of 80,000 cells take several times the default time-outs.
+patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -47,12 +49,6 @@ model = ["rtl/macro_models/fakeram_256x64.sv"]
 
 # CROSSINGS
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift mode both resets are held released and scan_mode routes them past the synchronizers"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
@@ -60,12 +56,12 @@ reason = "asynchronous assertion, release through the two-flop reset synchronize
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_serial.settings_request", "u_ring.u_serial.status_acknowledge", "u_ring.u_core.restart", "u_ring.u_core.settings_acknowledge", "u_ring.u_core.status_request"]
+from = ["u_ring.restart", "u_ring.settings_acknowledge", "u_ring.settings_request", "u_ring.status_acknowledge", "u_ring.status_request", "u_ring.u_serial.u_sync.sync_out[1]"]
 reason = "request, acknowledge and restart levels of the ring handshakes"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.u_serial.settings_shadow", "u_ring.u_core.status_word"]
+from = ["u_ring.settings_shadow", "u_ring.status_word"]
 reason = "settings and status words are held while their request is pending and taken under the synchronized request"
 
 # SCAN

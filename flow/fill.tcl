@@ -1,0 +1,19 @@
+source flow/load.tcl
+source flow/clock_nets.tcl
+read_checkpoint $build_dir/6_2_route.odb
+read_flow_constraints 1
+
+# FILL
+# Every free site of every row gets a filler; the taps stay where they are.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+write_db $build_dir/6_3_fill.odb
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+
+# EXTRACTED TIMING
+# Extraction drops the router's patches, so it comes after the database is written.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+report_stage final

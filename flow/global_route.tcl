@@ -1,0 +1,44 @@
+source flow/load.tcl
+source flow/clock_nets.tcl
+read_checkpoint $build_dir/6_1_cts.odb
+read_flow_constraints 1
+set_flow_dont_use
+puts "PADDING [apply_padding] masters"
+
+# LAYERS
+# Signals on M2 to M7 and the supply on M8 and M9. The clock layer range
+# binds only clock nets that drive more than register clock pins, that is
+# the trunk nets of the tree stage.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_routing_layers -clock [join $clock_trunk_layers -]
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+# GLOBAL ROUTE
+# Any overflow left after the congestion iterations stops the stage.
+global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route_before_repair
+
+# REPAIR
+# Slew, capacitance and timing against the routed estimates; moved cells
+# are routed again incrementally.
+global_route -start_incremental
+repair_design -max_utilization $repair_max_utilization
+repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# ANTENNAS
+# The technology LEF carries no antenna rules, so the check is expected to
+# find nothing; any finding stops the stage.
+if {[check_antennas -report_file $build_dir/reports/antenna_grt.txt]} {
+  error "antenna violations after global routing"
+}
+
+report_stage global_route
+write_guides $build_dir/6_2_route.guide
+write_db $build_dir/6_2_grt.odb
