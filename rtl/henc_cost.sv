@@ -150,8 +150,10 @@ module henc_cost
 
   // LENGTH STAGE
   logic       length_valid;
+  logic       length_end;                 // window's last slice, priced or empty
   logic [2:0] length_run;
   logic       length_load;                // first word of the run
+  logic       length_final;               // last word of the run
   logic       length_clk;
 
   henc_clock_gate u_length_gate (
@@ -164,25 +166,30 @@ module henc_cost
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       length_valid <= 1'b0;
+      length_end <= 1'b0;
     end else begin
       length_valid <= price;
+      length_end <= take & rw_last;
     end
   end
 
   always_ff @(posedge length_clk) begin
     length_run <= rw_run;
     length_load <= (rw_word == 5'(WORD_DIST_HIGH)) & (slice == '0);
+    length_final <= (rw_word == 5'd17) & last_slice;
   end
 
   // PRODUCT STAGE
   logic        product_valid;
+  logic        product_end;
   logic [2:0]  product_run;
   logic        product_load;
+  logic        product_final;
   logic        product_clk;
   logic [LANES-1:0] lane_nonzero;
   logic [14:0] lane_product [LANES];
+  logic [4:0]  used_count;
   logic [4:0]  used_symbols;
-  logic [11:0] header_term;
 
   henc_clock_gate u_product_gate (
     .clk         (clk),
@@ -203,45 +210,98 @@ module henc_cost
   end
 
   always_comb begin
-    used_symbols = '0;
+    used_count = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      used_symbols = used_symbols + 5'(lane_nonzero[lane]);
+      used_count = used_count + 5'(lane_nonzero[lane]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       product_valid <= 1'b0;
+      product_end <= 1'b0;
     end else begin
       product_valid <= length_valid;
+      product_end <= length_end;
     end
   end
 
   always_ff @(posedge product_clk) begin
     product_run <= length_run;
     product_load <= length_load;
+    product_final <= length_final;
+    used_symbols <= used_count;
+  end
+
+  // PARTIAL SUM STAGE
+  // One word of a run weighs at most 2,049 x 11 plus 16 header terms, below 2^15,
+  // and so does every partial sum of it.
+  localparam int GROUPS = (LANES + 3) / 4;
+
+  logic        partial_valid;
+  logic        partial_end;
+  logic [2:0]  partial_run;
+  logic        partial_load;
+  logic        partial_final;
+  logic        partial_clk;
+  logic [14:0] group_sum [GROUPS];
+  logic [14:0] partial_sum [GROUPS];
+  logic [11:0] header_term;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    always_comb begin
+      group_sum[group] = '0;
+      for (int lane = 4 * group; lane < 4 * group + 4 && lane < LANES; lane++) begin
+        group_sum[group] = group_sum[group] + lane_product[lane];
+      end
+    end
+  end
+
+  henc_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      partial_valid <= 1'b0;
+      partial_end <= 1'b0;
+    end else begin
+      partial_valid <= product_valid;
+      partial_end <= product_end;
+    end
+  end
+
+  always_ff @(posedge partial_clk) begin
+    partial_run <= product_run;
+    partial_load <= product_load;
+    partial_final <= product_final;
+    partial_sum <= group_sum;
     header_term <= {4'h0, record.hdr_per_symbol} * {7'h00, used_symbols};
   end
 
   // SUM STAGE
-  // One word of a run weighs at most 2,049 x 11 plus 16 header terms, below 2^15.
   logic        sum_valid;
+  logic        sum_end;
   logic [2:0]  sum_run;
   logic        sum_load;
+  logic        sum_final;
   logic [14:0] sum_value;
-  logic [14:0] lane_total;
+  logic [14:0] word_total;
   logic        sum_clk;
 
   always_comb begin
-    lane_total = 15'(header_term);
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_total = lane_total + lane_product[lane];
+    word_total = 15'(header_term);
+    for (int group = 0; group < GROUPS; group++) begin
+      word_total = word_total + partial_sum[group];
     end
   end
 
   henc_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (product_valid),
+    .enable      (partial_valid),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
@@ -249,15 +309,18 @@ module henc_cost
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sum_valid <= 1'b0;
+      sum_end <= 1'b0;
     end else begin
-      sum_valid <= product_valid;
+      sum_valid <= partial_valid;
+      sum_end <= partial_end;
     end
   end
 
   always_ff @(posedge sum_clk) begin
-    sum_run <= product_run;
-    sum_load <= product_load;
-    sum_value <= lane_total;
+    sum_run <= partial_run;
+    sum_load <= partial_load;
+    sum_final <= partial_final;
+    sum_value <= word_total;
   end
 
   // RUN ACCUMULATORS
@@ -268,7 +331,8 @@ module henc_cost
   assign accumulator_next = sum_load ? 17'(sum_value) : accumulator[sum_run] + 17'(sum_value);
 
   for (genvar run = 0; run < RUNS; run++) begin : g_accumulator
-    logic accumulator_clk;
+    logic        accumulator_clk;
+    logic [16:0] accumulator_held;
 
     henc_clock_gate u_accumulator_gate (
       .clk         (clk),
@@ -276,8 +340,6 @@ module henc_cost
       .test_enable (scan_en),
       .gated_clk   (accumulator_clk)
     );
-
-    logic [16:0] accumulator_held;
 
     always_ff @(posedge accumulator_clk) begin
       accumulator_held <= accumulator_next;
@@ -287,52 +349,50 @@ module henc_cost
   end
 
   // COST OUTPUT
-  logic       emit_active;
-  logic [3:0] emit_index;
-  logic       emit_start;
-  logic       emit_run;
-
-  assign emit_start = closing & ~emit_active & ~length_valid & ~product_valid & ~sum_valid & ~cs_window_done;
-  assign emit_run = ~record.empty & (emit_index <= {1'b0, record.window});
+  // A run's cost goes out as soon as its last word is added, so the costs
+  // follow the last drained word by the pipeline depth only.
+  logic       emit_valid;
+  logic       emit_end;
+  logic [2:0] emit_run;
+  logic       done_pending;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      emit_valid <= 1'b0;
+      emit_end <= 1'b0;
+      done_pending <= 1'b0;
+      cs_valid <= 1'b0;
+      cs_window_done <= 1'b0;
       closing <= 1'b0;
-      emit_active <= 1'b0;
-      emit_index <= '0;
-      cs_valid <= 1'b0;
-      cs_window_done <= 1'b0;
     end else begin
-      cs_valid <= 1'b0;
-      cs_window_done <= 1'b0;
+      emit_valid <= sum_valid & sum_final;
+      emit_end <= sum_end;
+      cs_valid <= emit_valid;
+      done_pending <= emit_end;
+      cs_window_done <= done_pending;
       if (take && rw_last) begin
         closing <= 1'b1;
+      end else if (done_pending) begin
+        closing <= 1'b0;
       end
-      if (emit_active) begin
-        if (emit_run) begin
-          cs_valid <= 1'b1;
-          emit_index <= emit_index + 1'b1;
-        end else begin
-          cs_window_done <= 1'b1;
-          emit_active <= 1'b0;
-          closing <= 1'b0;
-        end
-      end else if (emit_start) begin
-        emit_active <= 1'b1;
-        emit_index <= '0;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      emit_run <= sum_run;
     end
   end
 
   // Loaded every cycle, read only with cs_valid
   always_ff @(posedge clk) begin
-    cs_start <= emit_index[2:0];
-    cs_cost <= 20'(accumulator[emit_index[2:0]]) + 20'(record.hdr_base);
+    cs_start <= emit_run;
+    cs_cost <= {2'b00, 18'(accumulator[emit_run]) + 18'(record.hdr_base)};
   end
 
   assign cs_end = record.window;
   assign cs_record = record;
 
-  assign idle = ~closing & ~length_valid & ~product_valid & ~sum_valid & ~cs_valid & ~cs_window_done;
+  assign idle = ~closing & ~length_valid & ~product_valid & ~partial_valid & ~sum_valid & ~emit_valid & ~done_pending & ~cs_valid & ~cs_window_done;
 
 endmodule

@@ -75,25 +75,33 @@ module henc_split
   end
 
   // GROUP STATE
+  // The window that closes a group is taken into the block list search in the
+  // cycle it is recorded, through the group_* bypass below.
   logic [3:0] windows;                    // windows of the open group
   logic [8:0] last_tokens;                // tokens of the latest window
   logic       group_pending;
   logic       group_stream_end;
   logic       group_tbank;
   logic       group_split;
-  logic       trace_active;
-  logic       trace_finish;
-  logic       list_ready;               // block list known this cycle
-  logic [7:0] list_mask;
-  logic [2:0] trace_end;
-  logic [7:0] trace_mask;
-  logic [2:0] trace_next_end;
-  logic [7:0] trace_next_mask;
-  logic       emit_valid;
+  logic       window_taken;
+  logic       group_closing;
+  logic [3:0] group_windows;
+  logic [8:0] group_tokens;
+  logic       group_split_now;
+  logic       group_stream_end_now;
+  logic       group_tbank_now;
+
+  assign window_taken = done_valid & ~done_record.empty;
+  assign group_closing = done_valid & (done_record.group_end | done_record.empty);
+  assign group_windows = window_taken ? ({1'b0, done_record.window} + 4'd1) : windows;
+  assign group_tokens = window_taken ? done_record.tokens : last_tokens;
+  assign group_split_now = group_closing ? done_record.split_enable : group_split;
+  assign group_stream_end_now = group_closing ? done_record.stream_end : group_stream_end;
+  assign group_tbank_now = group_closing ? done_record.tbank : group_tbank;
 
   for (genvar window = 0; window < WINDOWS; window++) begin : g_best
     always_ff @(posedge clk) begin
-      if (done_valid && !done_record.empty && done_record.window == 3'(window)) begin
+      if (window_taken && done_record.window == 3'(window)) begin
         best[window] <= running_best;
         choice[window] <= running_start;
       end
@@ -101,36 +109,30 @@ module henc_split
   end
 
   always_ff @(posedge clk) begin
-    if (done_valid && !done_record.empty) begin
+    if (window_taken) begin
       last_tokens <= done_record.tokens;
     end
-    if (done_valid && (done_record.group_end || done_record.empty)) begin
+    if (group_closing) begin
       group_stream_end <= done_record.stream_end;
       group_tbank <= done_record.tbank;
       group_split <= done_record.split_enable;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      windows <= '0;
-      group_pending <= 1'b0;
-    end else begin
-      if (list_ready) begin
-        windows <= '0;
-        group_pending <= 1'b0;
-      end
-      if (done_valid && !done_record.empty) begin
-        windows <= {1'b0, done_record.window} + 4'd1;
-      end
-      if (done_valid && (done_record.group_end || done_record.empty)) begin
-        group_pending <= 1'b1;
-      end
-    end
-  end
-
   // BACKTRACK
   // Two steps a cycle from the group's last window towards window 0.
+  logic       trace_active;
+  logic       trace_finish;
+  logic       trace_start;
+  logic       trace_needed;
+  logic [2:0] trace_end;
+  logic [7:0] trace_mask;
+  logic [2:0] trace_next_end;
+  logic [7:0] trace_next_mask;
+  logic       list_ready;                 // block list known this cycle
+  logic [7:0] list_mask;
+  logic       emit_valid;
+
   always_comb begin
     trace_next_end = trace_end;
     trace_next_mask = trace_mask;
@@ -147,16 +149,13 @@ module henc_split
     end
   end
 
-  logic       trace_start;
-  logic [2:0] group_last_window;
-
-  assign group_last_window = 3'(windows - 4'd1);
-  assign trace_start = group_pending & ~trace_active & ~emit_valid;
+  assign trace_start = (group_pending | group_closing) & ~trace_active & ~emit_valid;
+  assign trace_needed = (group_windows != 4'd0) & group_split_now;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       trace_active <= 1'b0;
-    end else if (trace_start && windows != 4'd0 && group_split) begin
+    end else if (trace_start && trace_needed) begin
       trace_active <= 1'b1;
     end else if (trace_active && trace_finish) begin
       trace_active <= 1'b0;
@@ -165,11 +164,41 @@ module henc_split
 
   always_ff @(posedge clk) begin
     if (trace_start) begin
-      trace_end <= group_last_window;
+      trace_end <= 3'(group_windows - 4'd1);
       trace_mask <= '0;
     end else if (trace_active) begin
       trace_end <= trace_next_end;
       trace_mask <= trace_next_mask;
+    end
+  end
+
+  // Without split, or for an empty group, the list is known at once
+  always_comb begin
+    list_ready = 1'b0;
+    list_mask = '0;
+    if (trace_start && !trace_needed) begin
+      list_ready = 1'b1;
+      if (group_windows != 4'd0) begin
+        list_mask[3'(group_windows - 4'd1)] = 1'b1;
+      end
+    end else if (trace_active && trace_finish) begin
+      list_ready = 1'b1;
+      list_mask = trace_next_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      windows <= '0;
+      group_pending <= 1'b0;
+    end else if (list_ready) begin
+      windows <= '0;
+      group_pending <= 1'b0;
+    end else begin
+      windows <= group_windows;
+      if (group_closing) begin
+        group_pending <= 1'b1;
+      end
     end
   end
 
@@ -182,21 +211,6 @@ module henc_split
   logic       emit_tbank;
   logic [2:0] block_end;
   logic       block_last;
-
-  // Without split, or for an empty group, the list is known at once
-  always_comb begin
-    list_ready = 1'b0;
-    list_mask = '0;
-    if (trace_start && !(windows != 4'd0 && group_split)) begin
-      list_ready = 1'b1;
-      if (windows != 4'd0) begin
-        list_mask[group_last_window] = 1'b1;
-      end
-    end else if (trace_active && trace_finish) begin
-      list_ready = 1'b1;
-      list_mask = trace_next_mask;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -217,10 +231,10 @@ module henc_split
       sp_block_ends <= list_mask;
       emit_mask <= list_mask;
       emit_start <= '0;
-      emit_empty <= (windows == 4'd0);
-      emit_tokens <= last_tokens;
-      emit_stream_end <= group_stream_end;
-      emit_tbank <= group_tbank;
+      emit_empty <= (group_windows == 4'd0);
+      emit_tokens <= group_tokens;
+      emit_stream_end <= group_stream_end_now;
+      emit_tbank <= group_tbank_now;
     end else if (blk_valid && blk_ready) begin
       emit_mask[block_end] <= 1'b0;
       emit_start <= block_end + 3'd1;
