@@ -29,11 +29,13 @@ module henc_pack_output (
   logic [7:0]  skid_keep_q;
   logic        pop;
   logic        head_load;
+  logic        head_word;
   logic        skid_load;
 
   // The packer pipeline only pushes while the skid entry is free
   assign pop = head_valid_q && out_ready;
   assign head_load = !head_valid_q || pop;
+  assign head_word = head_load && (skid_valid_q || push);
   assign skid_load = push && !head_load;
 
   // VALID FLAGS
@@ -58,12 +60,13 @@ module henc_pack_output (
     end
   end
 
-  // Last and keep are reset so that the port shows no unknown control
+  // Last and keep are reset and load only with a word, so the port shows no
+  // unknown control while the packer's unreset stages are idle
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head_last_q <= 1'b0;
       head_keep_q <= 8'h00;
-    end else if (head_load) begin
+    end else if (head_word) begin
       head_last_q <= skid_valid_q ? skid_last_q : push_last;
       head_keep_q <= skid_valid_q ? skid_keep_q : push_keep;
     end
