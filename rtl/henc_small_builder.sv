@@ -406,8 +406,9 @@ module henc_small_builder #(
         next_code[d] <= next_code[d] + LIMIT'(emit_length[0] == LENGTH_BITS'(d)) + LIMIT'(emit_length[1] == LENGTH_BITS'(d));
       end
     end
+    // Every entry, so no value from before power-up meets the load and increment logic
     if (phase == PHASE_BUILD && !primed) begin
-      next_code[1] <= '0;
+      next_code <= '0;
     end
   end
 
