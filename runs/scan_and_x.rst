@@ -8,10 +8,11 @@ Both simulate in Icarus with cell models that Yosys writes from the kit's slow-c
 read in place, and with our own model of the ICG cells, which the Liberty reader leaves out.
 The macros use the behavioural models in ``rtl/macro_models``, whose memories start unknown.
 
-The runs below used ``build/flow/5_3_place.odb`` and ``build/flow/1_synth.v`` as built before
-commit ``4d099fe``. Both files predate the working-tree edits of ``henc_cost.sv`` and
+The first runs below used ``build/flow/5_3_place.odb`` and ``build/flow/1_synth.v`` as built
+before commit ``4d099fe``. Both files predate the working-tree edits of ``henc_cost.sv`` and
 ``henc_split.sv``. We ran the four targets with ``make -o`` on those files so that the flow
-was not rebuilt, each on one thread.
+was not rebuilt, each on one thread. The four-state run was repeated after the fixes
+described under "Fixes", on a fresh synthesis of commit ``561c143``.
 
 Scan shift
 ----------
@@ -96,6 +97,56 @@ and both handshakes are 0 during the reset.
   initial values (Verilator ``--x-initial unique``, ``+verilator+rand+reset+2``) against the
   reference model would tell.
 
+Fixes
+-----
+
+``out_last`` and ``out_keep`` (commit ``971753a``). ``henc_pack_output`` now loads
+``head_last_q`` and ``head_keep_q`` only when a word enters the head entry, from the skid
+entry or from the packer. Until the first word they keep their reset values, 0 and
+``8'h00``. The data word still loads on every cycle without a word, and the byte counter
+reads ``head_keep_q`` only on a handshake, so no figure changes.
+
+The header word is X pessimism of the netlist, not a read of unwritten state. The trace:
+
+- The first register of ``henc_small_builder`` to turn from known to X after the reset is
+  the code of symbol 1 in ``code_store``, in the first cycle of the code phase. One cycle
+  later ``next_code[5]`` turns X too.
+- ``next_code[4]`` was loaded at the depth-3 step of the level walk with ``code_base_next``
+  = 12, while ``code_base`` took the same value as a known 12. The new ``next_code[4]``
+  was ``001x000`` (bit 3 unknown). Every input of that load was known; only the entry's old
+  value, never written since power-up, was X.
+- In the RTL the load takes ``code_base_next`` whatever the old value is. ``emit_valid`` is
+  0 during the level walk, so the increment branch of the same register does not apply.
+  Synthesis merged the load and the increment (``next_code[d] +`` 0 to 2) into one sum in
+  XOR form. The old bit reaches the flop's D on two paths that meet again, through an
+  ``OA21`` and a ``NAND2``. For 0 and 1 the D does not depend on it, as in the RTL, but the
+  four-state simulation cannot see that and gives X.
+- Every entry that the code phase reads is written in the same build first. The code phase
+  reads ``next_code[d]`` only for ``d`` up to ``max_length``. The level walk, or the base
+  phase after a length reduction, writes ``next_code[2]`` to ``next_code[max_length]``, and
+  the build start clears ``next_code[1]``. ``longer[d]`` is read only for ``d`` below
+  ``max_length``, and is written on the same steps.
+- The RTL bench passes from random initial values (Verilator ``--x-initial unique``), and
+  the four-state stimulus run on the RTL in Verilator with
+  ``+verilator+rand+reset+2`` and seeds 1 to 6 gives the same seven words in each run. Word
+  3 is ``bc99eadff96660df``, where the netlist gave ``bc99XadXX96660df``.
+
+The header would therefore not be corrupted after power-up. The check still needs a known
+word, so the build start now clears every ``next_code`` entry instead of entry 1 only
+(commit ``561c143``). No old value then meets the merged adder. The entries the code phase
+reads take the same values as before, and the synthesized netlist has 66,053 cells against
+66,113 before the clear.
+
+After both fixes, on a fresh synthesis::
+
+  FOUR STATE: Icarus does not compile the RTL: rtl/henc_hdr.sv:187: sorry: unpacked array parameters are not supported yet.
+  FOUR STATE: simulating build/flow/1_synth.v
+  CHECKED 1616 core cycles, 174 ring cycles, 4 core reset cycles; 48 tokens, 7 words
+  FOUR STATE PASS
+
+The seven words of the netlist run match the seven words of the RTL runs bit for bit,
+``out_last`` and ``out_keep`` included.
+
 In the damaged copy, the port ``tok_ready`` is driven X, while the logic inside keeps the
 original net. It fails on that output::
 
@@ -103,18 +154,46 @@ original net. It fails on that output::
   FAIL tok_ready 0 in the core reset: unknown or wrong in 4 checks, first at 1110 ps, last at 4440 ps
   FOUR STATE FAIL 6 checks
 
+On the fixed netlist the damaged copy still fails, now with 4 checks: ``out_last`` and
+``out_keep`` no longer fail, and since the testbench never sees ``tok_ready`` high, it counts
+no token as taken::
+
+  FAIL tok_ready: unknown or wrong in 3008 checks, first at 6660 ps, last at 3344430 ps
+  FAIL tok_ready 0 in the core reset: unknown or wrong in 4 checks, first at 1110 ps, last at 4440 ps
+  FAIL no word with out_last after 0 of 48 tokens
+  FAIL 0 tokens taken, 48 offered
+  FOUR STATE FAIL 4 checks
+
 Results
 -------
 
-=======================  ======================  ========  ===================================
-target                   input                   time      result
-=======================  ======================  ========  ===================================
-``scan-check``           ``5_3_place.odb``       1 m 34 s  pass, 16 chains, 96 bits each
-``scan-check-bad``       chain 7 cut             1 m 43 s  fails on chain 7 only, as required
-``four-state``           ``1_synth.v``           1 m 03 s  fails: ``out_last``, ``out_keep``,
-                                                           one ``out_data`` word
-``four-state-bad``       ``tok_ready`` driven X  1 m 30 s  fails on ``tok_ready``, as required
-=======================  ======================  ========  ===================================
+==============================  ============================  ========  ===================================
+target                          input                         time      result
+==============================  ============================  ========  ===================================
+``scan-check``                  ``5_3_place.odb``             1 m 34 s  pass, 16 chains, 96 bits each
+``scan-check-bad``              chain 7 cut                   1 m 43 s  fails on chain 7 only, as required
+``four-state``                  ``1_synth.v``                 1 m 03 s  fails: ``out_last``, ``out_keep``,
+                                                                        one ``out_data`` word
+``four-state-bad``              ``tok_ready`` driven X        1 m 30 s  fails on ``tok_ready``, as required
+``four-state`` after fixes      ``1_synth.v`` of ``561c143``  0 m 54 s  pass, 7 words equal to the RTL's
+``four-state-bad`` after fixes  ``tok_ready`` driven X        1 m 18 s  fails on ``tok_ready``, as required
+==============================  ============================  ========  ===================================
+
+Sign-off groups on commit ``561c143``, run with ``signoff run signoff/herse_henc.toml
+--only GROUP``:
+
+===============  ======  ==============================================================
+group            result  figures
+===============  ======  ==============================================================
+design, bench    pass    14 of 14 bench items, ``bench_group_cycles`` 2,898, cycles 38,323
+mutants          pass    26 of 30 caught over all modules, 18 of 20 in control logic
+coverage         pass    99.4% of lines, 98.7% of branches
+===============  ======  ==============================================================
+
+The six survivors are those of "Mutant survivors of the RTL testbench", under new numbers
+(10, 12, 19 and 20 over all modules, 98 and 100 in control logic). Survivor 20 is the sum
+stage's clock gate held open, which now opens on the new partial-sum stage's valid; its
+argument there still holds, as the sum registers are read only under ``sum_valid``.
 
 Not checked
 -----------
@@ -126,4 +205,9 @@ Not checked
   not simulated. The four reset synchronizer flops are not on a chain.
 - The four-state run is on the synthesized netlist, not the RTL, and on one short stream with
   the default settings. Both resets start together, and no reset is applied in mid-traffic.
+  A clean run shows no unknown output on this stream only. Other registers that are written
+  before they are read but never reset (``longer``, ``level_start``, ``node_weight`` in the
+  builder) stay X until first written, and another synthesis could merge their logic in the
+  same way.
+- The placed database was not rebuilt after the fixes, so the scan shift was not repeated.
 - No ring update is made. ``ring_out`` is checked through one capture and a full read.

@@ -101,10 +101,41 @@ still be 2,047 + O, about 2,830, so the figure as the bench takes it stays above
 then. The goal's P is the mean of two consecutive periods, and the bench does not report it
 yet.
 
+Pricing to split
+----------------
+
+Commit ``e8e3673`` shortens the pricing and split step:
+
+- ``henc_cost`` sent the run costs only after its pipeline had drained, one run a cycle
+  from run 0. It now sends a run's cost as soon as the run's last word is summed, and adds
+  one stage that sums the lane products in groups of four, for timing.
+- ``henc_split`` started the backtrack in the cycle after the group's last window was
+  recorded. It now takes that window into the backtrack and the block list in the cycle it
+  arrives.
+
+The same workload run, before and after::
+
+    before  group 3 of stream 0 starts at cycle 8574, 2906 after the previous
+    after   group 3 of stream 0 starts at cycle 8566, 2898 after the previous
+    before  FIGURE group_cycles 2906    FIGURE cycles 38377
+    after   FIGURE group_cycles 2898    FIGURE cycles 38323
+
+=========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+group      0      1      2      3      4      5      6      7      8      9      10
+=========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+before     2,127  2,048  2,906  2,159  2,831  2,208  2,752  2,250  2,769  2,268  2,726
+after      2,127  2,048  2,898  2,159  2,823  2,208  2,744  2,250  2,761  2,268  2,718
+=========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+Each long period is 8 cycles shorter and the short ones are unchanged, so every group's O is
+8 cycles shorter: group 0's from 859 to 851, and the pricing, split and count request step
+from 189 to about 181 cycles. We read this from the periods and did not trace the step
+itself. The bench passes.
+
 Status
 ------
 
-The miss stays listed as pending under ``bench_group_cycles`` with the figure 2,906. Not
+The miss stays listed as pending under ``bench_group_cycles``, now with the figure 2,898. Not
 checked here: the CB and HDR unit-bench counts quoted in the specification (we did not rerun
 those benches), n = 286 (model only, since no workload block uses more than 214 symbols), a
 one-window first block with 220 or more symbols, and the period under output back-pressure.
