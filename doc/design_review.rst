@@ -35,7 +35,7 @@ or run has been done; a finding whose cover has not run is still open.
        front end about 150 + n, back end 191); the specification's cycle model has its counts.
      - cycle model in the specification; ``FIGURE group_cycles`` of bench run ``workload``
        held to 2,500 by the sign-off goal
-     - missed: workload figure 2,906 cycles (runs/throughput.rst); pending
+     - missed: workload figure 2,898 cycles (runs/throughput.rst); pending
    * - DR-3
      - Every group split (0..0)(1..7): block 2 is ready about 250 cycles after block 1 is
        packed, against 60 budgeted. A mean over split points hid it.

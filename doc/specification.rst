@@ -512,8 +512,11 @@ the whole of group 0's O.
 Throughput as built
 ~~~~~~~~~~~~~~~~~~~
 
-This RTL does not meet the 2,500-cycle goal. The workload's figure is 2,906, its mean period
-about 2,504, and its O up to 970 against the 900 that the goal allows. Against the plan:
+This RTL does not meet the 2,500-cycle goal. The workload's figure is 2,906 on the RTL traced
+above, its mean period about 2,504, and its O up to 970 against the 900 that the goal allows.
+A later trim of the pricing-to-split step (COST sends each run's cost after its last word, and
+SPLIT takes the closing window into the backtrack at once) shortens every long period by 8
+cycles, and the figure is now 2,898. Against the plan:
 
 - the CB front end is about 150 + n instead of 20 + 1.5n, which costs most at small n (the
   count read, the four-lane tally and the walk are about 136 cycles whatever n is);
