@@ -130,3 +130,12 @@ Not checked
   its reading. The control draw passes without them.
 - Coverage and the gate-level runs were not repeated with the tenth run. The tenth run
   adds about 1 s to every gate-level pass.
+
+After the later RTL changes
+---------------------------
+
+The pricing-to-split trim and the two four-state fixes moved the draw's numbers. The rerun
+caught 26 of 30 over all modules and 18 of 20 in control logic, with the same six survivors
+under new numbers (runs/scan_and_x.rst). The survivor in the cost unit's clock gate now sits
+one stage later, after the stage that the trim added; the argument above still holds for it,
+since the gated registers are read only under the valid that follows their load.
