@@ -219,7 +219,7 @@ doc/images/routed.png: $(FLOW)/6_final.def scripts/routed_image.py
 # checks, then the sign-off command.
 signoff:
 	$(MAKE) final
-	$(MAKE) views check-manufacturing check-manufacturing-bad check-targets check-floorplan scan-check
+	$(MAKE) views check-manufacturing check-manufacturing-bad check-targets check-floorplan scan-check scan-check-bad four-state four-state-bad
 	signoff run signoff/herse_henc.toml --out build/signoff/herse_henc
 
 # PICTURE

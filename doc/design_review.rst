@@ -133,4 +133,4 @@ or run has been done; a finding whose cover has not run is still open.
      - minor
      - ``tok_ready`` and ``out_valid`` come from scan flops gated by the synchronized reset.
      - scan shift simulation through every chain
-     - open: scan shift simulation not yet run on the final netlist
+     - passed on the placed netlist, 16 chains (runs/scan_and_x.rst); not yet rerun on the routed netlist
