@@ -32,7 +32,7 @@ the routed database has not yet been rebuilt from it.
 | Clock trunks | M5/M6 only, double spacing | 99.6% of trunk wire on M5/M6, 133 stubs off it (pending) | `make check-manufacturing` |
 | Clock skew at port registers | within 30 ps of the mean | 17.7 ps at SS (placement estimate) | runs/clock_tree.rst |
 | Routing | no violation | 0 router markers, 0 antenna faults | runs/route.rst |
-| LVS, grid, equivalence, structure | pass | pass (sign-off) | build/signoff/full, first routed database |
+| LVS, grid, equivalence, structure, crossings | pass | pass (sign-off) | first routed database; crossings rerun with corrected register names |
 | Static IR drop, DRC, power | <= 2% per rail; clean | not finished in this session | |
 | Bench | every run passes | 10 of 10 runs pass | `signoff run --only lock,design,bench` |
 | Coverage | >= 90% lines and branches | 99.4% lines, 98.7% branches | `signoff run --only coverage` |
@@ -55,9 +55,10 @@ Open:
   (runs/throughput.rst).
 - Hold at FF after extraction (-53.0 ps) and 133 clock-trunk stubs off M5/M6 on the first routed
   database (runs/route.rst).
-- The full sign-off run on the routed database did not finish in this session; crossings failed
-  on register names, since corrected in the configuration but not yet rerun. The database must
-  be rebuilt from the current RTL.
+- The full sign-off run on the routed database did not finish in this session (timing, DRC,
+  power, IR drop, gate-level simulation and the RTL comparison were still running). Crossings
+  failed there on register names; with the names corrected, `--only crossings` passes. The
+  database must be rebuilt from the current RTL.
 - Liberty and SDC hand-off views have not been written yet; RTL freeze is not declared.
 
 ## Building and testing
