@@ -63,3 +63,32 @@ The trunks keep 99.6% of their wire on M5 and M6. The 133 faults are short piece
 mostly 0.12 um of M4 and a few of M7, that the router left between 0.5 and 27 um
 from any pin of the net; this is open as well. The damaged copy raised each count
 (trunk 133 to 134, reserved 0 to 1, padding 0 to 2).
+
+Sign-off on this database
+-------------------------
+
+``signoff run signoff/herse_henc.toml -j 6 --out build/signoff/full`` was started on the
+filled database and its GDS. By the end of the session it had given::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  bench        14 of 14 items passed, 60 s
+    PASS  size         2 of 2 items passed, 70 s
+    PASS  structure    6 of 6 items passed, 76 s
+    FAIL  crossings    2 of 6 items passed, 184 s
+    PASS  placement    4 of 4 items passed, 210 s
+    PASS  coverage     3 of 3 items passed, 212 s
+    PASS  equiv        6 of 6 items passed, 264 s
+    PASS  grid         7 of 7 items passed, 471 s
+    PASS  lvs          7 of 7 items passed, 584 s
+
+Crossings failed because the configuration named the ring's handshake registers by their
+inner instance paths, while the final netlist knows them by the nets at the ring's boundary
+(``u_ring.restart``, ``u_ring.settings_request`` and so on). With those names,
+``--only crossings --out build/signoff/crossings_fix`` passed 5 of 5. Timing by mode and
+corner, DRC, routing, power, IR drop, gate-level simulation and the RTL comparison had not
+finished when the session ended, so they have no figures here.
+
+The pin-access allowance of the trunk count (wire within 0.5 um of a pin of the net, which
+the via stack from M5 down to a cell pin needs) is a setting of the check
+(``clock_pin_access_um``) and is printed with every report.
