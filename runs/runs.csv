@@ -1,11 +1,11 @@
 run,commit,stage,wns_ss_ps,tns_ss_ps,hold_ff_ps,overflow,drc,std_cells,cell_area_um2,record
 synth_ripple,pre-37475ad,synthesis,-620,,,,,,,place_first.rst
 place_first,37475ad,detailed placement and repair,-0.4,-0.7,10.1,,,70145,9980.3,place_first.rst
-cts_sram_leaf,5e052bc+,clock tree (stopped before repair),,,,,,,,clock_tree.rst
-cts_scan_enable,5e052bc+,clock tree (stopped in setup repair),-163.6,-3485.9,,,,,,clock_tree.rst
-cts_dummy_loads,5e052bc+,clock tree and repair,-9.5,-16.1,-15.1,,,79393,10916.0,clock_tree.rst
-cts,5e052bc+,clock tree and repair,-4.0,-4.3,-22.4,,,78165,10772.0,clock_tree.rst
-grt_estimate,5e052bc+,global route before repair,-130.7,-20616.0,-22.0,0,,78165,10772.0,global_route.rst
-grt,5e052bc+,global route and repair,-4.2,-8.6,9.8,0,,78622,10811.1,global_route.rst
-route,5e052bc+,detailed route,,,,,0,78622,10811.1,route.rst
-final,5e052bc+,fill and extraction,72.1,0.0,-53.0,,0,78622,10811.1,route.rst
+cts_sram_leaf,738c58b,clock tree (stopped before repair),,,,,,,,clock_tree.rst
+cts_scan_enable,738c58b,clock tree (stopped in setup repair),-163.6,-3485.9,,,,,,clock_tree.rst
+cts_dummy_loads,738c58b,clock tree and repair,-9.5,-16.1,-15.1,,,79393,10916.0,clock_tree.rst
+cts,738c58b,clock tree and repair,-4.0,-4.3,-22.4,,,78165,10772.0,clock_tree.rst
+grt_estimate,738c58b,global route before repair,-130.7,-20616.0,-22.0,0,,78165,10772.0,global_route.rst
+grt,738c58b,global route and repair,-4.2,-8.6,9.8,0,,78622,10811.1,global_route.rst
+route,738c58b,detailed route,,,,,0,78622,10811.1,route.rst
+final,738c58b,fill and extraction,72.1,0.0,-53.0,,0,78622,10811.1,route.rst
