@@ -85,9 +85,20 @@ filled database and its GDS. By the end of the session it had given::
 Crossings failed because the configuration named the ring's handshake registers by their
 inner instance paths, while the final netlist knows them by the nets at the ring's boundary
 (``u_ring.restart``, ``u_ring.settings_request`` and so on). With those names,
-``--only crossings --out build/signoff/crossings_fix`` passed 5 of 5. Timing by mode and
-corner, DRC, routing, power, IR drop, gate-level simulation and the RTL comparison had not
-finished when the session ended, so they have no figures here.
+``--only crossings --out build/signoff/crossings_fix`` passed 5 of 5. Of the timing
+check, the reports of three mode and corner sessions were written before the session ended:
+
+=============  =================================================  ==========
+session        worst hold                                         worst setup
+=============  =================================================  ==========
+func, FF       -11.7 ps, ``u_pack.s2_address_q[0]`` to K1 input   +871.0 ps
+shift, SS      -10.3 ps, ``scan_in[0]`` to ``u_hist.forward_word_q[5]``  +921.3 ps
+shift, FF      -11.7 ps, as func FF                               +1,013.2 ps
+=============  =================================================  ==========
+
+The functional SS and TT sessions, DRC, routing, power, IR drop, gate-level simulation and
+the RTL comparison had not finished, so they have no figures here. Sign-off's hold at FF is
+-11.7 ps against the flow's own -53.0 ps.
 
 The pin-access allowance of the trunk count (wire within 0.5 um of a pin of the net, which
 the via stack from M5 down to a cell pin needs) is a setting of the check
