@@ -21,7 +21,7 @@ the routed database has not yet been rebuilt from it.
 | Core clock, setup at SS with OCV | 1.11 ns, slack >= 0 | +72.1 ps, extracted, in the flow's own report | runs/route.rst |
 | Hold at FF | slack >= 0 | -53.0 ps, extracted (pending) | runs/route.rst |
 | Sign-off timing by mode and corner | all modes, SS and FF | hold -11.7 ps (func FF, shift FF), -10.3 ps (shift SS); setup +871 ps (func FF); func SS not finished | build/signoff/full/timing, first routed database |
-| Placed slack milestone | >= -55 ps at SS | -0.4 ps (ideal clocks) | runs/place_first.rst |
+| Placed slack of the trial netlist | >= -55 ps at SS | -0.4 ps (ideal clocks) | runs/place_first.rst |
 | Throughput | one group per 2,500 cycles | 2,898 cycles, largest single period (pending); mean about 2,500 | bench `test=workload`, runs/throughput.rst |
 | Cost lanes | 8 to 16 | 16 | specification, Cycle model |
 | Cells | about 50,000 planned | 65,961 synthesized, 70,145 placed, 78,622 routed | runs/place_first.rst, runs/route.rst |
@@ -89,6 +89,6 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the ORFS asa
 | `tests/` | model tests and generated cases |
 | `constraints/` | SDC by mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and settings by stage |
-| `scripts/` | checks of the project's own and build helpers |
+| `scripts/` | checks of the project's own and build scripts |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table and run records |
