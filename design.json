@@ -87,7 +87,8 @@
       "+test=settings +traffic=random +seed=4",
       "+test=resets +traffic=random +seed=5",
       "+test=ring +case=stream_ends",
-      "+test=count_corners"
+      "+test=count_corners",
+      "+test=hist_clear +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

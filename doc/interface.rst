@@ -54,9 +54,9 @@ Token fields
 bits       field
 =========  ==============================================================
 8:0        literal (0 to 255) or length symbol (257 to 285)
-13:9       length extra bits, value
-18:14      distance code (0 to 29)
-31:19      distance extra bits, value
+13:9       length extra bits of a match, value
+18:14      distance code of a match (0 to 29)
+31:19      distance extra bits of a match, value
 32         ``last``, the final token of a stream
 35:33      reserved, zero
 =========  ==============================================================
@@ -65,13 +65,17 @@ The extra-bit counts are those of RFC 1951, section 3.2.5: length symbols 257 to
 have none, symbols 265 + 4k to 268 + 4k have k + 1 (k = 0 to 4), distance codes 0 to 3 have
 none and code c of 4 and above has c / 2 - 1.
 
+A match engine may leave stale values in bits 31:9 of a literal. For symbols 0 to 255 these
+bits are never read: they are not checked, they add no distance or match count, and the
+literal is sent as its code alone. A literal with any value there is well-formed unless a
+reserved bit is set.
+
 Malformed tokens
 ~~~~~~~~~~~~~~~~
 
 A token is malformed when any of these holds:
 
 - the symbol is 256 or above 285;
-- it is a literal and any of bits 31:9 is set;
 - it is a match and the length extra value does not fit in its symbol's extra-bit count;
 - it is a match and the distance code is above 29;
 - it is a match and the distance extra value does not fit in its code's extra-bit count;
@@ -124,8 +128,9 @@ Flow control
 keeps two entries of room behind it, so every token offered while ``tok_ready`` is high is
 taken. ``tok_ready`` falls when the token buffer for the next group, the histogram bank for
 the next window or the prefix store is not free in time, and while ``enable`` is 0 and no
-group is open. With ``enable`` 0 the group that is open when the setting arrives still takes
-its tokens up to its close.
+group is open. After a core reset it stays low until the histogram clear has ended (Resets).
+With ``enable`` 0 the group that is open when the setting arrives still takes its tokens up
+to its close.
 
 Output stream
 -------------
@@ -312,10 +317,10 @@ Resets
 ``rst_n`` resets the core (``clk`` domain) and ``ring_rst_n`` the ring (``ring_clk`` domain). Each
 asserts at once from its pin and ends when its two-flop synchronizer releases, two rising
 edges of its own clock after the pin rises. The first access is allowed at the next edge, and
-a testbench makes one there. In ``scan_mode`` the pins act directly. No port takes a transfer
-while the logic behind it is in reset: ``tok_ready`` and ``out_valid`` are gated by the
-synchronized core reset and fall as soon as ``rst_n`` falls, and the ring takes no operation
-while the ring reset is asserted.
+a testbench makes one there. The token port takes it only after the histogram clear below.
+In ``scan_mode`` the pins act directly. No port takes a transfer while the logic behind it is
+in reset: ``tok_ready`` and ``out_valid`` are gated by the synchronized core reset and fall as
+soon as ``rst_n`` falls, and the ring takes no operation while the ring reset is asserted.
 
 Core reset alone. ``rst_n`` is the core reset of the whole channel, so the match engine and
 the stream consumer are reset with the block. The stream in progress is abandoned: words of
@@ -324,17 +329,30 @@ counter and the malformed flag clear, the core's settings return to their defaul
 core then takes the ring's current shadow again (see Register ring, Ring and core resets). The first token
 after the reset starts a new stream.
 
-=======================  ===========================================================================
-``clk`` edge after end   ports
-=======================  ===========================================================================
-during the reset         ``tok_ready`` 0, ``out_valid`` 0
-1                        ``tok_ready`` is 1 and a token offered there is taken (default
-                         settings, ``enable`` 1); ``out_valid`` stays 0 until the new stream's
-                         first word
-1 to about 80            the two histogram banks are cleared after the reset, so the first window
-                         cannot start; ``tok_ready`` falls after at most two tokens and rises
-                         when the clearing ends
-=======================  ===========================================================================
+After every core reset, power-up included, HIST clears both histogram banks before any token
+is counted. H0 and H1 are register files that hold random data at power-up and the old
+counts after a reset, so they are written with zeros, one word a cycle in each bank. The
+walk takes 80 edges: the first 8 shift zeros through both banks of distance and match
+counters, and the next 72 write words 0 to 71 of H0 and H1 at once. ``tok_ready`` stays low
+through the walk and two edges more, so no token is taken before the clear has ended. A
+token offered from edge 1 waits on the port.
+
+=======================  ===============================================  =========================
+``clk`` edge after end   histogram clear                                  ``tok_ready``
+=======================  ===============================================  =========================
+during the reset         not started                                      0
+1 to 8                   distance and match counters of both banks        0
+                         shifted to zero
+9 to 80                  H0 and H1 words 0 to 71 written with zeros       0
+81, 82                   done                                             0
+83                       done                                             1 with ``enable`` 1, and
+                                                                          a token offered is taken
+=======================  ===============================================  =========================
+
+``out_valid`` is 0 during the reset and stays 0 until the new stream's first word. At the
+specified clocks the ring's repeated settings (Register ring, Ring and core resets) reach the
+core around edge 40 to 60, so the first group after a core reset normally opens with them,
+and with ``enable`` 0 in the shadow ``tok_ready`` stays low after the clear.
 
 Ring reset alone. The ring returns to its defaults as described in Register ring. The token
 port and the output stream are not affected and the core keeps its settings, so the output

@@ -37,10 +37,15 @@ have none, and code c of 4 and above has c / 2 - 1 (integer division). Symbol 28
 extra value 31 means length 258, which RFC 1951 sends as symbol 285. No rule below rejects it,
 so it is accepted and sent as given (zlib decodes it as length 258).
 
+For a literal (symbol 0 to 255) bits [31:9] are ignored everywhere, because a match engine
+may leave stale length and distance fields there. They are not checked, the literal's
+extra-bit counts are zero, it adds nothing to the distance counts or the match count, and
+PACK sends its code alone. Every reader of these fields gates them with the match flag
+(symbol bit 8) and never looks at the raw value.
+
 A token is malformed when any of these holds:
 
 - the symbol is 256 or above 285;
-- it is a literal and any of bits [31:9] is set;
 - it is a match and the length extra value needs more bits than its symbol allows;
 - it is a match and the distance code is above 29;
 - it is a match and the distance extra value needs more bits than its code allows;
@@ -238,7 +243,8 @@ Memory word layouts
 ~~~~~~~~~~~~~~~~~~~
 
 - T0/T1 (2048 x 39), one group each, addressed by token index: [31:0] token bits [31:0],
-  [34:32] length extra count, [38:35] distance extra count.
+  [34:32] length extra count, [38:35] distance extra count. Both counts are zero for a
+  literal, whose bits [31:9] are stored as received and never read.
 - H0/H1 (128 x 64): four 16-bit counts a word, word = symbol / 4, field = symbol mod 4 (words
   0 to 71 used). A read returns the old word when the same word is written in that cycle.
 - P0/P1 (256 x 256), identical copies, address {slot[2:0], word[4:0]}. Slot w holds the counts
@@ -265,11 +271,12 @@ with both high, and data held while valid is high and ready low. A stream withou
 taken every cycle it is valid.
 
 - ING to HIST: ``ht_valid`` with the token's symbol, distance code and match flag, at most one
-  a cycle, no back-pressure. ``hc_valid`` with a window record closes the current window after
-  a token in the same cycle. The record carries the window index, group end, stream end,
-  empty (no tokens; it only closes the group), the window's token count, the token bank, and
-  the group's settings. ``hist_next_free`` tells ING that the bank the next window will count
-  in is drained and clear; ING sends no token of a new window while it is low. HIST accepts a
+  a cycle, no back-pressure. HIST uses the distance code only when the match flag is set.
+  ``hc_valid`` with a window record closes the current window after a token in the same
+  cycle. The record carries the window index, group end, stream end, empty (no tokens; it
+  only closes the group), the window's token count, the token bank, and the group's
+  settings. ``hist_next_free`` tells ING that the bank the next window will count in is
+  drained and clear; ING sends no token of a new window while it is low. HIST accepts a
   close at any time and keeps up to three pending.
 - HIST to PFX: drained words ``dr_*`` in the order 19, 18, 0, 1, ..., 17, each a full prefix-
   format word of the window's counts, with the record; ``dr_last`` marks word 17. An empty
@@ -378,10 +385,19 @@ There are two clocks, ``clk`` (1.11 ns) and ``ring_clk`` (10 ns), asynchronous t
 Each reset asserts asynchronously and is released through a two-flop synchronizer of its
 domain. All other flops reset synchronously from the synchronizer output. In ``scan_mode`` the
 synchronizer is bypassed by the reset pin. ``tok_ready`` and ``out_valid`` are gated by the
-synchronized reset, so they fall as soon as the reset pin asserts. Clock gates sit at unit
-level behind ``henc_clock_gate``, opened by ``scan_en``. Synthesis maps flops to non-scan cells;
-the flow swaps them for scan flops and stitches 16 chains by placement (15 on ``clk``, chain 15
-on ``ring_clk``).
+synchronized reset, so they fall as soon as the reset pin asserts.
+
+After every core reset, power-up included, HIST clears its counts before it counts a token,
+because H0 and H1 hold random data at power-up and old counts after a reset. A walk of 80
+cycles shifts zeros through both distance banks (cycles 1 to 8, which also clear the match
+counts) and then writes zeros to words 0 to 71 of H0 and H1 together (cycles 9 to 80).
+``hist_next_free`` stays low during the walk. ING holds ``tok_ready`` low from the reset
+until it has seen ``hist_next_free`` high, so ``tok_ready`` first rises for edge 83 after the
+synchronizer releases, and no token waits in the skid buffer through the clear.
+
+Clock gates sit at unit level behind ``henc_clock_gate``, opened by ``scan_en``. Synthesis
+maps flops to non-scan cells; the flow swaps them for scan flops and stitches 16 chains by
+placement (15 on ``clk``, chain 15 on ``ring_clk``).
 
 Cycle model
 -----------
@@ -397,8 +413,8 @@ every 4,096 + O cycles and the mean period between group starts is
 Single periods do not settle at P. The bench dates a group by its first accepted token, which
 ING takes right after the previous group's last token, and ING then waits for the group's
 bank if it is not yet free. With equal O for every group a period of 2,048 cycles is followed
-by one of 2,047 + O, and the two alternate. The workload run's ``FIGURE group_cycles`` is the
-largest single period, so it reports up to 2,047 + O of one group rather than P.
+by one of 2,047 + O, and the two alternate. The workload run's ``FIGURE group_cycles`` is
+therefore a mean of two consecutive periods, which equals P for equal O (Testbench below).
 
 The step counts below are the RTL's, from the unit benches of CB and HDR and from a traced run
 of the workload case. ``model/cycles.py`` computes every model figure in this section, and with
@@ -479,9 +495,9 @@ n1     n2     stall  O       P
 Workload
 ~~~~~~~~
 
-The workload case sends 12 groups back to back, and the bench reports ``FIGURE group_cycles
-2906``. A traced run of the same case gives each group's O from its bank release. The period
-of a group runs from its first token to the next group's first token.
+The workload case sends 12 groups back to back. A traced run of the same case gives each
+group's O from its bank release. The period of a group runs from its first token to the next
+group's first token.
 
 =====  ==============  ==========  =========  ======  =========  ======
 group  blocks          n           O          O       period     period
@@ -504,19 +520,21 @@ group  blocks          n           O          O       period     period
 The model comes within 7 cycles of every group's O except group 3, whose first emit waited 17
 cycles for the W port. Group 1's O includes about 40 cycles in which its first block waited for
 PACK to finish group 0. The groups' O lie between 859 and 970, with a mean of 912, so the mean
-period is about 2,504 cycles, and the largest mean of two consecutive periods is 2,533 (from
-group 2's start to group 4's, set by group 1's O). The largest single period, 2,906, is group
+period is about 2,504 cycles, and the largest mean of two consecutive periods, which the
+bench reports, is 2,533 (from group 2's start to group 4's, set by group 1's O). The largest
+single period, 2,906, is group
 0's 2,047 + O: group 1 started right behind group 0, so group 2 waited for group 0's bank for
 the whole of group 0's O.
 
 Throughput as built
 ~~~~~~~~~~~~~~~~~~~
 
-This RTL does not meet the 2,500-cycle goal. The workload's figure is 2,906 on the RTL traced
-above, its mean period about 2,504, and its O up to 970 against the 900 that the goal allows.
-A later trim of the pricing-to-split step (COST sends each run's cost after its last word, and
-SPLIT takes the closing window into the backtrack at once) shortens every long period by 8
-cycles, and the figure is now 2,898. Against the plan:
+This RTL does not meet the 2,500-cycle goal. On the RTL traced above the workload's largest
+mean of two periods is 2,533, its largest single period 2,906, its mean period about 2,504, and
+its O up to 970 against the 900 that the goal allows. A later trim of the pricing-to-split
+step (COST sends each run's cost after its last word, and SPLIT takes the closing window into
+the backtrack at once) shortens every long period by 8 cycles. The bench now reports
+``FIGURE group_cycles 2529`` and ``INFO group_period_max 2898``. Against the plan:
 
 - the CB front end is about 150 + n instead of 20 + 1.5n, which costs most at small n (the
   count read, the four-lane tally and the walk are about 136 cycles whatever n is);
@@ -526,7 +544,7 @@ cycles, and the figure is now 2,898. Against the plan:
   before block 2.
 
 The plan's two header emissions of 60 cycles shrink to H + 1, about 18, which hides part of
-this. Note that even at O = 900 the largest single period would be 2,947. The workload's
+this. At O = 900 the figure would be 2,498 and the largest single period 2,947. The workload's
 figures and the changes that would close the gap are kept in the throughput run record in
 ``runs/``.
 
@@ -721,7 +739,10 @@ Vector cases
 ``python3 model/gen_cases.py --check`` fails when the committed files differ from a fresh
 generation. A case holds its tokens, its events, the expected output words, the counts, and
 a summary of every group (window sizes, settings, the split the model chose, and per block
-the used symbols and header fields).
+the used symbols and header fields). Half of the literals drawn at random carry random values
+in bits [31:9], which the block must ignore, and the model's output is the same as with those
+bits clear. The cases written symbol by symbol (the 7-bit limit, Fibonacci weights, the heavy
+histogram word) and ``hist_clear`` keep them clear.
 
 ==============  ======  ======  ======  ====================================================
 case            tokens  words   events  covers
@@ -731,9 +752,12 @@ workload        24,576  3,928   0       12 groups, one block or two with 120 to 
                                         (0..0)(1..7) three times
 backpressure    4,840   780     0       mixed streams and malformed tokens; the testbench
                                         adds gaps and output stalls
-stream_ends     8,156   1,356   0       ``last`` on the first token, the 256th, the 2,048th
+stream_ends     8,427   1,402   2       ``last`` on the first token, the 256th, the 2,048th
                                         and the 2,049th, on malformed tokens (two empty
-                                        groups), short streams, every malformed rule
+                                        groups), short streams, every malformed rule; a last
+                                        stream of literals with stale fields (symbol 65
+                                        with distance code 31, all of bits [31:9] set,
+                                        each field alone) between two DRAIN events
 code_corners    7,654   777     2       one distance code (0, and 6), no matches, one
                                         literal, the end-of-block-only block, the 7-bit
                                         limit acting, 14-bit literal/length and 12-bit
@@ -745,6 +769,14 @@ settings        19,433  3,275   11      split enable, ``hdr_base``, ``hdr_per_sy
                                         a group, at a boundary and while idle
 resets          17,438  2,206   10      core and ring resets in mid-traffic and while idle,
                                         tokens right after each
+count_corners   6,068   373     2       seven counts of 256 or more in one histogram word, a
+                                        count one eighth below a trial length step that
+                                        decides the split, a 15-bit literal/length code
+hist_clear      4,467   505     8       a first stream on the histograms' power-up contents,
+                                        then core resets with counts left in window 0 (H0),
+                                        window 1 (H1), three tokens into window 1 while H0
+                                        drains, and window 2 (H0), each followed at once by
+                                        a new stream
 ==============  ======  ======  ======  ====================================================
 
 Events
@@ -780,3 +812,52 @@ Core reset and settings. Whether the settings transfer after a core reset lands 
 after the first group of the new stream opens depends on the testbench's timing. The
 generator runs every case both ways and fails if the output differs, so no case depends on
 it.
+
+Testbench
+~~~~~~~~~
+
+``tb/herse_henc_tb.sv`` offers a case's tokens on the port, carries out its events, and
+compares every output word with ``expect.hex`` in order. Before the run it decodes the
+expected words as Deflate and matches them against the case's well-formed tokens, using its
+own copy of the malformed rules, which also gives the dropped and block counts that the ring
+status must show. It checks the handshakes, the hold of a word under back-pressure,
+``out_keep``, the ports during and after each reset, and the status at every DRAIN and at the
+end of a run. After each core reset ``tok_ready`` must be 0 through edge 82 and 1 at edge 83
+(interface note, Resets), and a token held on the port through the reset must be
+taken at edge 83.
+
+==============================================  ==============================================
+run                                             traffic and purpose
+==============================================  ==============================================
+``+test=workload``                              no gaps, ``out_ready`` high; the figure
+``+test=backpressure +traffic=random +seed=1``  random token gaps and ``out_ready``
+``+test=backpressure +traffic=stall +seed=2``   long output stalls that hold ``tok_ready`` low
+``+test=stream_ends +traffic=random +seed=3``   stream ends and stale literal fields
+``+test=code_corners``                          code corners, no gaps
+``+test=prefix_release``                        prefix-slot release, no gaps
+``+test=settings +traffic=random +seed=4``      settings through the ring
+``+test=resets +traffic=random +seed=5``        core and ring resets in traffic
+``+test=ring +case=stream_ends``                ring accesses around resets and updates
+``+test=count_corners``                         count and code-length corners
+``+test=hist_clear +verilator+rand+reset+2``    histogram clear after power-up and resets
+==============================================  ==============================================
+
+Memories at power-up. The bench is built by Verilator with random initial values enabled
+(``--x-initial unique``), and a run draws them only with ``+verilator+rand+reset+2``;
+otherwise every flop and memory word starts at zero. The ``hist_clear`` run sets it, so H0 and
+H1 hold random words when the first stream counts in them, and the bench fails that run when
+the option is missing. Its later streams follow core resets that leave counts in H0, in H1 or
+in both, with ``tok_valid`` held high through the reset. With the clear skipped in HIST, the
+first stream's first word differs; with the clear skipped and a zero start, the first stream
+after a reset differs.
+
+Throughput figure. The workload run dates each group by its first accepted token and prints
+
+    FIGURE group_cycles = max over g >= 2 of ceil((start(g + 2) - start(g)) / 2)
+
+over groups of one stream, the first two left out as they fill both token banks. This is the
+sustained rate. Single periods alternate between about 2,048 and 2,047 + O, because group
+g + 2 waits for the bank that group g still holds, so the largest single period exceeds P by
+about O / 2 even when every group meets it. The bench prints the largest single period from
+group 2 on as ``INFO group_period_max``, which is not a figure. The goal of 2,500 cycles
+applies to ``group_cycles``.

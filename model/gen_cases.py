@@ -158,8 +158,10 @@ def random_shape(rng, literal_count, length_count, match_rate, skew=0.4, literal
 
 
 class Source:
-    def __init__(self, rng):
+    def __init__(self, rng, stale=True):
         self.rng = rng
+        # Stale fields have their own generator, so the symbols do not depend on them.
+        self.stale = Random(rng.state) if stale else None
         self.history = 0
 
     def new_stream(self):
@@ -167,7 +169,13 @@ class Source:
 
     def literal(self, byte):
         self.history += 1
-        return lz77.literal_token(byte)
+        return lz77.literal_token(byte) | self.stale_fields()
+
+    def stale_fields(self):
+        """Random bits [31:9] on half of the literals, which the block ignores."""
+        if self.stale is None or self.stale.below(2):
+            return 0
+        return (self.stale.next64() & 0x7FFFFF) << 9
 
     def match(self, symbol, code):
         rng = self.rng
@@ -343,10 +351,10 @@ def malformed_tokens():
         pack(256),                                # end-of-block symbol
         pack(286),                                # symbol above 285
         pack(511),
-        pack(65, length_extra=1),                 # literal with extra bits
-        pack(66, code=3),
-        pack(67, distance_extra=1),
-        pack(68, distance_extra=1 << 12),
+        pack(65, length_extra=1, reserved=1),     # stale literal fields and reserved bits
+        pack(66, code=31, reserved=2),
+        pack(67, distance_extra=1, reserved=4),
+        pack(256, length_extra=3, code=31),       # end-of-block with fields set
         pack(258, length_extra=1),                # length extra too wide
         pack(265, length_extra=2),
         pack(284, code=30),                       # distance code above 29
@@ -356,6 +364,23 @@ def malformed_tokens():
         pack(257, code=29, reserved=2),           # reserved bits
         pack(97, reserved=1),
         pack(97, reserved=4),
+    ]
+
+
+def stale_literals():
+    """Literals with length and distance fields set; every one is well-formed."""
+    pack = lz77.pack_token
+    return [
+        pack(65, code=31),
+        pack(66, length_extra=31),
+        pack(67, distance_extra=0x1FFF),
+        pack(68, code=29, distance_extra=1),
+        pack(69, code=30),
+        pack(0, 31, 31, 0x1FFF),
+        pack(255, 31, 31, 0x1FFF),
+        pack(97, length_extra=1),
+        pack(98, code=3),
+        pack(99, distance_extra=1 << 12),
     ]
 
 
@@ -398,6 +423,17 @@ def case_stream_ends():
     # every malformed rule inside a stream
     positions = [(37 * (index + 1), token) for index, token in enumerate(malformed)]
     stream(900, malformed_at=positions)
+
+    # literals with stale fields between two status reads, so the dropped count must not move
+    case.drain()
+    source.new_stream()
+    tokens = well_formed(240)
+    for position, token in enumerate(stale_literals() * 3):
+        tokens.insert(8 * position + 3, token)
+    tokens.append(with_last(lz77.pack_token(65, code=31)))
+    case.add(tokens)
+    case.drain()
+    case.notes.append("last stream: literals with stale length and distance fields, ending on symbol 65 with distance code 31")
     return case
 
 
@@ -639,6 +675,33 @@ def case_resets():
     return case
 
 
+def case_hist_clear():
+    case = Case("hist_clear")
+    rng = Random(89)
+    source = Source(rng, stale=False)
+
+    def stream(count, shape, last=True):
+        source.new_stream()
+        tokens = source.tokens(shape, count)
+        if last:
+            tokens[-1] = with_last(tokens[-1])
+        case.add(tokens)
+
+    # power-up contents: the first stream counts in both banks
+    stream(700, random_shape(rng, 140, 12, 0.2))
+
+    # Each reset leaves counts behind: in H0 (window 0), in H1 (window 1), in both (window 1
+    # three tokens in while window 0 drains) and in H0 again (window 2). The bench holds
+    # tok_valid through a reset at an odd event index, so the next stream starts as early as
+    # tok_ready allows.
+    for abandoned in (150, 256 + 150, 256 + 3, 512 + 40):
+        case.drain()
+        stream(abandoned, random_shape(rng, 60, 6, 0.2, skew=0.8), last=False)
+        case.core_reset()
+        stream(600, random_shape(rng, 160, 12, 0.2))
+    return case
+
+
 def case_count_corners():
     case = Case("count_corners")
     rng = Random(97)
@@ -737,6 +800,7 @@ CASES = {
     "settings": case_settings,
     "resets": case_resets,
     "count_corners": case_count_corners,
+    "hist_clear": case_hist_clear,
 }
 
 
@@ -792,8 +856,15 @@ def check_case(case, encoder):
         require(((0, 7),) in splits, "no one-block group")
     elif case.name == "stream_ends":
         kinds = {henc.malformed_reason(token) for token in case.tokens} - {None}
-        require(kinds == {"reserved", "symbol", "literal_bits", "length_extra", "distance_code", "distance_extra"},
+        require(kinds == {"reserved", "symbol", "length_extra", "distance_code", "distance_extra"},
                 "malformed kinds %s" % sorted(kinds))
+        stale = streams[-1]
+        stale_tokens = case.tokens[stale.first_token:]
+        require(stale.dropped == 0 and all(token in stale_tokens for token in stale_literals()),
+                "the last stream lacks a stale literal or drops a token")
+        require([event[:2] for event in case.events[-2:]] ==
+                [(stale.first_token, henc.EVENT_DRAIN), (len(case.tokens), henc.EVENT_DRAIN)],
+                "no drain around the last stream")
         require(any(group.window_tokens == () for group in groups), "no empty group")
         require(sum(1 for group in groups if group.window_tokens == ()) >= 2, "fewer than two empty groups")
     elif case.name == "code_corners":
@@ -815,6 +886,10 @@ def check_case(case, encoder):
         kinds = [kind for _, kind, _ in case.events]
         require(kinds.count(henc.EVENT_CORE_RESET) >= 2 and kinds.count(henc.EVENT_RING_RESET) >= 2, "resets missing")
         require(len(encoder.abandoned) >= 2, "fewer than two abandoned streams")
+    elif case.name == "hist_clear":
+        resets = [number for number, event in enumerate(case.events) if event[1] == henc.EVENT_CORE_RESET]
+        require(len(resets) == 4 and all(number % 2 == 1 for number in resets), "core resets at events %s" % resets)
+        require(len(encoder.abandoned) == 4 and len(streams) == 5, "streams %d, abandoned %d" % (len(streams), len(encoder.abandoned)))
     elif case.name == "count_corners":
         first = henc.Counts()
         for token in case.tokens[:2048]:

@@ -76,9 +76,8 @@ def malformed_reason(token):
         return "reserved"
     if symbol == EOB or symbol > 285:
         return "symbol"
+    # a literal carries no length or distance, so bits [31:9] are not read
     if symbol < 256:
-        if (token >> 9) & 0x7FFFFF:
-            return "literal_bits"
         return None
     if fields["length_extra"] >> lz77.length_extra_bits(symbol):
         return "length_extra"

@@ -57,10 +57,9 @@ module henc_ing
     port_data_q <= tok_data;
   end
 
-  // Ready resets high: it is masked by reset_n and may rise as soon as the reset ends
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      ready_q <= 1'b1;
+      ready_q <= 1'b0;
       port_ready_q <= 1'b0;
     end else begin
       ready_q <= ready_next;
@@ -260,10 +259,21 @@ module henc_ing
   // falls: it stays high only while the skid buffer could take both.
   logic room;
   logic running;
+  logic hist_cleared_q;                // both histogram banks cleared since reset
+
+  // HIST clears both banks after every reset and holds hist_next_free low until
+  // it is done. Ready waits for that, so no token is taken before the clear ends.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hist_cleared_q <= 1'b0;
+    end else if (hist_next_free) begin
+      hist_cleared_q <= 1'b1;
+    end
+  end
 
   assign room = skid_count_next == 2'd0 || (skid_count_next == 2'd1 && !ready_q);
   assign running = group_open_next | (settings_waiting ? cfg_enable : enable_q);
-  assign ready_next = room & running;
+  assign ready_next = room & running & hist_cleared_q;
 
   // STATUS
   // Drops and group closes are counted a cycle late to keep the counters off the token path

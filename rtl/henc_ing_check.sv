@@ -21,11 +21,9 @@ module henc_ing_check (
   assign length_index = symbol[7:0];
 
   // SYMBOL CLASS
-  logic literal;
   logic match;
   logic symbol_bad;
 
-  assign literal = !symbol[8];
   assign match = symbol[8] && length_index >= 8'd1 && length_index <= 8'd29;
   assign symbol_bad = symbol[8] && !match;
 
@@ -63,9 +61,10 @@ module henc_ing_check (
   assign distance_bad = distance_code > 5'd29 || (distance_extra & ~distance_allowed) != 13'd0;
 
   // VERDICT
+  // A literal may carry stale match fields in bits 31:9. They are ignored here,
+  // and every reader of the stored token gates them with the match flag.
   assign malformed = reserved != 3'd0
                   || symbol_bad
-                  || (literal && token[31:9] != 23'd0)
                   || (match && (length_bad || distance_bad));
 
 endmodule

@@ -48,6 +48,10 @@ module herse_henc_tb;
   localparam int RESEND_EDGES = 10;        // pending reads 0 from edge 11 after a core reset
   localparam int STATUS_AGE_HIGH = 9;      // oldest snapshot at a capture, ring periods
 
+  // HISTOGRAM CLEAR
+  // After a core reset HIST clears both banks, and tok_ready is 1 first at this edge.
+  localparam int READY_EDGE = 83;
+
   // WAITS AND LIMITS
   localparam int PROGRESS_LIMIT = 30000;   // clk cycles with out_ready high and no transfer
   localparam int IDLE_POLLS = 40;
@@ -161,6 +165,8 @@ module herse_henc_tb;
   int words_checked;
   int words_discarded;
   int ready_low_offers;
+  int stale_accepted;
+  int stale_decoded;
   int ready_deadline;
   int ready_deadline_index;
   bit checking;
@@ -245,8 +251,9 @@ module herse_henc_tb;
     if (symbol == 256 || symbol > 285) begin
       return 1'b1;
     end
+    // a literal's bits [31:9] are not read
     if (symbol < 256) begin
-      return token[31:9] != 23'd0;
+      return 1'b0;
     end
     if (length_extra >= (1 << length_extra_bits(symbol))) begin
       return 1'b1;
@@ -625,6 +632,9 @@ module herse_henc_tb;
           decode_fail($sformatf("token %0d: symbol %0d decoded, %0d in the case", token_index,
                                 symbol, token[8:0]));
         end
+        if (symbol < 256 && token[31:9] != 23'd0) begin
+          stale_decoded++;
+        end
         if (symbol > 256) begin
           int extra;
           int distance;
@@ -835,6 +845,9 @@ module herse_henc_tb;
     end
     accepted_total++;
     expected_accepted++;
+    if (token[8:0] < 9'd256 && token[31:9] != 23'd0) begin
+      stale_accepted++;
+    end
     if (token_bad[index]) begin
       expected_dropped++;
       expected_malformed = 1'b1;
@@ -1255,17 +1268,21 @@ module herse_henc_tb;
     core_enable = expected_enable;
   endtask
 
-  // Two edges release the synchronizer; the next cycle is the first allowed one, and the
-  // block takes a token there with its default settings.
+  // Two edges release the synchronizer. HIST then clears both banks, and tok_ready stays
+  // low until that is done; its first edge high is the first allowed one, and a token held
+  // on the port is taken there with the default settings.
   task automatic core_reset_release();
     @(negedge clk);
     rst_n = 1'b1;
     core_reset_ring_cycle = ring_cycle + 1;
     @(posedge clk);
     @(posedge clk);
-    @(negedge clk);
-    if (tok_ready !== 1'b1) begin
-      fail("tok_ready low in the first allowed cycle after a core reset");
+    for (int edge_number = 1; edge_number <= READY_EDGE; edge_number++) begin
+      @(negedge clk);
+      if (tok_ready !== (edge_number == READY_EDGE)) begin
+        fail($sformatf("tok_ready=%b at edge %0d after a core reset; the histogram clear holds it low until edge %0d",
+                       tok_ready, edge_number, READY_EDGE));
+      end
     end
   endtask
 
@@ -1579,7 +1596,9 @@ module herse_henc_tb;
   endtask
 
   // FIGURE
-  // Largest period between consecutive group starts of one stream after the first two groups.
+  // Periods alternate between the two token banks, so the figure is the largest mean of two
+  // consecutive periods: half the cycles from the start of group g to that of g + 2, rounded
+  // up, from group 2 on. The largest single period is printed beside it.
   function automatic int group_cycles();
     int largest;
     largest = -1;
@@ -1588,6 +1607,19 @@ module herse_henc_tb;
                group_start_stream[group], group_start_cycle[group],
                group_start_cycle[group] - group_start_cycle[group - 1]);
     end
+    for (int group = 2; group + 2 < group_start_count; group++) begin
+      int span;
+      span = group_start_cycle[group + 2] - group_start_cycle[group];
+      if (group_start_stream[group + 2] == group_start_stream[group] && (span + 1) / 2 > largest) begin
+        largest = (span + 1) / 2;
+      end
+    end
+    return largest;
+  endfunction
+
+  function automatic int group_period_max();
+    int largest;
+    largest = -1;
     for (int group = 3; group < group_start_count; group++) begin
       if (group_start_stream[group] == group_start_stream[group - 1] &&
           group_start_cycle[group] - group_start_cycle[group - 1] > largest) begin
@@ -1624,6 +1656,8 @@ module herse_henc_tb;
     words_checked = 0;
     words_discarded = 0;
     ready_low_offers = 0;
+    stale_accepted = 0;
+    stale_decoded = 0;
     ready_deadline = 0;
     ready_deadline_index = 0;
     group_start_count = 0;
@@ -1662,6 +1696,12 @@ module herse_henc_tb;
     ring_run = test_name == "ring";
     if (traffic != "full" && traffic != "random" && traffic != "stall") begin
       fail($sformatf("unknown traffic %s", traffic));
+    end
+
+    // The histogram run needs nonzero power-up contents in H0 and H1, which Verilator's
+    // random initial values give. Without them its first stream would prove nothing.
+    if (test_name == "hist_clear" && !$test$plusargs("verilator+rand+reset+2")) begin
+      fail("hist_clear runs only with +verilator+rand+reset+2");
     end
     random_state = 32'h9e3779b9 ^ (seed * 32'h85ebca6b);
     if (random_state == 0) begin
@@ -1722,15 +1762,17 @@ module herse_henc_tb;
     if (test_name == "workload") begin
       int figure;
       figure = group_cycles();
-      if (figure < 0) begin
-        fail("fewer than four groups in one stream: no group period to report");
+      if (figure < 0 || group_period_max() < 0) begin
+        fail("fewer than five groups in one stream: no group period to report");
       end
       $display("FIGURE group_cycles %0d", figure);
+      $display("INFO group_period_max %0d", group_period_max());
     end
     $display("FIGURE cycles %0d", cycle);
     $display("%0d tokens accepted, %0d words checked, %0d discarded, %0d cycles with a token offered and tok_ready low, %0d status captures checked in traffic (%0d while output was due)",
              accepted_total, words_checked, words_discarded, ready_low_offers, traffic_captures,
              busy_captures);
+    $display("INFO stale_literals accepted %0d decoded %0d", stale_accepted, stale_decoded);
     $display("BENCH PASS");
     $finish;
   end

@@ -37,8 +37,8 @@ class TokenCheck(unittest.TestCase):
 
     def test_every_rule(self):
         expected = {
-            "symbol": 3, "literal_bits": 4, "length_extra": 2,
-            "distance_code": 2, "distance_extra": 2, "reserved": 3,
+            "symbol": 4, "length_extra": 2,
+            "distance_code": 2, "distance_extra": 2, "reserved": 6,
         }
         found = {}
         for token in gen_cases.malformed_tokens():
@@ -46,6 +46,15 @@ class TokenCheck(unittest.TestCase):
             self.assertIsNotNone(reason, hex(token))
             found[reason] = found.get(reason, 0) + 1
         self.assertEqual(found, expected)
+
+    def test_stale_literal_fields(self):
+        for token in gen_cases.stale_literals():
+            self.assertIsNone(henc.malformed_reason(token), hex(token))
+        self.assertEqual(henc.malformed_reason(lz77.pack_token(65, 31, 31, 0x1FFF, reserved=1)), "reserved")
+        tokens = random_tokens(13, 500)
+        clean = [token & ~(0x7FFFFF << 9) if token & 0x1FF < 256 else token for token in tokens]
+        self.assertNotEqual(clean, tokens)
+        self.assertEqual(henc.encode(tokens), henc.encode(clean))
 
     def test_extra_bit_limits(self):
         for symbol in range(257, 286):
