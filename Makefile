@@ -26,7 +26,7 @@ CONSTRAINTS := constraints/herse_henc_clocks.tcl constraints/herse_henc_common.t
 # sections, its input checkpoint and the tools. The key file is rewritten only
 # when that content changes, so a stage reruns only then.
 
-.PHONY: all synth floorplan scan pdn place stitch repair cts global_route route final gds lef lib netlist spef sdc views \
+.PHONY: all synth floorplan scan pdn place stitch repair cts global_route route eco final gds lef lib netlist spef sdc views \
 	check-manufacturing check-manufacturing-bad check-targets signoff image check-floorplan \
 	check-floorplan-bad early ci-flow ci-model ci-bench ci clean FORCE
 
@@ -139,8 +139,21 @@ $(FLOW)/6_2_route.odb: $(KEYS)/route.key
 
 route: $(FLOW)/6_2_route.odb
 
+# HOLD PATCH
+# Hold buffers on the routed database, judged on extracted wires; only the
+# nets of new cells are routed again.
+$(KEYS)/eco.key: $(FLOW)/6_2_route.odb FORCE
+	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,REPAIR,CLOCK TREE,ROUTING" flow/eco.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
+
+$(FLOW)/6_2_eco.odb: $(KEYS)/eco.key
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
+	grep -h "^ECO" $(LOGS)/eco.log
+	grep -h "Total number of violations" $(LOGS)/eco.log | tail -1
+
+eco: $(FLOW)/6_2_eco.odb
+
 # FILL AND EXTRACTION
-$(KEYS)/fill.key: $(FLOW)/6_2_route.odb FORCE
+$(KEYS)/fill.key: $(FLOW)/6_2_eco.odb FORCE
 	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,CLOCK TREE,ROUTING" flow/fill.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
 
 $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.spef &: $(KEYS)/fill.key
@@ -191,7 +204,7 @@ $(FLOW)/reports/manufacturing.txt: $(FLOW)/6_final.odb scripts/check_manufacturi
 
 check-manufacturing: $(FLOW)/reports/manufacturing.txt
 
-# A damaged copy must fail, with each of the three counts above the clean
+# A damaged copy must fail, with each of the four counts above the clean
 # database's.
 check-manufacturing-bad: $(FLOW)/6_final.odb | $(LOGS)
 	mkdir -p $(FLOW)/tests
@@ -199,7 +212,7 @@ check-manufacturing-bad: $(FLOW)/6_final.odb | $(LOGS)
 	$(OPENROAD_PYTHON) tests/cases/damage_manufacturing.py $< $(FLOW)/tests/damaged.odb
 	! $(OPENROAD_PYTHON) scripts/check_manufacturing.py $(FLOW)/tests/damaged.odb \
 		--report $(FLOW)/tests/manufacturing_damaged.txt > $(LOGS)/check_manufacturing_bad.log 2>&1
-	for count in TRUNK RESERVED PADDING; do \
+	for count in TRUNK TRUNK_SPACING RESERVED PADDING; do \
 		clean=$$(awk -v name=$$count '$$1 == name {print $$2}' $(FLOW)/tests/manufacturing_clean.txt); \
 		damaged=$$(awk -v name=$$count '$$1 == name {print $$2}' $(FLOW)/tests/manufacturing_damaged.txt); \
 		[ -n "$$clean" ] && [ -n "$$damaged" ] && [ "$$damaged" -gt "$$clean" ] || { echo "not detected: $$count ($$clean clean, $$damaged damaged)"; exit 1; }; \
@@ -237,7 +250,8 @@ check-floorplan: $(FLOW)/5_3_place.odb
 check-floorplan-bad: | $(LOGS)
 	$(OPENROAD) tests/cases/bad_floorplan.tcl > $(LOGS)/bad_floorplan.log 2>&1
 	! $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW)/tests/bad_floorplan.odb > $(LOGS)/check_bad.log 2>&1
-	for check in "macro u_bad" "pin sides" "reserved M6 obstructions" "reserved M6 clear" "routing layers" "macro halo"; do \
+	for check in "macro u_bad" "pin sides" "reserved M6 obstructions" "reserved M6 clear" "reserved M7 clear" "routing layers" "macro halo" \
+		"rail stacks" "macro supply pins"; do \
 		grep -q "^FAIL $$check" $(LOGS)/check_bad.log || { echo "not detected: $$check"; cat $(LOGS)/check_bad.log; exit 1; }; \
 	done
 	grep -E "^FAIL" $(LOGS)/check_bad.log
@@ -254,7 +268,7 @@ ci-model:
 	$(PYTHON) model/gen_cases.py --check
 
 ci-bench:
-	signoff run signoff/herse_henc.toml --only lock,design,bench,mutants --out build/signoff/ci_bench
+	signoff run signoff/herse_henc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 
 ci: ci-model ci-bench ci-flow check-floorplan-bad
 

@@ -1,5 +1,9 @@
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing model is written without input drivers, since the model
+# writer would count a driver into every arc.
+if {![info exists ::model_without_drivers] || !$::model_without_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -35,13 +35,14 @@ or run has been done; a finding whose cover has not run is still open.
        front end about 150 + n, back end 191); the specification's cycle model has its counts.
      - cycle model in the specification; ``FIGURE group_cycles`` of bench run ``workload``
        held to 2,500 by the sign-off goal
-     - missed: workload figure 2,898 cycles (runs/throughput.rst); pending
+     - missed: workload figure 2,529 cycles, the mean of two periods (largest single period
+       2,898); runs/throughput.rst; pending
    * - DR-3
      - Every group split (0..0)(1..7): block 2 is ready about 250 cycles after block 1 is
        packed, against 60 budgeted. A mean over split points hid it.
      - serious
-     - CB pipelining as in DR-2. The figure is the largest period after the first two groups,
-       on a workload that includes the one-window first block.
+     - CB pipelining as in DR-2. The figure is half the largest interval between the starts of
+       groups two apart (SR-3), on a workload that includes the one-window first block.
      - bench run ``workload``
      - missed: see DR-2; the one-window first block is in the workload
    * - DR-4
@@ -134,3 +135,65 @@ or run has been done; a finding whose cover has not run is still open.
      - ``tok_ready`` and ``out_valid`` come from scan flops gated by the synchronized reset.
      - scan shift simulation through every chain
      - passed on the placed netlist, 16 chains (runs/scan_and_x.rst); not yet rerun on the routed netlist
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave five more cases. Each has a test or
+check that was run on the design as it stands; the last column gives the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - SR-1
+     - A core reset while H0 holds counts, or random histogram contents at power-up: a token
+       accepted before both banks are clear would count on top of stale words.
+     - serious
+     - HIST already cleared all 72 words of both banks after every reset, but ``tok_ready``
+       rose at the first edge and two tokens could wait in the skid buffer. ING now holds
+       ready low until the clear ends (first high at edge 83); the interface note states it.
+     - bench run ``hist_clear`` (random power-up contents, reset with counts in H0, tokens
+       offered at once) and the ``tok_ready`` check after every core reset
+     - fixed; fails with the clear skipped, passes on the RTL
+   * - SR-2
+     - Rails every 270 nm against reserved M6 tracks every 256 nm: a straight via stack from
+       about a quarter of the rails would land on or beside a reserved track.
+     - serious
+     - Already handled: each stack jogs on M5 to the nearest free M6 track.
+     - floorplan check: rails without a stack, macro supply pins off the grid, supply shapes
+       within spacing of a reserved track
+     - already handled: 0 of 1,481 rails without a stack, 0 of 18 macro supply pins off the
+       grid, 0 supply shapes near a reserved track
+   * - SR-3
+     - Two token banks make the periods between group starts alternate (about 2,048 and
+       2,047 + O); the largest single period exceeds 2,500 although the mean meets the plan.
+     - serious
+     - The figure is half the largest interval between the starts of groups g and g + 2, the
+       sustained rate; the largest single period is printed beside it. The limit is unchanged.
+     - bench run ``workload``
+     - figure redefined; still missed at 2,529 (DR-2), pending
+   * - SR-4
+     - A literal with stale distance or length fields was dropped as malformed, so a byte was
+       missing from a valid stream.
+     - serious
+     - Bits 31:9 of a literal are ignored by the check, the distance counts and PACK.
+     - stale fields in the random traffic of every run and a directed stale-literal stream in
+       ``stream_ends``, all decoded
+     - fixed; fails on the former check, passes on the RTL
+   * - SR-5
+     - A trunk on an M6 track beside a reserved track keeps only normal spacing to a wire the
+       chip may later route there.
+     - serious
+     - The trunk rule of double spacing also holds against the reserved-track obstructions; the
+       manufacturability check counts trunk shapes closer than twice the minimum spacing to a
+       reserved track, taken as a wire.
+     - manufacturability check ``TRUNK_SPACING`` on the routed database
+     - still open: every M6 trunk shape is on the middle free track, but 21 M7 shapes of seven
+       trunk jogs sit beside reserved M7 tracks (the trunk stubs, runs/route.rst)

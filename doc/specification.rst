@@ -8,6 +8,12 @@ each group, builds a dynamic Huffman code for every block and sends a raw Deflat
 (RFC 1951, DEFLATE Compressed Data Format Specification version 1.3) on a 64-bit stream.
 The level is ``herse_henc``, flat, closed in ASAP7 at 900 MHz (1.11 ns) with nine SRAM macros.
 
+RTL freeze. The RTL is frozen from commit ``c638059`` on. The outline is fixed from its
+synthesized area (8,964.8 um2 of cells and 15,730.7 um2 of macros at 52% utilization): core
+202.34 x 234.63 um (height over width 1.160), die 206.66 x 238.95 um = 49,381.4 um2. From
+here on an RTL change needs a reason from a report, a review finding or a failing test, named
+in its commit.
+
 This note is the plan of the design. The ports, the register ring and every place where two
 requests meet on one resource are specified in the interface note. The reference model
 (``model/``) follows this note bit for bit.

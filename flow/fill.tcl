@@ -1,6 +1,6 @@
 source flow/load.tcl
 source flow/clock_nets.tcl
-read_checkpoint $build_dir/6_2_route.odb
+read_checkpoint $build_dir/6_2_eco.odb
 read_flow_constraints 1
 
 # FILL
@@ -16,4 +16,7 @@ write_def $build_dir/6_final.def
 # Extraction drops the router's patches, so it comes after the database is written.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
 report_stage final

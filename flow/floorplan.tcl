@@ -48,11 +48,17 @@ set site_width [expr {[$site getWidth] / double($micron)}]
 set row_height [expr {[$site getHeight] / double($micron)}]
 set core_width [expr {round(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
 set core_height [expr {round($core_width * $aspect_ratio / $row_height) * $row_height}]
+# The outline is frozen from the synthesized area of the frozen RTL; later
+# netlists keep it and report their own starting utilization.
+if {[info exists frozen_core]} {
+  puts [format "OUTLINE computed core %.2f x %.2f um, frozen core %.2f x %.2f um" $core_width $core_height {*}$frozen_core]
+  lassign $frozen_core core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "OUTLINE cells %.1f um2 macros %.1f um2 core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
-
 set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "OUTLINE cells %.1f um2 macros %.1f um2 core %.2f x %.2f um, die %.2f x %.2f um = %.1f um2, starting utilization %.3f" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}] $start_utilization]
 odb::dbDoubleProperty_create $block start_utilization $start_utilization
 
 initialize_floorplan -site $site_name \

@@ -59,6 +59,9 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 
 # FLOORPLAN
 set core_utilization 0.52
+# Frozen outline (um): the core that 0.52 gives for the frozen RTL's
+# synthesized cells (8,964.8 um2) and the nine macros (15,730.7 um2).
+set frozen_core {202.34 234.63}
 set aspect_ratio 1.16
 set aspect_min 1.0
 set aspect_max 1.25
@@ -113,6 +116,8 @@ set padding_min_signal_pins 5
 # REPAIR
 set setup_margin_ps 0
 set hold_margin_ps 10
+# The routed database's hold patch works on extracted wires with its own margin.
+set eco_hold_margin_ps 15
 set repair_max_utilization 80
 set wns_target_ps -55
 

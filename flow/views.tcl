@@ -42,9 +42,8 @@ switch -glob $view {
   }
   lib_* {
     # write_timing_model counts a port's driving cell into every arc, so the
-    # model is written without the port drivers.
-    rename set_driving_cell {}
-    proc set_driving_cell {args} {}
+    # model is written from the constraints without input drivers.
+    set ::model_without_drivers 1
     set ::clock_tree_built 1
     read_spef $build_dir/6_final.spef
     read_sdc constraints/${design_name}_func.sdc

@@ -39,6 +39,88 @@ class Report:
             self.failed += 1
 
 
+class Components:
+    def __init__(self):
+        self.parent = []
+
+    def add(self):
+        self.parent.append(len(self.parent))
+        return len(self.parent) - 1
+
+    def find(self, item):
+        while self.parent[item] != item:
+            self.parent[item] = self.parent[self.parent[item]]
+            item = self.parent[item]
+        return item
+
+    def join(self, one, two):
+        one, two = self.find(one), self.find(two)
+        if one != two:
+            self.parent[two] = one
+
+
+def touches(one, two):
+    return one[0] <= two[2] and two[0] <= one[2] and one[1] <= two[3] and two[1] <= one[3]
+
+
+# Special wiring of one supply net as shapes joined by overlap and by vias.
+# Rails are left out of the graph, so that each stack stays a component of
+# its own until it meets the straps.
+class SupplyGraph:
+    def __init__(self, net, skip, bucket):
+        self.bucket = bucket
+        self.components = Components()
+        self.index = defaultdict(list)
+        self.vias = {}
+        self.rails = []
+        for wire in net.getSWires():
+            for box in wire.getWires():
+                if box.isVia():
+                    via = box.getTechVia() or box.getBlockVia()
+                    if via.getBottomLayer().getName() in skip:
+                        continue
+                    x, y = box.getViaXY()
+                    shapes = [(via_box.getTechLayer().getName(), (via_box.xMin() + x, via_box.yMin() + y, via_box.xMax() + x, via_box.yMax() + y))
+                              for via_box in via.getBoxes()
+                              if via_box.getTechLayer() is not None and via_box.getTechLayer().getType() == "ROUTING"]
+                    node = self.components.add()
+                    self.vias[node] = via.getBottomLayer().getName()
+                else:
+                    layer = box.getTechLayer().getName()
+                    rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                    if box.getWireShapeType() == "FOLLOWPIN":
+                        self.rails.append((layer, rect))
+                        continue
+                    node = self.components.add()
+                    shapes = [(layer, rect)]
+                for layer, rect in shapes:
+                    self.insert(node, layer, rect)
+
+    def buckets(self, rect):
+        for column in range(rect[0] // self.bucket, rect[2] // self.bucket + 1):
+            for row in range(rect[1] // self.bucket, rect[3] // self.bucket + 1):
+                yield column, row
+
+    def insert(self, node, layer, rect):
+        for column, row in self.buckets(rect):
+            entries = self.index[layer, column, row]
+            for other, other_rect in entries:
+                if touches(rect, other_rect):
+                    self.components.join(node, other)
+            entries.append((node, rect))
+
+    def touching(self, layer, rect):
+        found = set()
+        for column, row in self.buckets(rect):
+            for node, other_rect in self.index.get((layer, column, row), ()):
+                if touches(rect, other_rect):
+                    found.add(node)
+        return found
+
+    def roots_on(self, layer):
+        return {self.components.find(node) for (name, _, _), entries in self.index.items() if name == layer for node, _ in entries}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a floorplanned or placed database to the floorplan and scan targets.")
     parser.add_argument("database")
@@ -221,6 +303,7 @@ def main():
                      f"{len(covered)} of {len(reserved)} reserved tracks (every {every}th, pitch {step / micron:.3f} um) obstructed across the die")
 
         touching = []
+        shape_count = 0
         period = every * step
         first = origin + phase * step
         for net in block.getNets():
@@ -238,13 +321,68 @@ def main():
                     else:
                         continue
                     for low, high in shapes:
+                        shape_count += 1
                         nearest = first + round((low + high) / 2 - first) // period * period
                         for track in (nearest - period, nearest, nearest + period, nearest + 2 * period):
                             if low < track + half + spacing and high > track - half - spacing:
                                 touching.append(f"{net.getName()} {layer_name} {low / micron:.3f}-{high / micron:.3f}")
                                 break
         report.check(f"reserved {layer_name} clear", not touching,
-                     f"{len(touching)} supply shapes within spacing of a reserved track " + "; ".join(touching[:5]))
+                     f"{len(touching)} of {shape_count} supply shapes within spacing of a reserved track " + "; ".join(touching[:5]))
+
+    # GRID CONNECTIONS
+    # A rail counts as served when at least one via landing on it belongs to
+    # a stack that reaches the straps on the supply pin layer. The M1 to M2
+    # via arrays join the two follow-pin layers and are not stacks.
+    pin_layer = settings["supply_pin_layer"]
+    rail_layer = "M2"
+    rail_total = 0
+    unserved = []
+    stack_counts = []
+    pins_total = 0
+    unconnected = []
+    pin_shapes = [0, 0]
+    for net_name, sig_type in (("VDD", "POWER"), ("VSS", "GROUND")):
+        net = block.findNet(net_name)
+        if net is None or net.getSigType() != sig_type:
+            unserved.append(f"no {sig_type} net {net_name}")
+            continue
+        graph = SupplyGraph(net, {"M1"}, micron)
+        straps = graph.roots_on(pin_layer)
+        for layer, rect in graph.rails:
+            if layer != rail_layer:
+                continue
+            rail_total += 1
+            stacks = sum(1 for node in graph.touching(rail_layer, rect)
+                         if graph.vias.get(node) == rail_layer and graph.components.find(node) in straps)
+            stack_counts.append(stacks)
+            if stacks == 0:
+                unserved.append(f"{net_name} rail {rect[0] / micron:.3f}-{rect[2] / micron:.3f} at y {(rect[1] + rect[3]) / 2 / micron:.3f}")
+        for inst in macros:
+            for iterm in inst.getITerms():
+                if iterm.getMTerm().getSigType() != sig_type:
+                    continue
+                pins_total += 1
+                reached = False
+                if iterm.getNet() is not None and iterm.getNet().getName() == net_name:
+                    for layer, rect in iterm.getGeometries():
+                        if layer.getType() != "ROUTING":
+                            continue
+                        found = any(graph.components.find(node) in straps
+                                    for node in graph.touching(layer.getName(), (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())))
+                        pin_shapes[0] += 1
+                        pin_shapes[1] += found
+                        reached = reached or found
+                if not reached:
+                    net_text = iterm.getNet().getName() if iterm.getNet() is not None else "no net"
+                    unconnected.append(f"{inst.getName()}/{iterm.getMTerm().getName()} ({net_text})")
+    stack_text = f", {min(stack_counts)} to {max(stack_counts)} stacks a rail" if stack_counts else ""
+    report.check("rail stacks", rail_total > 0 and not unserved,
+                 f"{len(unserved)} of {rail_total} {rail_layer} follow-pin rails without a via stack to the {pin_layer} straps{stack_text} "
+                 + "; ".join(unserved[:5]))
+    report.check("macro supply pins", pins_total > 0 and not unconnected,
+                 f"{len(unconnected)} of {pins_total} macro supply pins not connected to the grid, "
+                 f"{pin_shapes[1]} of {pin_shapes[0]} pin shapes with a stack " + "; ".join(unconnected[:5]))
 
     # SCAN CHAINS
     scan_flops = [inst for inst in cells if inst.getMaster().getName().startswith("SDFH")]

@@ -117,6 +117,18 @@ def main():
     micron = block.getDbUnitsPerMicron()
     lines = []
 
+    # RESERVED TRACK GRID
+    every = int(settings["reserved_every"])
+    phase = int(settings["reserved_phase"])
+    tracks = {}
+    for layer_name in settings["reserved_layers"].split():
+        layer = tech.findLayer(layer_name)
+        horizontal = layer.getDirection() == "HORIZONTAL"
+        grid = block.findTrackGrid(layer)
+        origin, count, step = grid.getGridPatternY(0) if horizontal else grid.getGridPatternX(0)
+        reach = layer.getWidth() // 2 + layer.getSpacing()
+        tracks[layer_name] = (horizontal, origin + phase * step, every * step, reach)
+
     # TRUNKS
     # A wire of a trunk net counts outside the trunk layers, and so does a
     # trunk net without the double-spacing rule. The cell pins are on M1, so
@@ -160,19 +172,37 @@ def main():
                  + ", ".join(f"{name} {length / micron:.1f} um" for name, length in sorted(access_length.items())))
     lines += [f"  {fault}" for fault in trunk_faults[:20]]
 
+    # TRUNK SPACING
+    # A trunk shape on a layer with reserved tracks must keep double spacing
+    # to a wire of the layer's width on the nearest reserved track, since the
+    # chip may route one there later. M5 has no reserved tracks.
+    spacing_faults = []
+    spacing_checked = defaultdict(int)
+    by_gap = defaultdict(int)
+    for net in trunks:
+        for layer_name, box, is_via in net_shapes(net):
+            if layer_name not in tracks:
+                continue
+            layer = tech.findLayer(layer_name)
+            horizontal, first, period, _ = tracks[layer_name]
+            half = layer.getWidth() // 2
+            wanted = int(spacing_factor * layer.getSpacing())
+            low, high = (box.yMin(), box.yMax()) if horizontal else (box.xMin(), box.xMax())
+            spacing_checked[layer_name] += 1
+            below = first + (((low + high) // 2 - first) // period) * period
+            gap = min(max(low - (track + half), (track - half) - high) for track in (below, below + period))
+            if gap < wanted:
+                by_gap[layer_name, gap] += 1
+                spacing_faults.append(f"{net.getName()}: {layer_name} {'via' if is_via else 'wire'} at {low / micron:.3f}-{high / micron:.3f} um, "
+                                      f"{gap / micron:.3f} um from a reserved track (needs {wanted / micron:.3f})")
+    lines.append(f"TRUNK_SPACING {len(spacing_faults)} trunk shapes under {spacing_factor:g} times minimum spacing to a reserved track: "
+                 + ", ".join(f"{name} {count} checked" for name, count in sorted(spacing_checked.items()))
+                 + "; by layer and gap " + (", ".join(f"{name} {gap / micron:.3f} um {count}" for (name, gap), count in sorted(by_gap.items())) or "none"))
+    lines += [f"  {fault}" for fault in spacing_faults[:20]]
+
     # RESERVED TRACKS
     # No shape of any net may come within spacing of a reserved track.
-    every = int(settings["reserved_every"])
-    phase = int(settings["reserved_phase"])
     reserved_faults = []
-    tracks = {}
-    for layer_name in settings["reserved_layers"].split():
-        layer = tech.findLayer(layer_name)
-        horizontal = layer.getDirection() == "HORIZONTAL"
-        grid = block.findTrackGrid(layer)
-        origin, count, step = grid.getGridPatternY(0) if horizontal else grid.getGridPatternX(0)
-        reach = layer.getWidth() // 2 + layer.getSpacing()
-        tracks[layer_name] = (horizontal, origin + phase * step, every * step, reach)
     checked = 0
     for net in block.getNets():
         for layer_name, box, is_via in net_shapes(net):
@@ -232,9 +262,10 @@ def main():
     with open(arguments.report, "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    if trunk_faults or reserved_faults or padding_faults:
-        sys.exit(f"FAIL manufacturability: trunk {len(trunk_faults)}, reserved {len(reserved_faults)}, padding {len(padding_faults)}")
-    print("PASS manufacturability: trunk 0, reserved 0, padding 0")
+    if trunk_faults or spacing_faults or reserved_faults or padding_faults:
+        sys.exit(f"FAIL manufacturability: trunk {len(trunk_faults)}, trunk spacing {len(spacing_faults)}, "
+                 f"reserved {len(reserved_faults)}, padding {len(padding_faults)}")
+    print("PASS manufacturability: trunk 0, trunk spacing 0, reserved 0, padding 0")
 
 
 if __name__ == "__main__":

@@ -31,5 +31,30 @@ set track [expr {$origin + $reserved_phase * $step + 40 * $reserved_every * $ste
 odb::dbSBox_create $wire $m6 10000 [expr {$track - 16}] 11000 [expr {$track + 16}] STRIPE
 odb::dbSBox_create $wire [[ord::get_db_tech] findLayer M5] 5000 5000 5024 15000 STRIPE
 
+# Grid: two M2 rails under one M9 strap, and one straight stack that lands
+# on a reserved M7 track. The second rail has no stack, and the macro supply
+# pins are on the nets without any stack.
+set tech [ord::get_db_tech]
+set via_by_bottom {}
+foreach via [$tech getVias] {
+  dict set via_by_bottom [[$via getBottomLayer] getName] $via
+}
+set m7 [$tech findLayer M7]
+lassign [[$block findTrackGrid $m7] getGridPatternX 0] origin count step
+set stack_x [expr {$origin + ($reserved_phase + 120 * $reserved_every) * $step}]
+set rail_y 40500
+odb::dbSBox_create $wire [$tech findLayer M9] [expr {$stack_x - 800}] 3000 [expr {$stack_x + 800}] 60000 STRIPE
+foreach y [list $rail_y [expr {$rail_y + 2700}]] {
+  odb::dbSBox_create $wire [$tech findLayer M2] 3000 [expr {$y - 9}] 60000 [expr {$y + 9}] FOLLOWPIN
+}
+foreach lower {M2 M3 M4 M5 M6 M7 M8} {
+  odb::dbSBox_create $wire [dict get $via_by_bottom $lower] $stack_x $rail_y STRIPE
+}
+set ground [odb::dbNet_create $block VSS]
+$ground setSpecial
+$ground setSigType GROUND
+[[$block findInst u_bad] findITerm VDD] connect $net
+[[$block findInst u_bad] findITerm VSS] connect $ground
+
 file mkdir $build_dir/tests
 write_db $build_dir/tests/bad_floorplan.odb

@@ -76,4 +76,20 @@ encoder.addPoint(x + 10 * micron, y + offset)
 encoder.end()
 print(f"DAMAGE trunk: {trunk.getName()} on M4")
 
+# TRUNK SPACING
+# Another trunk net gains a 2 um M6 wire on the track just above a reserved
+# track, at normal spacing to it.
+neighbour = trunk_nets(block)[1]
+x, y = neighbour.getFirstOutput().getInst().getLocation()
+reserved = origin + int(settings["reserved_phase"]) * step
+period = int(settings["reserved_every"]) * step
+beside = reserved + ((y - reserved) // period) * period + step
+encoder = odb.dbWireEncoder()
+encoder.append(neighbour.getWire())
+encoder.newPath(layer, "ROUTED")
+encoder.addPoint(x, beside)
+encoder.addPoint(x + 2 * micron, beside)
+encoder.end()
+print(f"DAMAGE trunk spacing: {neighbour.getName()} on M6 at y {beside}")
+
 odb.write_db(database, arguments.damaged)
