@@ -26,7 +26,7 @@ CONSTRAINTS := constraints/herse_henc_clocks.tcl constraints/herse_henc_common.t
 # sections, its input checkpoint and the tools. The key file is rewritten only
 # when that content changes, so a stage reruns only then.
 
-.PHONY: all synth floorplan scan pdn place stitch repair cts global_route route eco final gds lef lib netlist spef sdc views \
+.PHONY: all synth floorplan scan pdn place stitch repair cts global_route route final gds lef lib netlist spef sdc views \
 	check-manufacturing check-manufacturing-bad check-targets signoff image check-floorplan \
 	check-floorplan-bad early ci-flow ci-model ci-bench ci clean FORCE
 
@@ -139,21 +139,8 @@ $(FLOW)/6_2_route.odb: $(KEYS)/route.key
 
 route: $(FLOW)/6_2_route.odb
 
-# HOLD PATCH
-# Hold buffers on the routed database, judged on extracted wires; only the
-# nets of new cells are routed again.
-$(KEYS)/eco.key: $(FLOW)/6_2_route.odb FORCE
-	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,REPAIR,CLOCK TREE,ROUTING" flow/eco.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
-
-$(FLOW)/6_2_eco.odb: $(KEYS)/eco.key
-	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
-	grep -h "^ECO" $(LOGS)/eco.log
-	grep -h "Total number of violations" $(LOGS)/eco.log | tail -1
-
-eco: $(FLOW)/6_2_eco.odb
-
 # FILL AND EXTRACTION
-$(KEYS)/fill.key: $(FLOW)/6_2_eco.odb FORCE
+$(KEYS)/fill.key: $(FLOW)/6_2_route.odb FORCE
 	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,CLOCK TREE,ROUTING" flow/fill.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
 
 $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.spef &: $(KEYS)/fill.key
@@ -282,10 +269,10 @@ FORCE:
 # damaged copy has chain 7 cut in the middle and must fail on that chain alone.
 .PHONY: scan-check scan-check-bad
 
-scan-check: $(FLOW)/5_3_place.odb
+scan-check: $(FLOW)/6_final.odb
 	bash scripts/scan_shift.sh $<
 
-scan-check-bad: $(FLOW)/5_3_place.odb
+scan-check-bad: $(FLOW)/6_final.odb
 	mkdir -p build/scan
 	! bash scripts/scan_shift.sh --cut 7 $< > build/scan/cut_7.log 2>&1
 	grep -q "^FAIL chain 7: pin SI of .* is open" build/scan/cut_7.log

@@ -154,10 +154,38 @@ proc strap_at {y boxes margin} {
   return {}
 }
 
+# M8 landing of a stack that passes M8 on its way to M9: the vias alone
+# leave less than the layer's minimum area.
+proc m8_pad {wire x y} {
+  global m8_pad_half_length m8_pad_half_width
+  odb::dbSBox_create $wire [layer M8] [expr {$x - $m8_pad_half_length}] [expr {$y - $m8_pad_half_width}] \
+    [expr {$x + $m8_pad_half_length}] [expr {$y + $m8_pad_half_width}] STRIPE
+}
+
+# The nearest stack top of a column beyond an edge, on the given side, within
+# a reach; or an empty list
+proc nearest_top {column_tops x edge side reach} {
+  if {![dict exists $column_tops $x]} {
+    return {}
+  }
+  set best {}
+  foreach top [dict get $column_tops $x] {
+    set beyond [expr {($top - $edge) * $side}]
+    if {$beyond < 0 || $beyond > $reach} continue
+    if {$best eq {} || $beyond < ($best - $edge) * $side} {
+      set best $top
+    }
+  }
+  return $best
+}
+
 set nets [list VDD [$block findNet VDD] VSS [$block findNet VSS]]
 set m8_margin [expr {int(0.2 * $micron)}]
 set m8_inset 40
 set m7_half 16
+set m7_reach [expr {int($m7_detour_reach * $micron)}]
+set m8_pad_half_length [expr {int($m8_pad_length * $micron / 2)}]
+set m8_pad_half_width [expr {int($m8_pad_width * $micron / 2)}]
 set pin_keepout [expr {int($macro_pin_keepout * $micron)}]
 
 foreach {net_name other_name} {VDD VSS VSS VDD} {
@@ -166,12 +194,18 @@ foreach {net_name other_name} {VDD VSS VSS VDD} {
   set m9_straps [net_shapes $net M9]
   set m8_own [net_shapes $net M8]
   set m8_other [net_shapes [dict get $nets $other_name] M8]
-  set counts {clear 0 own 0 under 0 macro 0}
+  set counts {clear 0 own 0 under 0 rise 0 macro 0}
   set detours {}
+  set column_tops {}
 
   # Standard-cell rails. A stack clear of the M8 straps reaches M9. Under a
   # strap of its own net it ends on M8; under one of the other net its M7
-  # piece runs along the free track to beyond the strap edge and rises there.
+  # piece runs along the free track to beyond the strap edge. All stacks of
+  # one column belong to one net (the column lies under that net's M9
+  # strap), so the piece ends on the nearest clear stack of the column
+  # there; only where none is near does it rise on its own. Placed first,
+  # the clear stacks are known before the pieces are drawn.
+  set rail_stacks {}
   foreach rail [net_shapes $net M2] {
     lassign $rail rail_left rail_bottom rail_right rail_top
     set y [expr {($rail_bottom + $rail_top) / 2}]
@@ -183,30 +217,51 @@ foreach {net_name other_name} {VDD VSS VSS VDD} {
       foreach x [via_columns $strap_left $strap_right $rail_via_periods] {
         if {$x < $rail_left + 100 || $x > $rail_right - 100} continue
         if {[llength $own]} {
-          stack $wire $x $y M2 M8
-          dict incr counts own
+          lappend rail_stacks own $x $y $yc {}
         } elseif {[llength $other]} {
-          stack $wire $x $y M2 M7
-          lassign $other - low - high
-          if {$yc - $low < $high - $yc} {
-            set exit [expr {$low - $m8_margin}]
-          } else {
-            set exit [expr {$high + $m8_margin}]
-          }
-          set exit [free_m6_track $exit]
-          odb::dbSBox_create $wire [layer M7] [expr {$x - $m7_half}] [expr {min($yc, $exit) - 27}] [expr {$x + $m7_half}] [expr {max($yc, $exit) + 27}] STRIPE
-          if {![dict exists $detours $x,$exit]} {
-            via $wire M7 $x $exit
-            via $wire M8 $x $exit
-            dict set detours $x,$exit 1
-          }
-          dict incr counts under
+          lappend rail_stacks under $x $y $yc $other
         } else {
-          stack $wire $x $y M2 M9
-          dict incr counts clear
+          lappend rail_stacks clear $x $y $yc {}
+          dict lappend column_tops $x $yc
         }
       }
     }
+  }
+  foreach {kind x y yc other} $rail_stacks {
+    switch $kind {
+      own {
+        stack $wire $x $y M2 M8
+      }
+      clear {
+        stack $wire $x $y M2 M9
+        m8_pad $wire $x $yc
+      }
+      under {
+        stack $wire $x $y M2 M7
+        lassign $other - low - high
+        if {$yc - $low < $high - $yc} {
+          set edge [expr {$low - $m8_margin}]
+          set side -1
+        } else {
+          set edge [expr {$high + $m8_margin}]
+          set side 1
+        }
+        set exit [nearest_top $column_tops $x $edge $side $m7_reach]
+        if {$exit eq {}} {
+          set exit [free_m6_track $edge]
+          if {![dict exists $detours $x,$exit]} {
+            via $wire M7 $x $exit
+            via $wire M8 $x $exit
+            m8_pad $wire $x $exit
+            dict set detours $x,$exit 1
+            dict lappend column_tops $x $exit
+            dict incr counts rise
+          }
+        }
+        odb::dbSBox_create $wire [layer M7] [expr {$x - $m7_half}] [expr {min($yc, $exit) - 27}] [expr {$x + $m7_half}] [expr {max($yc, $exit) + 27}] STRIPE
+      }
+    }
+    dict incr counts $kind
   }
 
   # Macro rails on M4 up to the M8 straps of the same net above them, away

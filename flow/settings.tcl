@@ -93,6 +93,13 @@ set strap_offset_m9 2.048
 set strap_pitch_m8 10.24
 set strap_offset_m8 3.072
 set rail_via_periods 2
+# A stack's M8 landing between M7 and M9 (um): 0.2 x 0.048 meets M8's minimum
+# area of 0.00752 um2 and width of 0.04.
+set m8_pad_length 0.2
+set m8_pad_width 0.048
+# An M7 piece from under a strap of the other net ends on a clear stack of its
+# column at most this far beyond the strap edge and margin (um).
+set m7_detour_reach 1.0
 set macro_via_periods 8
 set macro_pin_keepout 2.0
 set m8_resistance 8.4e-3
@@ -116,8 +123,6 @@ set padding_min_signal_pins 5
 # REPAIR
 set setup_margin_ps 0
 set hold_margin_ps 10
-# The routed database's hold patch works on extracted wires with its own margin.
-set eco_hold_margin_ps 15
 set repair_max_utilization 80
 set wns_target_ps -55
 
@@ -143,6 +148,12 @@ set max_routing_layer M7
 set routing_adjustment 0.25
 set congestion_iterations 50
 set route_threads 8
+# Repair margins at global route, from the first routed database: extraction
+# read setup 9 ps and hold 21.5 ps worse than the global route estimate, and
+# three pins 8% over the slew limit that the estimate met.
+set route_setup_margin_ps 15
+set route_hold_margin_ps 35
+set route_slew_margin_percent 10
 # Plain fillers only: decap cells carry M1 that can break spacing to routed wires.
 set fill_cells {}
 foreach tag $vt_tags {

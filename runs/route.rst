@@ -103,3 +103,41 @@ the RTL comparison had not finished, so they have no figures here. Sign-off's ho
 The pin-access allowance of the trunk count (wire within 0.5 um of a pin of the net, which
 the via stack from M5 down to a cell pin needs) is a setting of the check
 (``clock_pin_access_um``) and is printed with every report.
+
+Sign-off of the physical checks on the same database
+----------------------------------------------------
+
+In the next session the physical and timing checks were run again on a copy of that database,
+``signoff run --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,routing,drc,power,ir,macros -j 6``
+(about 45 minutes). All six mode and corner sessions finished:
+
+=============  ==========================================================  ===========
+session        worst setup                                                 worst hold
+=============  ==========================================================  ===========
+func, SS       -13.5 ps, ``u_cb.u_tally.phase[0]`` to ``small_count[161]`` -10.3 ps
+func, TT       +213.2 ps                                                   -8.5 ps
+func, FF       +251.7 ps                                                   -11.7 ps
+shift, SS      +921.3 ps                                                   -10.3 ps
+shift, TT      +980.8 ps                                                   -8.5 ps
+shift, FF      +1,013.2 ps                                                 -11.7 ps
+=============  ==========================================================  ===========
+
+The hold misses are the two paths named above (K1 address at FF, ``scan_in[0]`` into a HIST
+flop at SS and TT). Clocks, SDC, routing and macros passed. Electrical failed on three pins of
+a placement buffer over the slew limit at SS (345 ps against 320). DRC failed on six rules,
+all in the power grid's via stacks between M7 and M9::
+
+    M7.S.2       582   M7 pieces of two stacks 10 nm apart
+    M8.A.1     7,481   M8 landing of a stack that passes M8 (2,160 nm2 against 7,520)
+    M8.L.1       578
+    M8.S.2       291
+    V7.S.1-2-3   291
+    V8.S.1-2   1,162
+
+The M8 landing of every stack that rises through M8 to M9 is only the vias' enclosure, below
+the layer's minimum area; and where the M7 piece of a rail under a strap of the other net rose
+just beyond the strap edge, it met the clear stack of the next rail of the same net, 10 nm
+away. Power and IR drop did not run: their workload fails on this database's netlist, whose RTL
+predates the stale-literal rule. The fill stage's own figures (+72.1 ps setup, -53.0 ps hold)
+had been read on estimated wires; the patch stage (``flow/eco.tcl``) extracts the routed wires
+and reads -13.5 ps and -11.7 ps, the same as sign-off.
