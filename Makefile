@@ -26,7 +26,9 @@ CONSTRAINTS := constraints/herse_henc_clocks.tcl constraints/herse_henc_common.t
 # sections, its input checkpoint and the tools. The key file is rewritten only
 # when that content changes, so a stage reruns only then.
 
-.PHONY: all synth floorplan scan pdn place stitch repair cts global_route route final gds lef lib netlist spef sdc views \
+
+.PHONY: publish-views
+.PHONY: all synth floorplan scan pdn place stitch repair cts global_route route eco final gds lef lib netlist spef sdc views \
 	check-manufacturing check-manufacturing-bad check-targets signoff image check-floorplan \
 	check-floorplan-bad early ci-flow ci-model ci-bench ci clean FORCE
 
@@ -139,8 +141,21 @@ $(FLOW)/6_2_route.odb: $(KEYS)/route.key
 
 route: $(FLOW)/6_2_route.odb
 
+# THRESHOLD PATCH
+# Setup and hold on the extracted wires, mended by threshold swaps only, so
+# that the routed wires stay valid; fill follows.
+$(KEYS)/eco.key: $(FLOW)/6_2_route.odb FORCE
+	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,CLOCK TREE,ROUTING,PATCH" flow/eco.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
+
+$(FLOW)/6_2_eco.odb: $(KEYS)/eco.key
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
+	grep -h "^ECO" $(LOGS)/eco.log
+	cat $(FLOW)/reports/eco.txt
+
+eco: $(FLOW)/6_2_eco.odb
+
 # FILL AND EXTRACTION
-$(KEYS)/fill.key: $(FLOW)/6_2_route.odb FORCE
+$(KEYS)/fill.key: $(FLOW)/6_2_eco.odb FORCE
 	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,CLOCK TREE,ROUTING" flow/fill.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
 
 $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.spef &: $(KEYS)/fill.key
@@ -185,6 +200,13 @@ spef: $(FLOW)/6_final.spef
 sdc: $(VIEWS)/herse_henc_func.sdc $(VIEWS)/herse_henc_shift.sdc
 views: gds lef lib netlist spef sdc
 
+# The LEF abstract and the timing views are committed under views/; sign-off
+# compares them with the ones just built.
+publish-views: lef lib sdc
+	mkdir -p views
+	cp $(VIEWS)/herse_henc.lef $(VIEWS)/herse_henc_ss.lib $(VIEWS)/herse_henc_tt.lib $(VIEWS)/herse_henc_ff.lib \
+		$(VIEWS)/herse_henc_func.sdc $(VIEWS)/herse_henc_shift.sdc views/
+
 # MANUFACTURABILITY AND TARGETS
 $(FLOW)/reports/manufacturing.txt: $(FLOW)/6_final.odb scripts/check_manufacturing.py
 	$(OPENROAD_PYTHON) scripts/check_manufacturing.py $< --report $@
@@ -216,11 +238,16 @@ doc/images/routed.png: $(FLOW)/6_final.def scripts/routed_image.py
 
 # SIGN-OFF
 # From a clean checkout: every stage to GDS, the views, the project's own
-# checks, then the sign-off command.
+# checks (each run even if another fails), then the sign-off command. The
+# target fails if any of them fails.
 signoff:
 	$(MAKE) final
-	$(MAKE) views check-manufacturing check-manufacturing-bad check-targets check-floorplan scan-check scan-check-bad four-state four-state-bad
-	signoff run signoff/herse_henc.toml --out build/signoff/herse_henc
+	$(MAKE) views
+	status=0; \
+	$(MAKE) -k check-manufacturing check-manufacturing-bad check-targets check-floorplan check-floorplan-bad \
+		scan-check scan-check-bad four-state four-state-bad || status=1; \
+	signoff run signoff/herse_henc.toml -j $(THREADS) --out build/signoff/herse_henc || status=1; \
+	exit $$status
 
 # PICTURE
 doc/images/placed.png: $(FLOW)/5_3_place.odb

@@ -1,6 +1,6 @@
 source flow/load.tcl
 source flow/clock_nets.tcl
-read_checkpoint $build_dir/6_2_route.odb
+read_checkpoint $build_dir/6_2_eco.odb
 read_flow_constraints 1
 
 # FILL

@@ -24,9 +24,9 @@ report_stage global_route_before_repair
 # Slew, capacitance and timing against the routed estimates; moved cells
 # are routed again incrementally.
 global_route -start_incremental
-repair_design -max_utilization $repair_max_utilization -slew_margin $route_slew_margin_percent
-repair_timing -setup -setup_margin $route_setup_margin_ps -max_utilization $repair_max_utilization
-repair_timing -hold -hold_margin $route_hold_margin_ps -max_utilization $repair_max_utilization
+repair_design -max_utilization $repair_max_utilization
+repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 check_placement -verbose

@@ -148,14 +148,16 @@ set max_routing_layer M7
 set routing_adjustment 0.25
 set congestion_iterations 50
 set route_threads 8
-# Repair margins at global route, from the first routed database: extraction
-# read setup 9 ps and hold 21.5 ps worse than the global route estimate, and
-# three pins 8% over the slew limit that the estimate met.
-set route_setup_margin_ps 15
-set route_hold_margin_ps 35
-set route_slew_margin_percent 10
 # Plain fillers only: decap cells carry M1 that can break spacing to routed wires.
 set fill_cells {}
 foreach tag $vt_tags {
   lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
+
+# PATCH
+# Threshold swaps on the routed database (ps): setup and hold margins on the
+# extracted wires, and the setup slack a cell must keep to be slowed.
+set eco_setup_margin_ps 0
+set eco_hold_margin_ps 3
+set eco_setup_guard_ps 15
+set eco_passes 8

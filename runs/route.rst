@@ -139,5 +139,14 @@ the layer's minimum area; and where the M7 piece of a rail under a strap of the 
 just beyond the strap edge, it met the clear stack of the next rail of the same net, 10 nm
 away. Power and IR drop did not run: their workload fails on this database's netlist, whose RTL
 predates the stale-literal rule. The fill stage's own figures (+72.1 ps setup, -53.0 ps hold)
-had been read on estimated wires; the patch stage (``flow/eco.tcl``) extracts the routed wires
-and reads -13.5 ps and -11.7 ps, the same as sign-off.
+had been read on estimated wires; it now reads the extracted parasitics of each corner.
+
+A patch stage on the routed database was tried on a copy of it: extraction with
+``read_spef -corner`` for both corners read setup -13.5 ps and hold -11.7 ps, the same as
+sign-off; ``repair_design``, ``repair_timing -setup`` (no pin swaps, clones or buffer removal)
+and ``repair_timing -hold`` with a 15 ps margin then added 2,759 hold buffers and met both
+(setup +3.4 ps, hold +15.0 ps, estimated). Only new and resized cells were legalized, and the
+nets on them lost their wires (5,292 nets). The incremental detailed route then ran for about
+an hour on four threads and stopped with a segmentation fault after connectivity errors
+(``pin not visited``, ``checkConnectivity break``) on nets the patch had not touched. That
+stage was withdrawn; runs/route_frozen.rst has what replaced it.

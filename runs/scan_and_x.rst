@@ -211,3 +211,29 @@ Not checked
   same way.
 - The placed database was not rebuilt after the fixes, so the scan shift was not repeated.
 - No ring update is made. ``ring_out`` is checked through one capture and a full read.
+
+Four-state run on the frozen RTL
+--------------------------------
+
+``make four-state`` on the synthesized netlist of commit ``c638059`` fails::
+
+    FAIL out_valid: unknown or wrong in 2386 checks, first at 697080 ps, last at 3344430 ps
+    FAIL out_last: unknown or wrong in 2386 checks, first at 697080 ps, last at 3344430 ps
+    FAIL out_keep: unknown or wrong in 2386 checks, first at 697080 ps, last at 3344430 ps
+    FAIL no word with out_last after 48 of 48 tokens
+    FOUR STATE FAIL 4 checks
+
+A dump of every net of the flat netlist over the first 700 ns, searched for the first flop with
+a reset that turns from known to X, points at 153.7 ns: HIST's ``forward_data_q`` takes X from
+``u_hist.u_bank1.read_data``. H1's write port clears words 0 to 71 from 15.0 to 94.9 ns, but its
+read enable never rises in the run (the stream's one window counts in H0), so the macro model's
+output register keeps its power-up X. The synthesized update logic combines both banks' read
+data in a gate (an OA211 whose other input is 0) rather than a mux that the bank select masks,
+so H1's X reaches the forwarded word even while H0 is selected, and from there the pricing,
+split, header and packer state. The netlist of the previous RTL passed the same run; we did not
+trace what changed in the synthesized structure. The RTL selects H0's word here,
+so in two-state logic the forwarded word should not depend on H1's output register; we did
+not prove that the netlist keeps this, and leave it to gate-level simulation from random
+starts (sign-off's ``gatesim``). The miss stands: the RTL is frozen for this session's routed database, and the fix
+(HIST reads one word of each bank at the end of its clear, so that both output registers
+hold known data, or gates each bank's read data with its select) needs a change of its own.

@@ -132,10 +132,59 @@ Each long period is 8 cycles shorter and the short ones are unchanged, so every 
 from 189 to about 181 cycles. We read this from the periods and did not trace the step
 itself. The bench passes.
 
+The figure as the mean of two periods
+-------------------------------------
+
+A second review of the plan (SR-3 in the design review) found that the figure took the longer
+of two alternating periods, while the requirement asks for a sustained rate and the
+architecture's period is the mean P = 2,048 + O/2. The bench now prints half the largest
+interval between the starts of groups g and g + 2 (group 2 on) as ``FIGURE group_cycles``,
+and the largest single period as ``INFO group_period_max``. On the workload run of commit
+``c638059`` (stale literal fields now drawn at random, which changes no symbol)::
+
+    FIGURE group_cycles 2529
+    INFO group_period_max 2898
+
+The worst pair is groups 2 to 4, set by group 1's O of 961 cycles. The limit of 2,500 is
+unchanged, so the miss stays.
+
+A study for a shorter O
+-----------------------
+
+The step times of group 1 (split (0..0)(1..7), 138 and 199 used symbols), traced with display
+lines in a copy of the bench:
+
+========================================================  ======  ============
+step after the group's last token                          cycles  with change
+========================================================  ======  ============
+drain window 7 and price eight runs                        176     176
+split, block list                                          3       3
+count request, 20 count words                              24      24
+literal tally                                              83      47
+merge, with block 2's count read holding W for 23 cycles   162     162
+literal walk                                               21      21
+launch to first beat                                       7       7
+emit: 143 literal beats, distance walk, 15 distance beats  191     179
+HDR: flush, code-length code, second pass                  139     124
+wait for PACK to finish group 0                            45      41
+header 1 and 2, block 2 stall, end-of-block                110     79
+O                                                          961     863
+========================================================  ======  ============
+
+The change (branch ``throughput-study``, not on the main line, since the RTL is frozen for
+this session's routed database): the tally counts eight symbols a cycle, the distance walk
+runs under the literal emit into a bank of its own, the small builder ranks four symbols a
+cycle, and the work store serves a waiting emit read first. In the copy the workload figure
+fell to 2,482 and the largest period to 2,831; every bench run passed and coverage held
+(99.59% lines, 98.71% branches), for about 4,900 more cells (71,371 synthesized). Mutants fell
+to 25 of 30 (bar 26): the emit's work-store claim with ``state == STATE_LITERAL`` stuck at 1
+survives, so the arbiter order needs a test of its own before the change can land. Gate-level
+simulation and a full flow have not run on it.
+
 Status
 ------
 
-The miss stays listed as pending under ``bench_group_cycles``, now with the figure 2,898. Not
+The miss stays listed as pending under ``bench_group_cycles``, now with the figure 2,529. Not
 checked here: the CB and HDR unit-bench counts quoted in the specification (we did not rerun
 those benches), n = 286 (model only, since no workload block uses more than 214 symbols), a
 one-window first block with 220 or more symbols, and the period under output back-pressure.

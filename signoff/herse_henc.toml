@@ -70,3 +70,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after floorplanning and stitches the chains by placement"
+
+# HAND-OFF VIEWS
+# The LEF abstract and the Liberty views of the three corners, written by
+# make publish-views from the routed database.
+[[rebuilt]]
+committed = "views/herse_henc.lef"
+built = "build/flow/views/herse_henc.lef"
+
+[[rebuilt]]
+committed = "views/herse_henc_*.lib"
+built = "build/flow/views/herse_henc_*.lib"
