@@ -145,9 +145,10 @@ route: $(FLOW)/6_2_route.odb
 # Setup and hold on the extracted wires, mended by threshold swaps only, so
 # that the routed wires stay valid; fill follows.
 $(KEYS)/eco.key: $(FLOW)/6_2_route.odb FORCE
-	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,CLOCK TREE,ROUTING,PATCH" flow/eco.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
+	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,CLOCK TREE,ROUTING,PATCH" flow/extract.tcl flow/eco.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
 
 $(FLOW)/6_2_eco.odb: $(KEYS)/eco.key
+	$(OPENROAD) flow/extract.tcl > $(LOGS)/extract.log 2>&1 || (tail -20 $(LOGS)/extract.log; exit 1)
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
 	grep -h "^ECO" $(LOGS)/eco.log
 	cat $(FLOW)/reports/eco.txt

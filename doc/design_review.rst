@@ -134,7 +134,7 @@ or run has been done; a finding whose cover has not run is still open.
      - minor
      - ``tok_ready`` and ``out_valid`` come from scan flops gated by the synchronized reset.
      - scan shift simulation through every chain
-     - passed on the placed netlist, 16 chains (runs/scan_and_x.rst); not yet rerun on the routed netlist
+     - passed on the final database of the frozen RTL, 16 chains (runs/route_frozen.rst)
 
 Second review
 -------------
@@ -195,5 +195,6 @@ check that was run on the design as it stands; the last column gives the outcome
        manufacturability check counts trunk shapes closer than twice the minimum spacing to a
        reserved track, taken as a wire.
      - manufacturability check ``TRUNK_SPACING`` on the routed database
-     - still open: every M6 trunk shape is on the middle free track, but 21 M7 shapes of seven
-       trunk jogs sit beside reserved M7 tracks (the trunk stubs, runs/route.rst)
+     - still open: every M6 trunk shape is on the middle free track, but 27 M7 shapes of nine
+       trunk jogs sit beside reserved M7 tracks on the routed database of the frozen RTL (the
+       trunk stubs, runs/route_frozen.rst)

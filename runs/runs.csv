@@ -9,3 +9,8 @@ grt_estimate,738c58b,global route before repair,-130.7,-20616.0,-22.0,0,,78165,1
 grt,738c58b,global route and repair,-4.2,-8.6,9.8,0,,78622,10811.1,global_route.rst
 route,738c58b,detailed route,,,,,0,78622,10811.1,route.rst
 final,738c58b,fill and extraction,72.1,0.0,-53.0,,0,78622,10811.1,route.rst
+place_frozen,9b00695,detailed placement and repair,0.7,0.0,10.3,,,69523,9947.1,route_frozen.rst
+cts_frozen,9b00695,clock tree and repair,-3.1,-12.7,-39.8,,,78000,10774.4,route_frozen.rst
+grt_frozen,9b00695,global route and repair,-25.7,-638.1,10.0,0,,78466,10813.3,route_frozen.rst
+route_frozen,9b00695,detailed route (extracted),-27.8,-356.6,-8.2,,0,78466,10813.3,route_frozen.rst
+eco_frozen,9b00695,threshold patch (extracted),14.5,0.0,-4.3,,0,78466,10813.3,route_frozen.rst

@@ -10,69 +10,91 @@ on clock gates and cells with five or more signal pins, every fourth M6/M7 track
 
 ![Routed layout](doc/images/routed.png)
 
-The design is **not signed off**. The physical figures below come from the first routed
-database, built from the RTL of commit `c4433a1` with the scripts of commit `738c58b`. The RTL
-was changed after that run (commit `09a1091`: an eight-cycle latency trim and two fixes found by
-the four-state run); the bench, coverage, mutant and four-state figures are from `09a1091`, and
-the routed database has not yet been rebuilt from it.
+The design is **not signed off**. The RTL is frozen at commit `c638059`. The physical figures
+below come from the routed database of that RTL built with the scripts of commit `9b00695`
+(runs/route_frozen.rst), and from the full `signoff run` on it (runs/signoff.csv); the bench,
+coverage and mutant figures are from `c638059`. Later commits change the patch stage's
+extraction, which that run showed to be wrong; they have not been through the flow.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.11 ns, slack >= 0 | +72.1 ps, extracted, in the flow's own report | runs/route.rst |
-| Hold at FF | slack >= 0 | -53.0 ps, extracted (pending) | runs/route.rst |
-| Sign-off timing by mode and corner | all modes, SS and FF | hold -11.7 ps (func FF, shift FF), -10.3 ps (shift SS); setup +871 ps (func FF); func SS not finished | build/signoff/full/timing, first routed database |
-| Placed slack of the trial netlist | >= -55 ps at SS | -0.4 ps (ideal clocks) | runs/place_first.rst |
-| Throughput | one group per 2,500 cycles | 2,898 cycles, largest single period (pending); mean about 2,500 | bench `test=workload`, runs/throughput.rst |
+| Sign-off run | `signoff run signoff/herse_henc.toml` in full | SIGNOFF FAIL: 21 checks pass; rtl, routing, ir, drc, lvs and electrical fail; slack and goals open | build/signoff/herse_henc, runs/signoff.csv, runs/route_frozen.rst |
+| Core clock, setup by mode and corner | 1.11 ns, slack >= 0 | met in every session; worst +14.5 ps (func, SS) | sign-off `slack` |
+| Hold by mode and corner | slack >= 0 | -6.1 ps at FF and -4.2 ps at TT (func and shift), `scan_in[0]` into one HIST flop; met at SS (pending) | sign-off `slack` |
+| Clocks | propagated, port registers near the mean | pass (16 of 16) | sign-off `clocks` |
+| Slew and load | Liberty and SDC limits | one pin 328 ps against 320 at SS (pending) | sign-off `electrical` |
+| Throughput | one group per 2,500 cycles | 2,529 cycles, mean of two periods; largest single period 2,898 (pending) | bench `test=workload`, runs/throughput.rst |
 | Cost lanes | 8 to 16 | 16 | specification, Cycle model |
-| Cells | about 50,000 planned | 65,961 synthesized, 70,145 placed, 78,622 routed | runs/place_first.rst, runs/route.rst |
-| SLVT share | <= 35% of cells | 4.4% of logic cells | `make check-targets` |
-| Outline | height/width 1.0 to 1.25, 52% start | core 202.23 x 234.63 um (1.160), die 206.55 x 238.95 um, 51.99% | build/flow/logs/floorplan.log |
-| Reserved tracks | no shape on every fourth M6/M7 track | 0 shapes | `make check-manufacturing` |
-| Padding | one site each side of listed cells | 0 of 20,714 unpadded | `make check-manufacturing` |
-| Clock trunks | M5/M6 only, double spacing | 99.6% of trunk wire on M5/M6, 133 stubs off it (pending) | `make check-manufacturing` |
-| Clock skew at port registers | within 30 ps of the mean | 17.7 ps at SS (placement estimate) | runs/clock_tree.rst |
-| Routing | no violation | 0 router markers, 0 antenna faults | runs/route.rst |
-| LVS, grid, equivalence, structure, crossings | pass | pass (sign-off) | first routed database; crossings rerun with corrected register names |
-| Static IR drop, DRC, power | <= 2% per rail; clean | not finished in this session | |
-| Bench | every run passes | 10 of 10 runs pass | `signoff run --only lock,design,bench` |
-| Coverage | >= 90% lines and branches | 99.4% lines, 98.7% branches | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `signoff run --only mutants`, runs/mutants.rst |
-| Scan shift | every chain | 16 of 16 chains (placed netlist) | `make scan-check`, runs/scan_and_x.rst |
-| Four-state after reset | no control output unknown | pass (synthesized netlist) | `make four-state`, runs/scan_and_x.rst |
+| Cells | about 50,000 planned | 66,171 synthesized, 69,523 placed, 78,466 routed | runs/route_frozen.rst |
+| SLVT share | <= 35% of cells | 3.9% of logic cells | own check `check-targets` |
+| Outline (frozen) | height/width 1.0 to 1.25, 52% start | core 202.34 x 234.63 um (1.160), die 206.66 x 238.95 um = 49,381.4 um2, 52.0% | build/flow/logs/floorplan.log |
+| Reserved tracks | no shape on every fourth M6/M7 track | 0 shapes of 162,598 checked | own check `check-manufacturing` |
+| Padding | one site each side of listed cells | 0 of 20,880 unpadded | own check `check-manufacturing` |
+| Clock trunks | M5/M6 only, double spacing | 101 stubs off M5/M6, 27 trunk shapes on M7 beside reserved tracks (pending) | own check `check-manufacturing` |
+| Routing | no violation | router 0 violations, but sign-off finds 22,728 M2 minimum-area faults and corner spacing: the patch stage dropped the router's patches (pending) | runs/route_frozen.rst |
+| DRC | kit deck clean | fails: grid stacks and a dense clock area (pending) | sign-off `drc` |
+| LVS | every pin on its net | fails: one VDD to VSS short at the top strap, 18 M2 pieces missing from the GDS (pending) | sign-off `lvs` |
+| Static IR drop | <= 2% per rail | 4.38% VDD, 3.64% VSS (pending) | sign-off `ir` |
+| Power | reported | pass (4 of 4) | sign-off `power` |
+| Grid, placement, macros, structure, crossings, equivalence | pass | pass | sign-off |
+| RTL against the final netlist | match | 108 registers of HIST's distance banks differ or pair wrongly (pending) | sign-off `rtl` |
+| Gate-level simulation | bench passes on both netlists | pass (22 of 22) | sign-off `gatesim` |
+| Bench | every run passes | 11 of 11 runs pass | sign-off `bench` |
+| Coverage | >= 90% lines and branches | 99.58% lines, 98.87% branches | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off `mutants` |
+| Scan shift | every chain | 16 of 16 chains on the final database | own check `scan-check` |
+| Four-state after reset | no control output unknown | fails on the synthesized netlist (pending) | own check `four-state`, runs/scan_and_x.rst |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; LEF and Liberty equal the committed ones | `make views`, `views/`, sign-off `rebuilt` |
 
 ## Closed and open
 
-Closed: specification, interface note and review table; reference model and vectors; full RTL
-of every unit with all nine macros; the self-checking bench on the RTL; constraints by mode;
-the flow through placement with the floorplan, grid and padding rules, placed slack within 5%
-of the period; clock tree, routing, fill, GDS and LEF abstract of a first database; scan shift
-and four-state checks.
+Closed: specification, interface note and design review (two rounds); reference model and
+vectors; full RTL of every unit with all nine macros, frozen; the self-checking bench on the
+RTL; constraints by mode; the flow from synthesis to GDS with the frozen outline, scan chains
+stitched by placement, clock trees with trunk rules, routing, a threshold patch on the routed
+database, fill, GDS, LEF abstract, Liberty by corner, netlist, SPEF and SDC; `make signoff`;
+the project's checks with their planted bad cases.
 
-Open:
-- Throughput: the largest period between group starts is 2,898 cycles against 2,500. With two
-  token banks the periods alternate between about 2,048 and 2,047 + O, so the figure needs O of
-  about 450 cycles, where the code builder and header encoder as built give 860 to 970
-  (runs/throughput.rst).
-- Hold at FF after extraction (-53.0 ps) and 133 clock-trunk stubs off M5/M6 on the first routed
-  database (runs/route.rst).
-- The full sign-off run on the routed database did not finish in this session (timing, DRC,
-  power, IR drop, gate-level simulation and the RTL comparison were still running). Crossings
-  failed there on register names; with the names corrected, `--only crossings` passes. The
-  database must be rebuilt from the current RTL.
-- Liberty and SDC hand-off views have not been written yet; RTL freeze is not declared.
+Open (each in `signoff/pending` or listed here):
+- Throughput 2,529 against 2,500 (the code builder and header encoder as built); a change
+  on branch `throughput-study` measures 2,482 but leaves a surviving mutant in the code
+  builder's work-store order and has not been through the flow.
+- Grid via stacks: DRC at the M8 landings and V8 arrays, and a VDD to VSS short where nine
+  VSS stacks land inside the topmost VDD strap. Branch `grid-stacks` holds a third version
+  that the kit deck finds clean on clips and over the die on M5 and above; it needs a new
+  layout.
+- Routing rules: the patch stage extracted the routed wires in the session that wrote its
+  database, and extraction drops the router's patches, so M2 and M3 minimum area and corner
+  spacing fail. The stage now extracts in a session of its own (`flow/extract.tcl`); that
+  version has not been through sign-off yet. The DRC faults in a dense clock area near
+  (150, 120) um (V1 enclosure, corner spacing on M2/M3) are probably the same patches; not
+  confirmed. 18 M2 pieces of the database are missing from the GDS: not yet traced.
+- Static IR drop 4.38% and 3.64% against 2%, worst at the H0 register file.
+- Hold: one scan input path, -6.1 ps at FF. The patch stage can only swap thresholds, and
+  this path is a single port buffer.
+- Clock trunks: 101 stubs off M5/M6 and 27 shapes on M7 beside reserved tracks; the detailed
+  router does not hold trunk nets to their layer range.
+- The RTL comparison pairs 108 registers of HIST's distance banks with different logic; not
+  yet examined.
+- Four-state run: H1's never-read output register reaches HIST's forward word through a gate
+  that mixes both banks; gate simulation from random starts passes.
+- One pin 8 ps over the slew limit.
 
 ## Building and testing
 
 The test command is `make ci`: model tests and the vector check, `signoff run` of lock,
-design, bench and mutants, the flow through global placement with its constraint, macro and
-supply checks, `signoff run --early` on the placed database, and the floorplan check with its
-planted bad case. `.ci/run` installs what it needs and runs it.
+design, bench, coverage and mutants, the flow through global placement with its constraint,
+macro and supply checks, `signoff run --early` on the placed database, and the floorplan
+check with its planted bad case. `.ci/run` installs what it needs and runs it.
 
-`make route` builds synthesis through detailed routing into `build/flow/`; each stage reruns
-only when the content of its inputs changes. `make signoff` rebuilds every result from a clean
-checkout and runs the sign-off command and the project's own checks (`check-manufacturing`,
-`check-targets`, `scan-check`, `four-state`), each of which has a `-bad` target that shows it
-fails on a damaged input.
+`make final` builds synthesis through fill into `build/flow/`; each stage reruns only when
+the content of its inputs changes. `make views` writes the GDS, LEF abstract, Liberty of each
+corner (one corner a session, from constraints without input drivers), netlist, SPEF and SDC;
+`make publish-views` copies the LEF, Liberty and SDC into `views/`, which sign-off compares
+with the ones just built. `make signoff` rebuilds every result from a clean checkout and runs
+the project's own checks (`check-manufacturing`, `check-targets`, `check-floorplan`,
+`scan-check`, `four-state`, each with a `-bad` target that shows it fails on a damaged input)
+and the sign-off command.
 
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with read_slang,
 OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the ORFS asap7 platform in
@@ -91,4 +113,8 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the ORFS asa
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and settings by stage |
 | `scripts/` | checks of the project's own and build scripts |
 | `signoff/` | sign-off configuration, locked limits, pending items |
+| `views/` | hand-off views written by `make publish-views` (generated) |
 | `runs/` | run table and run records |
+
+Branches `throughput-study` and `grid-stacks` hold two changes measured in copies of the
+project and not yet on the main line (runs/throughput.rst, runs/route_frozen.rst).
