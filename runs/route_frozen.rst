@@ -149,8 +149,15 @@ Findings, in the order of the pending list:
   to M5. The patch stage extracted the routed wires in the session that then wrote its
   database, and extraction drops the router's patches: the first 3,000 nets carry 4,206 patch
   rectangles in the routed database and none in the patched one. ``flow/extract.tcl`` now
-  extracts in a session of its own and the patch stage reads its SPEF; that version has not
-  been through sign-off.
+  extracts in a session of its own and the patch stage reads its SPEF. Rerun on the same
+  routed database, it makes the same 288 and 11 swaps with the same figures (setup +14.5 ps,
+  hold -4.3 ps) and keeps all 4,206 patch rectangles of the first 3,000 nets; On that database, filled and
+  streamed again, ``signoff run --only routing,lvs`` (own configuration copy pointing at it,
+  own ``--out``) passes LVS's wire check: the 18 M2 pieces that were missing from the GDS
+  were patch shapes. The VDD to VSS short remains (6 of 7 LVS items pass).
+  The routing check there passes 5 of 6 items: every minimum-area, corner-spacing and
+  end-of-line fault is gone, and the one item left is the same short, on M8 at
+  (106.128, 236.420) um.
 
 - Hold: ``scan_in[0]`` into ``u_hist.forward_valid_q`` misses by 6.1 ps at FF and 4.2 ps at
   TT in both modes, and meets at SS (+1.5 ps). The K1 address path of the first database now

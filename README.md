@@ -33,7 +33,7 @@ extraction, which that run showed to be wrong; they have not been through the fl
 | Clock trunks | M5/M6 only, double spacing | 101 stubs off M5/M6, 27 trunk shapes on M7 beside reserved tracks (pending) | own check `check-manufacturing` |
 | Routing | no violation | router 0 violations, but sign-off finds 22,728 M2 minimum-area faults and corner spacing: the patch stage dropped the router's patches (pending) | runs/route_frozen.rst |
 | DRC | kit deck clean | fails: grid stacks and a dense clock area (pending) | sign-off `drc` |
-| LVS | every pin on its net | fails: one VDD to VSS short at the top strap, 18 M2 pieces missing from the GDS (pending) | sign-off `lvs` |
+| LVS | every pin on its net | fails: one VDD to VSS short at the top strap, 18 M2 patch pieces missing from the GDS (pending; the pieces return with the corrected patch stage) | sign-off `lvs` |
 | Static IR drop | <= 2% per rail | 4.38% VDD, 3.64% VSS (pending) | sign-off `ir` |
 | Power | reported | pass (4 of 4) | sign-off `power` |
 | Grid, placement, macros, structure, crossings, equivalence | pass | pass | sign-off |
@@ -65,10 +65,12 @@ Open (each in `signoff/pending` or listed here):
   layout.
 - Routing rules: the patch stage extracted the routed wires in the session that wrote its
   database, and extraction drops the router's patches, so M2 and M3 minimum area and corner
-  spacing fail. The stage now extracts in a session of its own (`flow/extract.tcl`); that
-  version has not been through sign-off yet. The DRC faults in a dense clock area near
+  spacing fail. The stage now extracts in a session of its own (`flow/extract.tcl`). Rerun on
+  the same routed database, sign-off's routing check passes 5 of 6 items there (only the grid
+  short is left); the full sign-off has not been repeated on it. The DRC faults in a dense clock area near
   (150, 120) um (V1 enclosure, corner spacing on M2/M3) are probably the same patches; not
-  confirmed. 18 M2 pieces of the database are missing from the GDS: not yet traced.
+  confirmed. The 18 M2 pieces missing from the GDS were patch shapes: on the database rebuilt
+  with the corrected stage, LVS's wire check passes and only the short remains.
 - Static IR drop 4.38% and 3.64% against 2%, worst at the H0 register file.
 - Hold: one scan input path, -6.1 ps at FF. The patch stage can only swap thresholds, and
   this path is a single port buffer.
