@@ -38,7 +38,7 @@ at SS with hold at FF.
   Vt cells L 21332 R 45974 SL 2839, SLVT share 0.040
 
 Before repair, global placement read -404 ps of worst slack. Repair closed it within the
--55 ps milestone.
+-55 ps target for placed slack (5% of the period).
 
 ``make check-floorplan`` passed 23 checks: 934 of 934 M6 and 807 of 807 M7 reserved tracks
 obstructed with no supply shape near them, 0 of 20,714 listed cells unpadded, pins on their
