@@ -99,3 +99,10 @@ fakeregfile_128x64 = 2.0
 [[goal]]
 figure = "bench_group_cycles"
 max = 2500
+
+# Outline, fixed at RTL freeze: a rectangle of height to width 1.16 at a
+# starting utilization of 52% (core 202.34 x 234.63 um, die 206.66 x 238.95 um).
+[[goal]]
+figure = "die_area_um2"
+min = 49381.0
+max = 49382.0
