@@ -271,6 +271,14 @@ check-floorplan-bad: | $(LOGS)
 	done
 	grep -E "^FAIL" $(LOGS)/check_bad.log
 
+# STATIC DROP
+# Own estimate on the placed database at the sign-off power, fed at the M9
+# pins. It fails above the limit or when a supply pin is left off the grid.
+.PHONY: grid-drop
+grid-drop: $(FLOW)/5_1_global.odb | $(LOGS)
+	$(OPENROAD) scripts/grid_drop.tcl > $(LOGS)/grid_drop.log 2>&1 || (tail -20 $(LOGS)/grid_drop.log; exit 1)
+	grep -h -E "^(POWER|DROP)" $(LOGS)/grid_drop.log
+
 early: $(FLOW)/5_3_place.odb
 	signoff run signoff/herse_henc.toml --early $<
 

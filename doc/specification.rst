@@ -709,6 +709,101 @@ best(j)                     8 x 191,182 = 1,529,456 < 2^21                      
 Here 316 is every literal/length symbol and distance code used at once. Prefix fields are
 16 bits and window counts at most 256.
 
+Power grid
+~~~~~~~~~~
+
+The grid has follow-pins on M1 and M2 and straps on M8 (horizontal) and M9 (vertical), 1.6 um
+wide. The M9 straps stand 7.68 um apart on each net, VDD and VSS alternating, and are the
+block's supply pins (26 on each net). The M8 straps stand 10.24 um apart on each net. M8 and
+M9 carry no signal, and no grid shape lies on a reserved M6 or M7 track.
+
+Every follow-pin rail and every macro supply pin shape (M4) gets a via stack in each via column
+over it. A via column is an M7 track halfway between two reserved tracks, and each M9 strap
+holds three of them, 0.512 um apart. A stack moves on M5 to the nearest free M6 track, rises
+to an M8 pad of 0.14 x 0.064 um under its M9 strap, and from there to M9. Pads keep 1.04 um
+from every M8 strap, because an M8 edge of 1 um or more needs 1 um of spacing. A stack whose
+track lies nearer to a strap reaches the nearest pad over an M7 piece of at most 2 um along its
+column, and pads closer than 0.2 um are shared. No stack lands on an M8 strap, so the M8
+straps only tie the M9 straps together. The V5 and V7 cuts of the stacks are flush with one
+vertical edge of the M6 and M8 above them, which the kit's deck asks for and the kit's
+default vias are not. Macro stacks keep 2 um from the macro's pin edge, to leave the signal
+pins' access free. Of the 5,283 crossings of a macro pin shape with an M9 strap of its net,
+5,085 get stacks, and the other 198 lie within those 2 um.
+
+We aim the block's own static drop at 1.5% of 0.7 V (10.5 mV) on each rail, inside the
+limit of 2%, and leave the rest to the chip grid above the M9 pins, since the drops of the
+levels add. The load is the sign-off power of the routed block, 70.2 mW at TT, of which the
+macros draw 27.0 mW by the requirements' figures, so the cells draw 61.7 mA. Resistances are
+the kit extraction rules' (M1 70, M2 46, M4 20, M7 13 ohm/um at minimum width, one cut of V1
+to V3 17.2 ohm, of V4 and V5 11.8, of V6 and V7 8.2 and of V8 6.3, M8 and M9 about
+0.35 ohm a square).
+
+================================  ======  ============================================  ========
+part                              budget  sized by                                      estimate
+                                  (mV)                                                  (mV)
+================================  ======  ============================================  ========
+rail between via columns          2.0     M9 pitch                                      0.2
+rail end beside a macro           3.0     M9 pitch                                      1.0
+rail stack, M2 to M9              1.5     three columns a strap                         0.5
+macro pin shape and its stacks    4.0     two columns of each net over every macro      3.6
+================================  ======  ============================================  ========
+
+The cells draw 1.27 uA per um of rail (48,600 um of rail on each net). Between two groups of
+columns 6.7 um apart, on 27.9 ohm/um (M1 and M2 in parallel), a rail drops I R L^2 / 8 =
+0.2 mV. A rail that ends at a macro halo is fed from one side only, over up to 7.6 um, and
+drops I R L^2 / 2 = 1.0 mV at the mean load; rows of flops draw several times the mean, so
+this part takes the largest share of the budget. A group of three columns carries 9.8 uA of
+a rail, 3.3 uA a stack, on 81 ohm of cuts and up to 24 ohm of M7 piece. A macro's current
+enters its pin shapes at the macro's centre in the analysis. H0 and H1 draw 2.86 mA each over
+44 pin shapes of 8.4 um, 65 uA a shape, which runs up to 3.5 um of pin (5.1 ohm/um) to two
+or three stacks of 46 ohm of cuts and up to 24 ohm of piece: 3.6 mV with the M9 straps held
+at the supply. The other macros stay under 1.4 mV.
+
+The M9 pitch follows from the two macro-sized parts. At 10.24 um the rail ends beside the
+macros drop 1.8 times as much, and the estimate below read 2.77% on VSS there, at the west end
+of a row of flops beside P1 (1.56% at 7.68 um). At 12.8 um or more no offset gives H0 and H1
+two columns of each net (6.36 um of H0 is clear of its pin edge). 7.68 um is 30
+reserved-track periods, and the offset of 3.328 um gives every macro at least two columns of
+each net. The strap width of 1.6 um holds three columns with 0.1 um to the strap edges and
+stays below the 1.805 um at which an M8 or M9 wire needs two cuts from below, so one V8 serves
+each pad.
+
+The estimate (``make grid-drop``) reads the placed database with the M9 pins as the sources,
+the macros at the requirements' figures and the cells at the activity that brings the total to
+70.2 mW, and solves the grid with OpenROAD's analyze_power_grid:
+
+=====  =====================  ==========================================
+rail   static drop            worst instance
+=====  =====================  ==========================================
+VDD    1.84% (12.9 mV)        H0 (``u_hist.u_bank0.u_mem``)
+VSS    1.55% (10.8 mV)        clock gate ``u_hdr.u_store.u_odd_gate``
+=====  =====================  ==========================================
+
+Both rails stay inside the limit and miss the aim of 1.5%. The part of H0's drop above the
+budget is not in its stacks or pin shapes: solving the network around H0 alone with its M9
+straps held at the supply gives 3.6 mV (10.24 um grid), so the rest comes from how the solver
+feeds the M9 pins, which we have not traced. On the previous grid (stacks at 285 of the 1,921
+macro pin shapes) the same estimate gives 4.39% on VDD and 3.67% on VSS at H0, against
+sign-off's 4.38% and 3.64%. The activity is one global figure, so hot rows follow the
+placement's flops rather than the workload.
+
+Stacks and pieces take tracks from the signal layers. Counted as the track length within a
+spacing of a grid shape:
+
+=====  ===============  ====================
+layer  tracks touched   track length taken
+=====  ===============  ====================
+M2     none             0 (stacks land on the rails)
+M3     468 of 5,620     0.75%
+M4     3,066 of 4,888   1.35%
+M5     468 of 4,215     2.31%
+M6     3,247 of 3,666   4.19%
+M7     468 of 3,161     9.13%
+=====  ===============  ====================
+
+On M6 and M7 the reserved tracks take a quarter of the tracks besides. The longest M7 run of a
+column is 1.89 um.
+
 Floorplan and clocking
 ----------------------
 

@@ -87,10 +87,10 @@ proc via_columns {low high periods} {
 }
 
 # STACKED VIAS
-# A stack joins a rail or macro pin at height y to a strap above. Its M5
-# piece moves it from the rail to the nearest free M6 track, so that its M6
-# and M7 shapes never touch a reserved track. Landing sizes are the kit's
-# default vias (nm): VIA45 and VIA34 on M4, VIA45 and VIA56 on M5, VIA67 on M6.
+# A stack joins a rail or macro pin at height y to the straps above. Its M5
+# piece moves it to the nearest free M6 track, so that its M6 and M7 shapes
+# never touch a reserved track. Landing sizes are those of the vias (nm):
+# VIA34 and VIA45 on M4, VIA45 and VIA56_FLUSH on M5, VIA67 on M6.
 set via_by_bottom {}
 foreach via [$tech getVias] {
   dict set via_by_bottom [[$via getBottomLayer] getName] $via
@@ -105,29 +105,38 @@ proc via {wire lower x y} {
   odb::dbSBox_create $wire [dict get $via_by_bottom $lower] $x $y STRIPE
 }
 
-proc stack {wire x y bottom top} {
-  set x7 $x
-  set x5 [nearest_track M5 $x7]
-  set x3 [nearest_track M3 $x5]
-  set yc [free_m6_track $y]
-  set order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
-  set first [lsearch $order $bottom]
-  set last [lsearch $order $top]
-  for {set level $first} {$level < $last} {incr level} {
-    set lower [lindex $order $level]
-    switch $lower {
-      M2 - M3 { via $wire $lower $x3 $y }
-      M4 { via $wire $lower $x5 $y }
-      M5 { via $wire $lower $x5 $yc }
-      default { via $wire $lower $x7 $yc }
-    }
+# The kit's deck wants V5 and V7 flush with one vertical edge of the M6 and
+# M8 above them, which its default vias are not. These two keep that edge:
+# the M6 piece ends at the V5's west edge, and the M8 pad starts at the V7's.
+proc flush_via {name lower cut upper upper_box} {
+  set via [[ord::get_db_block] findVia $name]
+  if {$via ne "NULL"} {
+    return $via
   }
-  if {$first < 3} {
+  set via [odb::dbVia_create [ord::get_db_block] $name]
+  odb::dbBox_create $via [layer $lower] {*}[dict get {M5 {-12 -27 12 27} M7 {-16 -27 16 27}} $lower]
+  odb::dbBox_create $via [layer $cut] {*}[dict get {V5 {-12 -16 12 16} V7 {-16 -16 16 16}} $cut]
+  odb::dbBox_create $via [layer $upper] {*}$upper_box
+  return $via
+}
+
+# From the rail or pin up to M7 on the free track yc. The M5 track lies west
+# of the column, far enough for the M6 piece to end on the V5's edge.
+proc stack {wire x y yc bottom} {
+  global via56_flush
+  lassign [track_pattern M5] origin - step
+  set x5 [expr {$origin + int(floor(double($x - 39 - $origin) / $step)) * $step}]
+  set x3 [nearest_track M3 $x5]
+  if {$bottom eq "M2"} {
+    via $wire M2 $x3 $y
+    via $wire M3 $x3 $y
     odb::dbSBox_create $wire [layer M4] [expr {min($x3, $x5) - 23}] [expr {$y - 12}] [expr {max($x3, $x5) + 23}] [expr {$y + 12}] STRIPE
   }
+  via $wire M4 $x5 $y
   odb::dbSBox_create $wire [layer M5] [expr {$x5 - 12}] [expr {min($y, $yc) - 27}] [expr {$x5 + 12}] [expr {max($y, $yc) + 27}] STRIPE
-  odb::dbSBox_create $wire [layer M6] [expr {min($x5, $x7) - 27}] [expr {$yc - 16}] [expr {max($x5, $x7) + 27}] [expr {$yc + 16}] STRIPE
-  return $yc
+  odb::dbSBox_create $wire $via56_flush $x5 $yc STRIPE
+  odb::dbSBox_create $wire [layer M6] [expr {$x5 - 12}] [expr {$yc - 16}] [expr {$x + 27}] [expr {$yc + 16}] STRIPE
+  via $wire M6 $x $yc
 }
 
 # Shapes of one net on one layer, as {xMin yMin xMax yMax}
@@ -143,129 +152,85 @@ proc net_shapes {net layer_name} {
   return $boxes
 }
 
-# The M8 strap over a height, with a margin, or an empty list
-proc strap_at {y boxes margin} {
-  foreach box $boxes {
-    lassign $box - low - high
-    if {$y > $low - $margin && $y < $high + $margin} {
-      return $box
+# Heights where an M8 landing pad may stand: at least the clearance from
+# every M8 strap of either net, under the M9 straps, as {low high}
+proc pad_bands {straps low high} {
+  global pad_half_width pad_clearance
+  set bands {}
+  foreach strap [lsort -integer -index 1 $straps] {
+    lassign $strap - bottom - top
+    set below [expr {$bottom - $pad_clearance - $pad_half_width}]
+    if {$below >= $low} {
+      lappend bands [list $low $below]
     }
+    set low [expr {max($low, $top + $pad_clearance + $pad_half_width)}]
   }
-  return {}
+  if {$high >= $low} {
+    lappend bands [list $low $high]
+  }
+  return $bands
 }
 
-# M8 landing of a stack that passes M8 on its way to M9: the vias alone
-# leave less than the layer's minimum area.
-proc m8_pad {wire x y} {
-  global m8_pad_half_length m8_pad_half_width
-  odb::dbSBox_create $wire [layer M8] [expr {$x - $m8_pad_half_length}] [expr {$y - $m8_pad_half_width}] \
-    [expr {$x + $m8_pad_half_length}] [expr {$y + $m8_pad_half_width}] STRIPE
-}
-
-# The nearest stack top of a column beyond an edge, on the given side, within
-# a reach; or an empty list
-proc nearest_top {column_tops x edge side reach} {
-  if {![dict exists $column_tops $x]} {
-    return {}
-  }
+# Nearest height to y inside any of the intervals
+proc nearest_in {intervals y} {
   set best {}
-  foreach top [dict get $column_tops $x] {
-    set beyond [expr {($top - $edge) * $side}]
-    if {$beyond < 0 || $beyond > $reach} continue
-    if {$best eq {} || $beyond < ($best - $edge) * $side} {
-      set best $top
+  foreach interval $intervals {
+    lassign $interval low high
+    set candidate [expr {min(max($y, $low), $high)}]
+    if {$best eq {} || abs($candidate - $y) < abs($best - $y)} {
+      set best $candidate
     }
   }
   return $best
 }
 
 set nets [list VDD [$block findNet VDD] VSS [$block findNet VSS]]
-set m8_margin [expr {int(0.2 * $micron)}]
-set m8_inset 40
-set m7_half 16
-set m7_reach [expr {int($m7_detour_reach * $micron)}]
-set m8_pad_half_length [expr {int($m8_pad_length * $micron / 2)}]
-set m8_pad_half_width [expr {int($m8_pad_width * $micron / 2)}]
-set pin_keepout [expr {int($macro_pin_keepout * $micron)}]
+set pad_length [expr {int(round($m8_pad_length * $micron))}]
+set pad_half_width [expr {int(round($m8_pad_width * $micron / 2))}]
+set pad_clearance [expr {int(round($m8_pad_clearance * $micron))}]
+set pad_merge [expr {int(round($m8_pad_merge * $micron))}]
+set piece_reach [expr {int(round($m7_piece_max * $micron)) - 54}]
+set pin_keepout [expr {int(round($macro_pin_keepout * $micron))}]
+set via56_flush [flush_via VIA56_FLUSH M5 V5 M6 {-12 -16 23 16}]
+set via78_pad [flush_via VIA78_PAD M7 V7 M8 [list -16 -$pad_half_width [expr {$pad_length - 16}] $pad_half_width]]
+set pad_centre [expr {$pad_length / 2 - 16}]
 
-foreach {net_name other_name} {VDD VSS VSS VDD} {
+set m8_all [concat [net_shapes [dict get $nets VDD] M8] [net_shapes [dict get $nets VSS] M8]]
+set m9_low {}
+set m9_high {}
+foreach strap [net_shapes [dict get $nets VDD] M9] {
+  lassign $strap - m9_low - m9_high
+}
+set bands [pad_bands $m8_all [expr {$m9_low + 60}] [expr {$m9_high - 60}]]
+
+foreach net_name {VDD VSS} {
   set net [dict get $nets $net_name]
   set wire [odb::dbSWire_create $net ROUTED]
   set m9_straps [net_shapes $net M9]
-  set m8_own [net_shapes $net M8]
-  set m8_other [net_shapes [dict get $nets $other_name] M8]
-  set counts {clear 0 own 0 under 0 rise 0 macro 0}
-  set detours {}
-  set column_tops {}
+  set counts {rail 0 macro 0 pad 0 piece 0 unfed 0}
+  set unfed_pins {}
 
-  # Standard-cell rails. A stack clear of the M8 straps reaches M9. Under a
-  # strap of its own net it ends on M8; under one of the other net its M7
-  # piece runs along the free track to beyond the strap edge. All stacks of
-  # one column belong to one net (the column lies under that net's M9
-  # strap), so the piece ends on the nearest clear stack of the column
-  # there; only where none is near does it rise on its own. Placed first,
-  # the clear stacks are known before the pieces are drawn.
-  set rail_stacks {}
+  # Columns: via columns under every M9 strap of the net
+  set columns {}
+  foreach strap $m9_straps {
+    lassign $strap left - right -
+    lappend columns {*}[via_columns $left $right $rail_via_periods]
+  }
+
+  # Stacks as {x y yc bottom}. Rails get one in every column over them.
+  # Macro pins get one in every column over them away from the pin edge,
+  # which keeps the signal pins' access free.
+  set stacks {}
   foreach rail [net_shapes $net M2] {
-    lassign $rail rail_left rail_bottom rail_right rail_top
-    set y [expr {($rail_bottom + $rail_top) / 2}]
+    lassign $rail left bottom right top
+    set y [expr {($bottom + $top) / 2}]
     set yc [free_m6_track $y]
-    set own [strap_at $yc $m8_own -$m8_inset]
-    set other [strap_at $yc $m8_other $m8_margin]
-    foreach strap $m9_straps {
-      lassign $strap strap_left - strap_right -
-      foreach x [via_columns $strap_left $strap_right $rail_via_periods] {
-        if {$x < $rail_left + 100 || $x > $rail_right - 100} continue
-        if {[llength $own]} {
-          lappend rail_stacks own $x $y $yc {}
-        } elseif {[llength $other]} {
-          lappend rail_stacks under $x $y $yc $other
-        } else {
-          lappend rail_stacks clear $x $y $yc {}
-          dict lappend column_tops $x $yc
-        }
-      }
+    foreach x $columns {
+      if {$x < $left + 100 || $x > $right - 100} continue
+      lappend stacks [list $x $y $yc M2]
+      dict incr counts rail
     }
   }
-  foreach {kind x y yc other} $rail_stacks {
-    switch $kind {
-      own {
-        stack $wire $x $y M2 M8
-      }
-      clear {
-        stack $wire $x $y M2 M9
-        m8_pad $wire $x $yc
-      }
-      under {
-        stack $wire $x $y M2 M7
-        lassign $other - low - high
-        if {$yc - $low < $high - $yc} {
-          set edge [expr {$low - $m8_margin}]
-          set side -1
-        } else {
-          set edge [expr {$high + $m8_margin}]
-          set side 1
-        }
-        set exit [nearest_top $column_tops $x $edge $side $m7_reach]
-        if {$exit eq {}} {
-          set exit [free_m6_track $edge]
-          if {![dict exists $detours $x,$exit]} {
-            via $wire M7 $x $exit
-            via $wire M8 $x $exit
-            m8_pad $wire $x $exit
-            dict set detours $x,$exit 1
-            dict lappend column_tops $x $exit
-            dict incr counts rise
-          }
-        }
-        odb::dbSBox_create $wire [layer M7] [expr {$x - $m7_half}] [expr {min($yc, $exit) - 27}] [expr {$x + $m7_half}] [expr {max($yc, $exit) + 27}] STRIPE
-      }
-    }
-    dict incr counts $kind
-  }
-
-  # Macro rails on M4 up to the M8 straps of the same net above them, away
-  # from the pin edge
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -279,18 +244,65 @@ foreach {net_name other_name} {VDD VSS VSS VDD} {
     foreach shape [[$inst findITerm $net_name] getGeometries] {
       lassign $shape pin_layer pin_box
       if {[$pin_layer getName] ne "M4"} continue
+      set left [expr {max($usable_left, [$pin_box xMin]) + 100}]
+      set right [expr {min($usable_right, [$pin_box xMax]) - 100}]
       set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
       set yc [free_m6_track $y]
-      if {![llength [strap_at $yc $m8_own -$m8_inset]]} continue
-      set left [expr {max($usable_left, [$pin_box xMin])}]
-      set right [expr {min($usable_right, [$pin_box xMax])}]
-      foreach x [via_columns $left $right $macro_via_periods] {
-        stack $wire $x $y M4 M8
+      set fed 0
+      foreach x $columns {
+        if {$x < $left || $x > $right} continue
+        lappend stacks [list $x $y $yc M4]
         dict incr counts macro
+        incr fed
+      }
+      if {!$fed} {
+        lappend unfed_pins "[$inst getName] $net_name at y [expr {$y / double($micron)}]"
       }
     }
   }
+
+  # Pads. Every stack rises to M9 through a pad in a band between the M8
+  # straps, on its own track or at the end of an M7 piece along its column.
+  # A pad nearer than the merge distance to one already drawn is shared, so
+  # that pads keep their spacing.
+  set pads {}
+  foreach stack [lsort -integer -index 2 $stacks] {
+    lassign $stack x y yc bottom
+    set target [nearest_in $bands $yc]
+    if {[dict exists $pads $x]} {
+      foreach pad [dict get $pads $x] {
+        if {abs($pad - $target) < $pad_merge && abs($pad - $yc) <= $piece_reach} {
+          set target $pad
+          break
+        }
+      }
+    }
+    if {abs($target - $yc) > $piece_reach} {
+      dict incr counts unfed
+      continue
+    }
+    stack $wire $x $y $yc $bottom
+    if {$target != $yc} {
+      set low [expr {min($yc, $target) - 27}]
+      set high [expr {max($yc, $target) + 27}]
+      odb::dbSBox_create $wire [layer M7] [expr {$x - 16}] $low [expr {$x + 16}] $high STRIPE
+      dict incr counts piece
+    }
+    if {!([dict exists $pads $x] && $target in [dict get $pads $x])} {
+      odb::dbSBox_create $wire $via78_pad $x $target STRIPE
+      via $wire M8 [expr {$x + $pad_centre}] $target
+      dict lappend pads $x $target
+      dict incr counts pad
+    }
+  }
+
   puts "STACKS $net_name $counts"
+  if {[dict get $counts unfed]} {
+    error "[dict get $counts unfed] $net_name stacks find no pad within $m7_piece_max um"
+  }
+  if {[llength $unfed_pins]} {
+    error "[llength $unfed_pins] macro pin shapes without a via column: [lrange $unfed_pins 0 4]"
+  }
 }
 
 write_db $build_dir/4_pdn.odb

@@ -85,26 +85,41 @@ set reserved_every 4
 set reserved_phase 0
 
 # POWER GRID
+# Sizes from the drop budget in the specification (Sizes and margins). Pitches
+# are multiples of the 256 nm reserved-track period.
 set supply_pin_layer M9
 set supply_strap_layers {M8 M9}
 set strap_width 1.6
-set strap_pitch_m9 10.24
-set strap_offset_m9 2.048
+set strap_pitch_m9 7.68
+# This offset gives every macro, H0 and H1 the narrowest, at least two via
+# columns of each net clear of its pin edge.
+set strap_offset_m9 3.328
 set strap_pitch_m8 10.24
-set strap_offset_m8 3.072
+set strap_offset_m8 2.048
+# Via columns under each M9 strap, this many reserved-track periods apart
 set rail_via_periods 2
-# A stack's M8 landing between M7 and M9 (um): 0.2 x 0.048 meets M8's minimum
-# area of 0.00752 um2 and width of 0.04.
-set m8_pad_length 0.2
-set m8_pad_width 0.048
-# An M7 piece from under a strap of the other net ends on a clear stack of its
-# column at most this far beyond the strap edge and margin (um).
-set m7_detour_reach 1.0
-set macro_via_periods 8
+# M8 landing pad of a stack that rises to M9 (um): 0.14 x 0.064 meets M8's
+# minimum area, width and feature length. Its 1.04 um from every M8 strap
+# covers the 1 um spacing to a wide strap; pads nearer than the merge
+# distance are shared.
+set m8_pad_length 0.14
+set m8_pad_width 0.064
+set m8_pad_clearance 1.04
+set m8_pad_merge 0.2
+# Longest M7 piece from a stack to its pad (um)
+set m7_piece_max 2.0
+# Keeps macro stacks off the signal pins' access at the pin edge (um)
 set macro_pin_keepout 2.0
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 set via_cut_pitch_m8_m9 0.114
+# Static drop estimate: TT at 0.7 V, the sign-off power of the routed block
+# with the requirements' SRAM figures (mW)
+set ir_supply_volts 0.7
+set ir_total_mw 70.2
+set ir_macro_mw {fakeram7_2048x39 3.0 fakeram7_256x256 5.0 fakeram_256x128 3.0 fakeram_256x64 2.0 fakeregfile_128x64 2.0}
+set ir_drop_limit_pct 2.0
+set ir_drop_budget_pct 1.5
 
 # SCAN
 set scan_chain_count 16
