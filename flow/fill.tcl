@@ -1,7 +1,7 @@
 source flow/load.tcl
 source flow/clock_nets.tcl
 read_checkpoint $build_dir/6_2_eco.odb
-read_flow_constraints 1
+read_flow_constraints 1 0
 
 # FILL
 # Every free site of every row gets a filler; the taps stay where they are.

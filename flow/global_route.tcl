@@ -24,7 +24,7 @@ report_stage global_route_before_repair
 # Slew, capacitance and timing against the routed estimates; moved cells
 # are routed again incrementally.
 global_route -start_incremental
-repair_design -max_utilization $repair_max_utilization
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct -max_utilization $repair_max_utilization
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
 detailed_placement

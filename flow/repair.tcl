@@ -6,7 +6,7 @@ puts "PADDING [apply_padding] masters"
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-repair_design -max_utilization $repair_max_utilization
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct -max_utilization $repair_max_utilization
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 detailed_placement
