@@ -325,36 +325,45 @@ which uses the same stages and has no builder of its own.
 ===========  ==============================================================  ==============
 stage        work                                                            cycles
 ===========  ==============================================================  ==============
-count read   the block's 20 count words from PFX into its slot in W, the     24
+count read   the block's 20 count words from PFX into its slot in W, the     28
              low byte of each count; a count of 256 or more also goes to
              the side list of its alphabet (at most eight, since a block
              weighs at most 2,049)
-tally        four counts a cycle: weights 1 to 62 counted in flops, 63 to    about 80
+tally        eight counts a cycle: weights 1 to 62 counted in flops, 63 to   about 42
              255 in W (at most 32 symbols), 256 and more in a sorted list
              of eight; then the leaves stream out in (weight, symbol)
              order, two a cycle
-merge        the two-queue method of Code construction, one merge a cycle,   n + 10 to 25
+merge        the two-queue method of Code construction, one merge a cycle,   n + 8 to 26
              with the node queue and a merge log in W
-walk         one log read per depth gives the leaf count of the depth and    about 32
+walk         one log read per depth gives the leaf count of the depth and    20 to 24
              the lightest leaf with that length or less
-emit         two symbols a cycle in symbol order: length, canonical code,    191
+emit         two symbols a cycle in symbol order: length, canonical code,    177
              K word, length beat, distance entry
 ===========  ==============================================================  ==============
 
-The emit compares a symbol's (weight, symbol) key with the lightest leaf of each depth, which
-deals the lengths of step 6 in symbol order without a sorted list. It sends the 143
-literal/length beats, then the tree stage walks the distance log (18 cycles), and the 15
-distance beats follow at two cycles each, 191 cycles whatever n is. From the count request to
-the first length beat a block takes about 150 + n cycles (the front end). On the unit bench
-one block takes 280, 367 and 437 cycles to its first beat and 471, 558 and 628 to its last,
-for n = 120, 220 and 286.
+The count read is counted from the request to the start of the tally. The emit compares a
+symbol's (weight, symbol) key with the lightest leaf of each depth, which deals the lengths of
+step 6 in symbol order without a sorted list. It sends the 143 literal/length beats, then
+switches to the distance alphabet in one cycle, and the 15 distance beats follow at two cycles
+each (one distance entry a cycle), 177 cycles whatever n is. The tree stage walks the distance
+log while the literal/length beats go out, into a distance bank of the emit that holds the
+thresholds and code bases of one distance alphabet, and the switch copies that bank into the
+emit's results. The emit fills its pipeline while it waits for its K bank, so the first beat
+leaves 4 cycles after PACK releases the bank.
+
+From the count request to the first length beat a block takes 112 + n cycles (the front end),
+and the first of two blocks 124 + n, because the second block's count read takes the W port
+during the first block's merge. On the workload the front end took 110 + n to 127 + n cycles.
+We did not rerun the unit bench of CB, whose figures the earlier RTL quoted here.
 
 CB holds up to three blocks, one slot of W each. The next block's count read, tally and merge
-run under the emit of the one before, and the W port serves the count read first (PFX sends
-its words without back-pressure), then the merge and walk, then the tally, then the emit. A
-count read is held off while a tally pass runs. After reset CB writes zeros to the 32
-histogram words of W before it takes a block, because the macro powers up with unknown data,
-and every tally clears the words it used.
+run under the emit of the one before. The W port serves the count read first (PFX sends its
+words without back-pressure), then the emit, then the merge and walk, then the tally. The emit
+reads one W word in eight beats, and a beat it loses delays the length stream and the header.
+Every other client waits for its grant without loss of data, so the order changes cycle
+counts only. A count read is held off while a tally pass runs. After reset CB writes zeros to
+the 32 histogram words of W before it takes a block, because the macro powers up with unknown
+data, and every tally clears the words it used.
 
 Header encoder
 ~~~~~~~~~~~~~~
@@ -362,18 +371,21 @@ Header encoder
 HDR takes a block's lengths two a beat and makes its first run-length pass on them as they
 arrive, counting the 19 code-length symbols. The lengths are kept in two clock-gated shift
 registers. After the last beat the small builder (``henc_small_builder``, 19 symbols, limit 7,
-9-bit weights, at most 72 cycles) builds the code-length code. The second pass reads the
+9-bit weights, ranking four symbols a cycle, at most 57 cycles) builds the code-length code.
+The second pass reads the
 lengths back four a cycle, in 72 + ceil((HDIST + 1) / 4) cycles (at most 80), and packs the
 header bits into 48-bit words, which are written to K from word 143. HDR holds one block, so it
 takes the next block's first beat only after PACK has accepted the hand-off.
 
-=================================  ===========  ===========  ===========
-HDR step, cycles                   unit bench   unit bench   workload
-                                   mean         max
-=================================  ===========  ===========  ===========
-code-length code (small builder)   51           69
-last length beat to hand-off       138          158          142 to 146
-=================================  ===========  ===========  ===========
+=================================  ===========
+HDR step, cycles                   workload
+=================================  ===========
+code-length code (small builder)   36 to 41
+last length beat to hand-off       127 to 131
+=================================  ===========
+
+The builder ranked one symbol a cycle before, 15 cycles more. We did not rerun the unit bench
+of HDR.
 
 Packer
 ~~~~~~
@@ -422,9 +434,9 @@ bank if it is not yet free. With equal O for every group a period of 2,048 cycle
 by one of 2,047 + O, and the two alternate. The workload run's ``FIGURE group_cycles`` is
 therefore a mean of two consecutive periods, which equals P for equal O (Testbench below).
 
-The step counts below are the RTL's, from the unit benches of CB and HDR and from a traced run
-of the workload case. ``model/cycles.py`` computes every model figure in this section, and with
-``--workload`` it runs the workload's groups back to back.
+The step counts below are the RTL's, from a traced run of the workload case.
+``model/cycles.py`` computes every model figure in this section, and with ``--workload`` it
+runs the workload's groups back to back and prints the figure as the bench takes it.
 
 Schedule
 ~~~~~~~~
@@ -435,26 +447,25 @@ symbols (end-of-block included) and H header words, beside the plan's estimate:
 ==================================================================  ============  ==========
 step                                                                RTL           plan
 ==================================================================  ============  ==========
-drain window 7, price runs (0..7) to (7..7), split, count request   189           175
-CB front end: count read, tally, merge, walk                        150 + n       20 + 1.5n
-CB emit: 158 length beats and the distance walk                     193           0.5n
-HDR: last length beat to hand-off                                   144           140
+drain window 7, price runs (0..7) to (7..7), split, count request   181           175
+CB front end: count read, tally, merge, walk                        112 + n       20 + 1.5n
+CB emit: 158 length beats, the distance walk under them             177           0.5n
+HDR: last length beat to hand-off                                   130           140
 PACK: header words and end-of-block                                 H + 1         120
-O                                                                   677 + n + H   455 + 2n
+O                                                                   601 + n + H   455 + 2n
 ==================================================================  ============  ==========
 
 Pricing. A run is 20 prefix words of 16 fields, 320 fields. Window j's close prices j + 1
 runs at ceil(320 / LANES) cycles each, and the drain of the window (72 histogram words, about
 76 cycles) bounds it from below. Window j's pricing starts when the window closes or when
 window j - 1's pricing ends, whichever is later. At 16 lanes window 7's pricing ends
-8 x 20 = 160 cycles after the last token, and the first count request follows 29 cycles
+8 x 20 = 160 cycles after the last token, and the first count request follows 21 cycles
 later. With fewer lanes window 6 can overrun its window, and window 7 inherits the backlog
 (24 cycles at 8 lanes).
 
-CB and HDR. The front end and emit are those of the code builder above. The emit's 191
-cycles grow by the cycles it waits for the W port, which the next block's front end takes
-first: 193 is typical in the workload, and block 1 of a group waited up to 17 more. The
-HDR step is the workload's.
+CB and HDR. The front end and emit are those of the code builder above. The emit has the W
+port ahead of the next block's front end and took 177 cycles for every block of the workload.
+The HDR step is the workload's.
 
 Header words. H = ceil((480 + 2n) / 48) fits the workload's headers, which take 16 to 19
 words for 125 to 214 symbols. The plan charged 60 cycles to each of two headers instead.
@@ -462,12 +473,12 @@ words for 125 to 214 symbols. The plan charged 60 cycles to each of two headers 
 =====  ====  =====  ======  ==============  ========
 n      H     O      P       largest period  P, plan
 =====  ====  =====  ======  ==============  ========
-120    15    812    2,454   2,859           2,396
-220    20    917    2,507   2,964           2,496
-286    22    985    2,541   3,032           2,562
+120    15    736    2,416   2,783           2,396
+220    20    841    2,469   2,888           2,496
+286    22    909    2,503   2,956           2,562
 =====  ====  =====  ======  ==============  ========
 
-At n = 286 the period is 2,541 cycles. A one-block group meets P <= 2,500 up to n = 208,
+At n = 286 the period is 2,503 cycles. A one-block group meets P <= 2,500 up to n = 281,
 against n = 224 in the plan.
 
 Two blocks
@@ -475,27 +486,28 @@ Two blocks
 
 CB runs block 2's count read, tally and merge under block 1's emit. HDR holds one block, so
 block 2's length stream starts only when HDR hands block 1 to PACK, and block 2's header is
-ready 338 cycles later (one cycle, 193 of emit and 144 of HDR). PACK is done with block 1
+ready 308 cycles later (one cycle, 177 of emit and 130 of HDR). PACK is done with block 1
 H1 + t1 + 2 cycles after that hand-off, so it waits
 
-    stall = max(0, 336 - H1 - t1)
+    stall = max(0, 306 - H1 - t1)
 
 before block 2, and for a group of two blocks
 
-    O = 691 + n1 + H1 + H2 + stall
+    O = 615 + n1 + H1 + H2 + stall
 
-Here 691 includes the 12 cycles that block 2's count read, 106 cycles after block 1's, takes
-from block 1's front end. The stall is 60 to 65 cycles for a one-window first block (t1 = 256)
-and zero from two windows on. Block 2's own front end ends 65 + n2 cycles after block 1's,
-which adds to the stall only for n2 above about 270.
+Here 615 includes the 12 cycles that block 2's count read takes from block 1's front end.
+The stall is about 34 cycles for a one-window first block (t1 = 256, H1 = 16) and zero from
+two windows on. Block 2's own front end ends 96 + n2 cycles after block 1's, which adds to the
+stall for n2 above about 212. Block 2's first beat also waits for its K bank, which PACK
+releases 4 cycles earlier at the end of the previous group when block 1 waited for PACK.
 
 =====  =====  =====  ======  ======
 n1     n2     stall  O       P
 =====  =====  =====  ======  ======
-120    220    65     911     2,504
-150    200    63     940     2,518
-220    220    60     1,011   2,554
-286    286    71     1,092   2,594
+120    220    43     813     2,455
+150    200    33     834     2,465
+220    220    38     913     2,505
+286    286    102    1,047   2,572
 =====  =====  =====  ======  ======
 
 Workload
@@ -509,49 +521,50 @@ group's first token.
 group  blocks          n           O          O       period     period
                                    measured   model   measured   model
 =====  ==============  ==========  =========  ======  =========  ======
-0      (0..7)          168         859        862     2,127
-1      (0..0)(1..7)    138, 199    970        965     2,048      2,048
-2      (0..3)(4..7)    162, 211    895        889     2,906      2,909
-3      (0..6)(7..7)    199, 125    944        925     2,159      2,151
-4      (0..7)          167         865        861     2,831      2,833
-5      (0..1)(2..7)    178, 207    907        906     2,208      2,187
-6      (0..0)(1..7)    141, 172    924        931     2,752      2,769
-7      (0..5)(6..7)    209, 164    942        937     2,250      2,232
-8      (0..2)(3..7)    166, 190    899        893     2,769      2,794
-9      (0..4)(5..7)    214, 172    948        942     2,268      2,238
-10     (0..0)(1..7)    132, 192    919        922     2,726      2,750
-11     (0..7)          177         872        871                2,287
+0      (0..7)          168         783        786     2,048
+1      (0..0)(1..7)    138, 199    859        861     2,048      2,048
+2      (0..3)(4..7)    162, 211    813        813     2,830      2,833
+3      (0..6)(7..7)    199, 125    853        849     2,124      2,123
+4      (0..7)          167         788        785     2,784      2,785
+5      (0..1)(2..7)    178, 207    825        830     2,164      2,159
+6      (0..0)(1..7)    141, 172    818        825     2,719      2,721
+7      (0..5)(6..7)    209, 164    864        861     2,201      2,204
+8      (0..2)(3..7)    166, 190    819        817     2,712      2,716
+9      (0..4)(5..7)    214, 172    868        866     2,247      2,240
+10     (0..0)(1..7)    132, 192    809        816     2,667      2,672
+11     (0..7)          177         794        795                2,289
 =====  ==============  ==========  =========  ======  =========  ======
 
-The model comes within 7 cycles of every group's O except group 3, whose first emit waited 17
-cycles for the W port. Group 1's O includes about 40 cycles in which its first block waited for
-PACK to finish group 0. The groups' O lie between 859 and 970, with a mean of 912, so the mean
-period is about 2,504 cycles, and the largest mean of two consecutive periods, which the
-bench reports, is 2,533 (from group 2's start to group 4's, set by group 1's O). The largest
-single period, 2,906, is group
-0's 2,047 + O: group 1 started right behind group 0, so group 2 waited for group 0's bank for
-the whole of group 0's O.
+The model comes within 7 cycles of every group's O. Group 1's O includes about 42 cycles in
+which its first block waited for PACK to finish group 0. The groups' O lie between 783 and
+868, with a mean of 824, so the mean period is about 2,460 cycles. The largest mean of two
+consecutive periods, which the bench reports, is 2,480 (from group 8's start to group 10's,
+set by group 7's O), and the model gives 2,478. Group 9 has the largest O, 868, but the span
+it sets would end at a thirteenth group, which the case does not have. The largest single
+period, 2,830, is 2,047 + O of group 0: group 2 started right behind group 1 and waited for
+group 0's bank.
 
 Throughput as built
 ~~~~~~~~~~~~~~~~~~~
 
-This RTL does not meet the 2,500-cycle goal. On the RTL traced above the workload's largest
-mean of two periods is 2,533, its largest single period 2,906, its mean period about 2,504, and
-its O up to 970 against the 900 that the goal allows. A later trim of the pricing-to-split
-step (COST sends each run's cost after its last word, and SPLIT takes the closing window into
-the backtrack at once) shortens every long period by 8 cycles. The bench now reports
-``FIGURE group_cycles 2529`` and ``INFO group_period_max 2898``. Against the plan:
+This RTL meets the 2,500-cycle goal on the workload: the bench reports
+``FIGURE group_cycles 2480`` and ``INFO group_period_max 2830``. The frozen RTL of commit
+``c638059`` reported 2,529 and 2,898. Four changes in CB and HDR shorten O:
 
-- the CB front end is about 150 + n instead of 20 + 1.5n, which costs most at small n (the
-  count read, the four-lane tally and the walk are about 136 cycles whatever n is);
-- the emit streams all 158 length beats, 193 cycles against 0.5n;
-- HDR builds the code-length code only after the last length, about 144 cycles to the
-  hand-off, and holds one block, so a one-window first block stalls PACK by 60 to 65 cycles
-  before block 2.
+- the tally takes eight counts a cycle instead of four, about 42 cycles instead of 83;
+- the distance walk runs under the literal/length beats into a bank of its own, so the emit
+  takes 177 cycles instead of 191 to 193;
+- the W port serves the emit ahead of the merge, walk and tally, and the emit fills its
+  pipeline while it waits for its K bank;
+- the small builder ranks four symbols a cycle, so HDR takes about 130 cycles from the last
+  beat to the hand-off instead of 144.
 
-The plan's two header emissions of 60 cycles shrink to H + 1, about 18, which hides part of
-this. At O = 900 the figure would be 2,498 and the largest single period 2,947. The workload's
-figures and the changes that would close the gap are kept in the throughput run record in
+Against the plan the front end is still 112 + n instead of 20 + 1.5n, and the emit streams all
+158 length beats. HDR builds the code-length code only after the last length and holds one
+block, so a one-window first block still stalls PACK by about 34 cycles before block 2. The
+plan's two header emissions of 60 cycles shrink to H + 1, about 18. In the model a group of
+two blocks of 220 symbols each has P = 2,505, and a one-block group of 286 symbols 2,503; the
+workload has neither. The workload's figures are kept in the throughput run record in
 ``runs/``.
 
 Lanes
@@ -560,20 +573,20 @@ Lanes
 ==========  ===========  =============  ==========  ==========  ==========
 ``LANES``   cycles/run   count request  P, n = 220  largest n   P, plan
 ==========  ===========  =============  ==========  ==========  ==========
-8           40           373            2,599       31          2,588
-10          32           285            2,555       116         2,544
-12          27           245            2,535       154         2,524
-14          23           213            2,519       185         2,508
-15          22           205            2,515       192         2,504
-16          20           189            2,507       208         2,496
+8           40           365            2,561       104         2,588
+10          32           277            2,517       189         2,544
+12          27           237            2,497       227         2,524
+14          23           205            2,481       258         2,508
+15          22           197            2,477       265         2,504
+16          20           181            2,469       281         2,496
 ==========  ===========  =============  ==========  ==========  ==========
 
 Here the largest n is the largest one-block n whose P meets 2,500. In the plan 16 was the only
 lane count whose P met 2,500 at n = 220, so the size rule (the count nearest 50,000 placed
 cells among those that meet it) had one candidate, and ``LANES`` is 16 although the design is
-well above 50,000 cells (Cells below). With the RTL's counts no lane count meets 2,500 at
-n = 220. 16, the most lanes the architects accept, gives the shortest period, so ``LANES``
-stays 16.
+well above 50,000 cells (Cells below). With the present counts 12 to 16 lanes meet 2,500 for a
+one-block group of 220 symbols, but only 16 was measured on the workload, and the outline was
+fixed at RTL freeze with 16 lanes, so ``LANES`` stays 16.
 
 Code table port
 ~~~~~~~~~~~~~~~
@@ -583,7 +596,9 @@ in step with the length beats (word w holds the two symbols of beat w). HDR writ
 header words from word 143 after the last beat and then hands the block to PACK, which reads
 the header words and then one code word per token until it releases the bank. Blocks
 alternate between K0 and K1, so the table write of block b + 1 runs while PACK reads block b
-from the other bank, and no access ever waits for another on one bank.
+from the other bank, and no access ever waits for another on one bank. The emit may compute
+a block's first codes before its claim, but its first beat, which writes word 0, waits for the
+claim.
 
 Sizes and margins
 -----------------

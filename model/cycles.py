@@ -23,18 +23,19 @@ HEADER_WORD_BITS = 48
 
 # PRICING AND SPLIT
 # At 16 lanes window 7's pricing ends 8 x 20 cycles after the last token. The
-# last run's pipeline, the split search and the block list take 29 more cycles
+# last run's pipeline, the split search and the block list take 21 more cycles
 # up to the first count request.
-SPLIT_TAIL = 29
+SPLIT_TAIL = 21
 
 # CODE BUILDER
-FRONT_BASE = 150           # count request to first length beat: 150 + n
+FRONT_BASE = 112           # count request to first length beat: 112 + n
 SECOND_READ = 12           # the second block's count read delays the first one
-NEXT_FRONT_BASE = 65       # a later block's front end ends 65 + n after the previous one
-BACK_CYCLES = 193          # 143 beats, distance walk 18, 15 distance beats at two cycles, work-store waits
+NEXT_FRONT_BASE = 96       # a later block's front end ends 96 + n after the previous one
+BACK_CYCLES = 177          # 143 beats, the switch, 15 distance beats at two cycles
+CLAIM_TO_BEAT = 4          # code table bank released by PACK to the first length beat
 
 # HEADER ENCODER AND PACKER
-HDR_CYCLES = 144           # last length beat to hand-off
+HDR_CYCLES = 130           # last length beat to hand-off
 PACK_GAP = 2               # end-of-block and the bubble before the next block
 PACK_RELEASE = 1           # end-of-block, then the token bank is released
 
@@ -71,11 +72,17 @@ class Block(NamedTuple):
 
 
 class Units:
-    """Times at which HDR takes the next block's lengths and PACK the next block."""
+    """Times at which HDR takes the next block's lengths and PACK the next block.
+
+    Blocks alternate between the two code table banks, and PACK releases a bank
+    after the block's last token.
+    """
 
     def __init__(self):
         self.header_free = -math.inf
         self.pack_free = -math.inf
+        self.bank_free = [-math.inf, -math.inf]
+        self.bank = 0
 
 
 class GroupTimes(NamedTuple):
@@ -86,8 +93,9 @@ class GroupTimes(NamedTuple):
 def schedule_group(blocks, lanes, units, last_token=0):
     """Run one group's blocks through CB, HDR and PACK.
 
-    A block's length stream starts when its front end is done and HDR has handed the
-    previous block to PACK. PACK takes a block after the previous block's end-of-block.
+    A block's length stream starts when its front end is done, HDR has handed the
+    previous block to PACK and PACK has released the block's code table bank. PACK
+    takes a block after the previous block's end-of-block.
     """
     request = last_token + count_request(lanes)
     front = None
@@ -98,7 +106,7 @@ def schedule_group(blocks, lanes, units, last_token=0):
             front = request + FRONT_BASE + block.symbols + (SECOND_READ if len(blocks) > 1 else 0)
         else:
             front = front + NEXT_FRONT_BASE + block.symbols
-        first_beat = max(front, units.header_free)
+        first_beat = max(front, units.header_free, units.bank_free[units.bank] + CLAIM_TO_BEAT)
         header_done = first_beat + BACK_CYCLES + HDR_CYCLES
         if index > 0:
             stall += max(0, header_done - units.pack_free)
@@ -106,6 +114,8 @@ def schedule_group(blocks, lanes, units, last_token=0):
         units.header_free = handoff + 1
         units.pack_free = handoff + block.words + block.tokens + PACK_GAP
         release = handoff + block.words + block.tokens + PACK_RELEASE
+        units.bank_free[units.bank] = release
+        units.bank = 1 - units.bank
     return GroupTimes(release, stall)
 
 
@@ -135,6 +145,17 @@ def largest_symbols(lanes):
         if mean_period(one_block_overhead(symbols, lanes)) <= TARGET_PERIOD:
             best = symbols
     return best
+
+
+def group_figure(last_tokens):
+    """The bench's figure: the largest mean of two consecutive periods, from group 2 on.
+
+    Group g starts one cycle after group g - 1's last token, and the bench halves the
+    cycles from the start of group g to that of g + 2, rounded up, for g + 2 up to
+    the last group.
+    """
+    spans = [last_tokens[index + 2] - last_tokens[index] for index in range(1, len(last_tokens) - 3)]
+    return (max(spans) + 1) // 2
 
 
 def run_groups(groups, lanes=16):
@@ -238,6 +259,7 @@ def main():
         # The bench takes the periods that end at the starts of groups 3 to 11.
         periods = [last_tokens[index] - last_tokens[index - 1] for index in range(2, len(groups) - 1)]
         print("largest period after the first two groups %d" % max(periods))
+        print("largest mean of two periods (the bench's group_cycles) %d" % group_figure(last_tokens))
     return 0
 
 

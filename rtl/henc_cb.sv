@@ -102,15 +102,21 @@ module henc_cb
   logic [127:0]      work_read_data;
 
   // Count words arrive one a cycle with no back-pressure, so INTAKE always wins.
+  // The emit comes next: it reads once in eight beats, and every cycle it
+  // waits delays the block's length stream and its header.
   always_comb begin
-    tree_grant = tree_request && !intake_request;
-    tally_grant = tally_request && !intake_request && !tree_request;
-    emit_grant = emit_request && !intake_request && !tree_request && !tally_request;
+    emit_grant = emit_request && !intake_request;
+    tree_grant = tree_request && !intake_request && !emit_request;
+    tally_grant = tally_request && !intake_request && !emit_request && !tree_request;
     work_enable = intake_request || tree_request || tally_request || emit_request;
     if (intake_request) begin
       work_write = 1'b1;
       work_address = intake_address;
       work_write_data = intake_data;
+    end else if (emit_request) begin
+      work_write = 1'b0;
+      work_address = emit_address;
+      work_write_data = tally_data;
     end else if (tree_request) begin
       work_write = tree_write;
       work_address = tree_address;
@@ -236,7 +242,10 @@ module henc_cb
   logic              walked;
   logic [3:0]        longest;
   logic [3:0]        literal_longest;
+  logic [3:0]        distance_longest;
   logic              literal_walked;
+  logic              distance_walked;
+  logic              block_open;
   logic              result_write;
   logic [3:0]        result_depth;
   logic [18:0]       result_threshold;
@@ -253,7 +262,9 @@ module henc_cb
   logic              emit_idle;
 
   assign tree_start = tally_held && tree_idle && (tally_held_distance ? !distance_held : !literal_held);
-  assign walk_distance = distance_built && literal_done;
+  // The distance walk runs under the literal emit of its own block, into the
+  // emit's distance bank, which is free from the block's launch to its switch.
+  assign walk_distance = distance_built && block_open && !distance_walked;
   assign walk_start = walk_idle && !walked && !literal_walked && ((literal_built && results_free) || walk_distance);
 
   henc_cb_tree u_tree (
@@ -303,7 +314,7 @@ module henc_cb
     launch_info.group_last = slot_block[emit_slot].group_last;
   end
   assign launch = literal_walked && emit_idle && distance_held;
-  assign distance_load = walked && walking_distance;
+  assign distance_load = distance_walked && literal_done;
   assign alphabet_load = launch || distance_load;
 
   henc_cb_emit u_emit (
@@ -319,11 +330,13 @@ module henc_cb
     .launch_region         (emit_slot),
     .launch_info           (launch_info),
     .alphabet_load         (alphabet_load),
-    .alphabet_longest      (launch ? literal_longest : longest),
+    .result_distance       (walking_distance),
+    .alphabet_longest      (launch ? literal_longest : distance_longest),
     .alphabet_large_symbol (launch ? literal_record.large_symbol : distance_record.large_symbol),
     .alphabet_large_total  (launch ? literal_record.large_total : distance_record.large_total),
     .alphabet_added        (launch ? literal_record.added : distance_record.added),
     .literal_done          (literal_done),
+    .block_open            (block_open),
     .idle                  (emit_idle),
     .kc_claim              (kc_claim),
     .kc_bank               (kc_bank),
@@ -365,6 +378,9 @@ module henc_cb
     if (walked && !walking_distance) begin
       literal_longest <= longest;
     end
+    if (walked && walking_distance) begin
+      distance_longest <= longest;
+    end
     for (int slot = 0; slot < 3; slot++) begin
       if (accept_slot == 2'(slot) && blk_valid && blk_ready) begin
         slot_block[slot] <= blk;
@@ -394,6 +410,7 @@ module henc_cb
       distance_built <= 1'b0;
       walking_distance <= 1'b0;
       literal_walked <= 1'b0;
+      distance_walked <= 1'b0;
       literal_held <= 1'b0;
       distance_held <= 1'b0;
     end else begin
@@ -448,6 +465,9 @@ module henc_cb
       if (walked && !walking_distance) begin
         literal_walked <= 1'b1;
       end
+      if (walked && walking_distance) begin
+        distance_walked <= 1'b1;
+      end
       if (launch) begin
         literal_walked <= 1'b0;
         literal_held <= 1'b0;
@@ -456,6 +476,7 @@ module henc_cb
       end
       if (distance_load) begin
         distance_held <= 1'b0;
+        distance_walked <= 1'b0;
       end
       if (emit_done) begin
         slot_used[emitted_slot] <= 1'b0;

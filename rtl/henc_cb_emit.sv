@@ -10,6 +10,7 @@ module henc_cb_emit
   input  logic [3:0]          result_depth,
   input  logic [18:0]         result_threshold,
   input  logic [14:0]         result_base,
+  input  logic                result_distance,
   output logic                results_free,
 
   input  logic                launch,
@@ -21,6 +22,7 @@ module henc_cb_emit
   input  logic [3:0]          alphabet_large_total,
   input  logic [1:0]          alphabet_added,
   output logic                literal_done,
+  output logic                block_open,
   output logic                idle,
 
   output logic                kc_claim,
@@ -53,8 +55,9 @@ module henc_cb_emit
   // leaf of length d or less is heavier in (weight, symbol) order. Such a leaf
   // is named by weight and index among equal weights, so a running count of
   // each of those weights gives the symbol's index among its equals. The
-  // literal/length alphabet is done first in 143 beats, and the tree stage then
-  // rewrites the results with the distance alphabet for the last 15 beats.
+  // literal/length alphabet is done first in 143 beats. The tree stage walks
+  // the distance alphabet meanwhile into a bank of its own, which is copied
+  // into the results at the switch for the last 15 beats.
   localparam int LITERAL_BEATS = 143;
   localparam int DISTANCE_BEATS = 15;
 
@@ -76,6 +79,8 @@ module henc_cb_emit
   // ALPHABET RESULTS
   logic [14:1][18:0]     threshold;
   logic [15:1][14:0]     next_code;
+  logic [15:1][14:0]     distance_threshold;    // tag, weight, index below 32
+  logic [15:2][14:0]     distance_base;
   logic [3:0]            longest;
   logic [7:0][8:0]       large_symbol;
   logic [3:0]            large_total;
@@ -115,7 +120,7 @@ module henc_cb_emit
   logic [127:0]          pair_source;
 
   assign pair_source = word_fresh ? w_read_data : word_data;
-  assign fetch_open = (state == STATE_LITERAL || state == STATE_DISTANCE) && select_valid
+  assign fetch_open = (state == STATE_CLAIM || state == STATE_LITERAL || state == STATE_DISTANCE) && select_valid
                       && (!word_valid || (select_pair[2:0] == 3'd7 && advance_select && select_word != last_word));
   assign w_request = fetch_open && !word_fresh;
   assign w_address = {1'b0, region, word_valid ? select_word + 5'd1 : select_word};
@@ -244,7 +249,9 @@ module henc_cb_emit
   logic        beat_taken;
   logic        output_free;
 
-  assign ln_valid = out_valid && !beat_sent && (!out_last || entries_left == '0);
+  // The pipeline fills while the code table bank is claimed, and the first
+  // beat, which also writes the bank, waits for the claim.
+  assign ln_valid = out_valid && !beat_sent && (!out_last || entries_left == '0) && state != STATE_CLAIM;
   assign beat_taken = ln_valid && ln_ready;
   assign ln_first = out_valid && out_beat == '0;
   assign ln_last = out_last;
@@ -270,6 +277,7 @@ module henc_cb_emit
   assign advance_length = length_valid && (!code_valid || advance_code);
   assign advance_select = select_valid && (!length_valid || advance_length) && (word_valid || word_fresh);
   assign literal_done = state == STATE_SWITCH;
+  assign block_open = state == STATE_CLAIM || state == STATE_LITERAL || state == STATE_SWITCH;
   // The results are free once the last distance pair has its code, while its
   // beat and entries may still be on their way out.
   assign results_free = state == STATE_IDLE || codes_done;
@@ -279,11 +287,24 @@ module henc_cb_emit
 
   // REGISTERS
   always_ff @(posedge clk) begin
-    if (result_write) begin
+    if (result_write && !result_distance) begin
       if (result_depth <= 4'd14) begin
         threshold[result_depth] <= result_threshold;
       end
       next_code[result_depth + 4'd1] <= result_base & code_mask(result_depth + 4'd1);
+    end
+    // Depth 15 is written but never read.
+    if (result_write && result_distance) begin
+      distance_threshold[result_depth] <= {result_threshold[18:9], result_threshold[4:0]};
+      distance_base[result_depth + 4'd1] <= result_base & code_mask(result_depth + 4'd1);
+    end
+    // A distance alphabet has at most 30 leaves, so an index among equal
+    // weights fits in five bits.
+    if (alphabet_load && state == STATE_SWITCH) begin
+      for (int depth = 1; depth <= 14; depth++) begin
+        threshold[depth] <= {distance_threshold[depth][14:5], 4'd0, distance_threshold[depth][4:0]};
+      end
+      next_code[15:2] <= distance_base;
     end
     if (launch) begin
       region <= launch_region;
@@ -403,15 +424,15 @@ module henc_cb_emit
         STATE_IDLE: begin
           if (launch) begin
             state <= STATE_CLAIM;
+            select_valid <= 1'b1;
+            select_last <= 1'b0;
+            select_pair <= '0;
+            word_valid <= 1'b0;
           end
         end
         STATE_CLAIM: begin
           if (!k_busy[bank]) begin
             state <= STATE_LITERAL;
-            select_valid <= 1'b1;
-            select_last <= 1'b0;
-            select_pair <= '0;
-            word_valid <= 1'b0;
           end
         end
         STATE_LITERAL: begin

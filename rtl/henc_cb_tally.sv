@@ -81,11 +81,11 @@ module henc_cb_tally (
   logic [8:0]                used_count;
 
   // PASS TAKE STAGE
-  // Groups of four lanes are taken from the word register, or from the read
+  // Groups of eight lanes are taken from the word register, or from the read
   // data in the cycle after a read, and counted one cycle later. The next
   // word is read when the last group of a word is taken.
   logic [4:0]                take_word;
-  logic [1:0]                take_group;
+  logic                      take_group;
   logic [4:0]                take_place;
   logic                      take_more;
   logic [127:0]              word_data;
@@ -97,8 +97,8 @@ module henc_cb_tally (
   logic [127:0]              lane_source;
   logic                      take_group_now;
   logic [7:0]                side_here;
-  logic [3:0][3:0]           take_nibble;
-  logic [3:0]                take_large;
+  logic [7:0][3:0]           take_nibble;
+  logic [7:0]                take_large;
 
   assign take_place = first_word + take_word;
   assign lane_source = word_fresh ? w_read_data : word_data;
@@ -106,13 +106,13 @@ module henc_cb_tally (
   always_comb begin
     for (int entry = 0; entry < 8; entry++) begin
       side_here[entry] = 4'(entry) < side_total && side_entry[entry][12:8] == take_place
-                         && side_entry[entry][7:6] == take_group;
+                         && side_entry[entry][7] == take_group;
     end
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < 8; lane++) begin
       take_nibble[lane] = '0;
       take_large[lane] = 1'b0;
       for (int entry = 0; entry < 8; entry++) begin
-        if (side_here[entry] && side_entry[entry][5:4] == 2'(lane)) begin
+        if (side_here[entry] && side_entry[entry][6:4] == 3'(lane)) begin
           take_large[lane] = 1'b1;
           take_nibble[lane] = side_entry[entry][3:0];
         end
@@ -123,30 +123,33 @@ module henc_cb_tally (
   // PASS COUNT STAGE
   logic                      count_valid;
   logic [4:0]                count_word;
-  logic [1:0]                count_group;
+  logic                      count_group;
   logic                      count_last;
-  logic [3:0][7:0]           lane_byte;
-  logic [3:0][3:0]           lane_nibble;
-  logic [3:0]                lane_large;
-  logic [3:0]                lane_special;
-  logic [3:0]                lane_used;
-  logic [3:0]                special_done;
-  logic [3:0]                special_left;
-  logic [1:0]                special_lane;
+  logic [7:0][7:0]           lane_byte;
+  logic [7:0][3:0]           lane_nibble;
+  logic [7:0]                lane_large;
+  logic [7:0]                lane_special;
+  logic [7:0]                lane_used;
+  logic [7:0]                special_done;
+  logic [7:0]                special_left;
+  logic [2:0]                special_lane;
+  logic [3:0]                used_step;
   logic [8:0]                lane_symbol;
   logic                      count_done;
   logic                      count_groups;
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
+    used_step = '0;
+    for (int lane = 0; lane < 8; lane++) begin
       lane_special[lane] = lane_large[lane] || lane_byte[lane] > 8'(SMALL_LIMIT);
       lane_used[lane] = lane_large[lane] || lane_byte[lane] != '0;
+      used_step = used_step + 4'(lane_used[lane]);
     end
     special_left = lane_special & ~special_done;
     special_lane = '0;
-    for (int lane = 3; lane >= 0; lane--) begin
+    for (int lane = 7; lane >= 0; lane--) begin
       if (special_left[lane]) begin
-        special_lane = 2'(lane);
+        special_lane = 3'(lane);
       end
     end
     lane_symbol = {count_word, count_group, special_lane};
@@ -156,19 +159,19 @@ module henc_cb_tally (
   assign count_done = count_valid && special == SPECIAL_NONE && special_left == '0;
   assign take_group_now = phase == PHASE_PASS && take_more && (word_ok || word_fresh) && (!count_valid || count_done);
   assign read_wanted = phase == PHASE_PASS && take_more && !word_ok && !word_fresh;
-  assign read_early = take_group_now && take_group == 2'd3 && take_place != 5'd17 && take_place != 5'd19;
+  assign read_early = take_group_now && take_group && take_place != 5'd17 && take_place != 5'd19;
   assign special_busy = special == SPECIAL_READ || special == SPECIAL_WRITE;
 
   always_ff @(posedge clk) begin
     if (take_group_now) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        lane_byte[lane] <= lane_source[8*(4*take_group + lane) +: 8];
+      for (int lane = 0; lane < 8; lane++) begin
+        lane_byte[lane] <= lane_source[8*{take_group, 3'(lane)} +: 8];
       end
       lane_large <= take_large;
       lane_nibble <= take_nibble;
       count_word <= take_word;
       count_group <= take_group;
-      count_last <= take_group == 2'd3 && (take_place == 5'd17 || take_place == 5'd19);
+      count_last <= take_group && (take_place == 5'd17 || take_place == 5'd19);
     end
   end
 
@@ -228,8 +231,8 @@ module henc_cb_tally (
   end
 
   // SMALL WEIGHT HISTOGRAM
-  logic [3:0][63:0]          lane_hot;
-  logic [SMALL_LIMIT:1][2:0] small_step;
+  logic [7:0][63:0]          lane_hot;
+  logic [SMALL_LIMIT:1][3:0] small_step;
   logic [SMALL_LIMIT:1][8:0] small_addend;
   logic                      small_clear;
   logic                      rule_add;
@@ -238,12 +241,15 @@ module henc_cb_tally (
   logic                      count_load;
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < 8; lane++) begin
       // Bit 0 and bit 63 of the decode are never counted.
       lane_hot[lane] = (lane_byte[lane][7:6] == 2'd0 && !lane_large[lane]) ? (64'd1 << lane_byte[lane][5:0]) : '0;
     end
     for (int value = 1; value <= SMALL_LIMIT; value++) begin
-      small_step[value] = 3'(lane_hot[0][value]) + 3'(lane_hot[1][value]) + 3'(lane_hot[2][value]) + 3'(lane_hot[3][value]);
+      small_step[value] = '0;
+      for (int lane = 0; lane < 8; lane++) begin
+        small_step[value] = small_step[value] + 4'(lane_hot[lane][value]);
+      end
       small_addend[value] = count_groups ? 9'(small_step[value]) : '0;
     end
     small_addend[1] = small_addend[1] | (rule_add ? 9'(rule_count) : '0);
@@ -663,8 +669,8 @@ module henc_cb_tally (
             word_ok <= 1'b1;
           end
           if (take_group_now) begin
-            take_group <= take_group + 2'd1;
-            if (take_group == 2'd3) begin
+            take_group <= !take_group;
+            if (take_group) begin
               word_ok <= 1'b0;
               take_word <= take_word + 5'd1;
               if (take_place == 5'd17 || take_place == 5'd19) begin
@@ -673,13 +679,13 @@ module henc_cb_tally (
             end
           end
           if (count_groups) begin
-            used_count <= used_count + 9'(lane_used[0]) + 9'(lane_used[1]) + 9'(lane_used[2]) + 9'(lane_used[3]);
-            for (int lane = 0; lane < 4; lane++) begin
+            used_count <= used_count + 9'(used_step);
+            for (int lane = 0; lane < 8; lane++) begin
               if (lane_used[lane]) begin
-                highest <= 5'({count_word, count_group, 2'(lane)});
+                highest <= 5'({count_word, count_group, 3'(lane)});
               end
             end
-            if (count_word == '0 && count_group == '0) begin
+            if (count_word == '0 && !count_group) begin
               used_zero <= lane_used[0];
               used_one <= lane_used[1];
             end

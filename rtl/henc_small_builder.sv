@@ -20,6 +20,9 @@ module henc_small_builder #(
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int PAIRS = (SYMBOLS + 1) / 2;
   localparam int LENGTH_BITS = $clog2(LIMIT + 1);
+  localparam int RANKS = 4;
+  localparam int RANK_STEPS = (2 * PAIRS + RANKS - 1) / RANKS;
+  localparam int INDEX_BITS = $clog2(RANKS * RANK_STEPS + 1);
 
   typedef enum logic [2:0] {
     PHASE_IDLE,
@@ -89,45 +92,55 @@ module henc_small_builder #(
   end
 
   // RANK BY (WEIGHT, SYMBOL)
-  logic [2*PAIRS-1:0][3:0]            length_store;
-  logic [2*PAIRS-1:0][LIMIT-1:0]      code_store;
-  logic [COUNT_BITS-1:0]              symbol_index;
-  logic                               key_valid;
-  logic [WEIGHT_BITS-1:0]             key_weight;
-  logic [COUNT_BITS-1:0]              key_symbol;
-  logic                               key_used;
-  logic                               less_valid;
-  logic [SYMBOLS-1:0]                 less;
-  logic [SYMBOLS-1:0]                 less_next;
-  logic [COUNT_BITS-1:0]              used_total;
-  logic                               rank_issue;
-  logic                               rank_drained;
+  // Four symbols a step; the rank of a symbol is the number of used symbols
+  // ahead of it.
+  logic [2*PAIRS-1:0][3:0]             length_store;
+  logic [2*PAIRS-1:0][LIMIT-1:0]       code_store;
+  logic [INDEX_BITS-1:0]               symbol_index;
+  logic [INDEX_BITS-1:0]               less_index;
+  logic                                key_valid;
+  logic [RANKS-1:0][WEIGHT_BITS-1:0]   key_weight;
+  logic [RANKS-1:0][INDEX_BITS-1:0]    key_symbol;
+  logic [RANKS-1:0]                    key_used;
+  logic [2:0]                          key_used_count;
+  logic                                less_valid;
+  logic [RANKS-1:0][SYMBOLS-1:0]       less;
+  logic [RANKS-1:0][SYMBOLS-1:0]       less_next;
+  logic [COUNT_BITS-1:0]               used_total;
+  logic                                rank_issue;
+  logic                                rank_drained;
 
-  assign rank_issue = phase == PHASE_RANK && symbol_index < COUNT_BITS'(2 * PAIRS);
+  assign rank_issue = phase == PHASE_RANK && symbol_index < INDEX_BITS'(RANKS * RANK_STEPS);
   assign rank_drained = phase == PHASE_RANK && !rank_issue && !key_valid && !less_valid;
 
   always_comb begin
-    for (int j = 0; j < SYMBOLS; j++) begin
-      less_next[j] = used[j] && (weight[j] < key_weight || (weight[j] == key_weight && COUNT_BITS'(j) < key_symbol));
+    key_used_count = '0;
+    for (int r = 0; r < RANKS; r++) begin
+      key_used_count = key_used_count + 3'(key_used[r]);
+      for (int j = 0; j < SYMBOLS; j++) begin
+        less_next[r][j] = used[j] && (weight[j] < key_weight[r] || (weight[j] == key_weight[r] && INDEX_BITS'(j) < key_symbol[r]));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rank_issue) begin
-      key_weight <= '0;
-      key_used <= 1'b0;
-      for (int j = 0; j < SYMBOLS; j++) begin
-        if (symbol_index == COUNT_BITS'(j)) begin
-          key_weight <= weight[j];
-          key_used <= used[j];
+      for (int r = 0; r < RANKS; r++) begin
+        key_weight[r] <= '0;
+        key_used[r] <= 1'b0;
+        for (int j = r; j < SYMBOLS; j += RANKS) begin
+          if (symbol_index == INDEX_BITS'(j - r)) begin
+            key_weight[r] <= weight[j];
+            key_used[r] <= used[j];
+          end
         end
+        key_symbol[r] <= symbol_index + INDEX_BITS'(r);
       end
-      key_symbol <= symbol_index;
     end
     if (key_valid) begin
       less <= less_next;
+      less_index <= key_symbol[0];
     end
-
   end
 
   // TWO-QUEUE MERGE
@@ -365,7 +378,11 @@ module henc_small_builder #(
     end
     // The ranks wait in the code store, which takes the codes as they come.
     if (less_valid) begin
-      code_store <= {LIMIT'(count_ones(less)), code_store[2*PAIRS-1:1]};
+      for (int j = 0; j < 2 * PAIRS; j++) begin
+        if (less_index == INDEX_BITS'(j - j % RANKS)) begin
+          code_store[j] <= LIMIT'(count_ones(less[j % RANKS]));
+        end
+      end
     end
     if (emit_valid) begin
       length_store <= {4'(emit_length[1]), 4'(emit_length[0]), length_store[2*PAIRS-1:2]};
@@ -457,11 +474,11 @@ module henc_small_builder #(
       emit_valid <= pair_issue;
       emit_last <= pair_issue && pair_index == COUNT_BITS'(PAIRS - 1);
       step_valid <= level_walking;
-      if (key_valid && key_used) begin
-        used_total <= used_total + COUNT_BITS'(1);
+      if (key_valid) begin
+        used_total <= used_total + COUNT_BITS'(key_used_count);
       end
       if (rank_issue) begin
-        symbol_index <= symbol_index + COUNT_BITS'(1);
+        symbol_index <= symbol_index + INDEX_BITS'(RANKS);
       end
 
       // leaf and node queues

@@ -188,3 +188,108 @@ The miss stays listed as pending under ``bench_group_cycles``, now with the figu
 checked here: the CB and HDR unit-bench counts quoted in the specification (we did not rerun
 those benches), n = 286 (model only, since no workload block uses more than 214 symbols), a
 one-window first block with 220 or more symbols, and the period under output back-pressure.
+
+The change to the code builder and the header encoder
+-----------------------------------------------------
+
+We redid the change of the study on the main line, in four parts:
+
+- ``henc_cb_tally`` counts eight symbols a cycle, two groups to a work-store word;
+- the tree stage walks the distance log while the literal/length beats go out, into a
+  distance bank of ``henc_cb_emit``, and the switch copies that bank into the emit's results;
+- the W port serves the emit right after the count read, and the emit fills its pipeline while
+  it waits for its K bank;
+- ``henc_small_builder`` ranks four symbols a cycle.
+
+Each part left out in turn, on the workload run and in synthesis (the W order matters only
+with the distance walk under the emit, which competes with it for W):
+
+=============================================  ==============  =================
+left out                                       group_cycles    synthesized cells
+=============================================  ==============  =================
+nothing                                        2,480           71,289
+eight-lane tally (four lanes)                  2,498           69,598
+distance bank, W order and early fill          2,496           69,652
+W order alone                                  2,489
+four-symbol ranking (one a cycle)              2,492           69,980
+four-symbol ranking (two a cycle)              2,482           70,776
+=============================================  ==============  =================
+
+The parts cost about 1,700 cells (tally), 1,600 (distance bank, W order and early fill) and
+1,300 (ranking), and ABC does not add them up exactly. The runs with a part left out came
+before the last edit of the emit (the distance threshold of depth 15 written without a test),
+which moved the whole by 18 cells. Ranking two symbols a cycle would save
+about 500 cells for 2 cycles of the figure, which would then miss 2,480, so we kept four.
+
+Group 1, (0..0)(1..7) with 138 and 199 symbols, traced with display lines in a copy of the
+bench that is not kept:
+
+=============================================  ======  =====
+step after the group's last token              before  after
+=============================================  ======  =====
+pricing, split, count request                  181     181
+count read, to the tally start                 28      28
+literal tally                                  78      42
+literal merge, with block 2's count read       162     162
+literal walk                                   21      21
+walk to first beat                             7       6
+block 1 emit, first to last beat               191     177
+code-length code                               54      39
+header words and wait for PACK (group 0)       130     128
+hand-off 1 to first beat of block 2            7       3
+block 2 emit                                   193     177
+block 2 HDR, last beat to hand-off             146     131
+block 2 header and tokens to bank release      1,812   1,812
+O                                              962     859
+=============================================  ======  =====
+
+The workload run, before (frozen RTL) and after::
+
+    before  FIGURE group_cycles 2529   INFO group_period_max 2898   FIGURE cycles 38332
+    after   FIGURE group_cycles 2480   INFO group_period_max 2830   FIGURE cycles 37854
+
+=========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+group      0      1      2      3      4      5      6      7      8      9      10     11
+=========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+O before   851    962    887    936    857    899    916    934    891    940    911    864
+O after    783    859    813    853    788    825    818    864    819    868    809    794
+=========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The figure is now set by group 7's O (from group 8's start to group 10's). The cycle model
+follows the new counts (front end 112 + n, emit 177, HDR 130, 21 cycles from pricing to the
+count request, and the K bank claim) and gives 2,478 for the workload, within 7 cycles of
+every group's O.
+
+Synthesis with the flow's script, the same RTL list and tools:
+
+======================================  ==========  ==========
+figure                                  before      after
+======================================  ==========  ==========
+standard cells                          66,171      71,289
+flops                                   11,920      12,471
+cell area (um2)                         8,748       9,416
+cells and macros over the frozen core   51.6%       53.0%
+======================================  ==========  ==========
+
+The 5,118 cells and 668 um2 come on top of a frozen outline whose routing is already tight,
+and the change has not been placed or routed. Sign-off's bench, coverage and mutants
+(``make ci-bench`` with its own output folder)::
+
+    PASS  bench        15 of 15 items passed, 53 s
+    PASS  coverage     3 of 3 items passed, 57 s
+    PASS  mutants      2 of 2 items passed, 508 s
+    figures: bench_group_cycles=2480 bench_cycles=37854
+
+Coverage is 99.59% of lines and 98.79% of branches (99.58% and 98.87% before). One new branch
+is not reached: the emit's wait in its switch for a distance walk that has not finished,
+because every distance walk of the bench ends under the literal/length beats. The mutants
+caught are 26 of 30 over all modules and 18 of 20 in control logic, as before, with the same
+six survivors, none of them in the changed files. With the figure at 2,480 the pending row of ``bench_group_cycles`` no
+longer fails and can go.
+
+Not checked: gate-level simulation, equivalence, timing of the new paths (the eight-lane tally
+adds a 62-value, eight-input count in one cycle, and the ranking four comparisons of 19
+symbols), placement and routing, and the unit benches of CB and HDR, whose figures the
+specification no longer quotes. A mutant that only reorders the W port (each client waits for
+its grant, so no data changes) can only be caught by a check on cycle counts, which the bench
+does not make.
