@@ -35,6 +35,14 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design_name
 
+# HIST's distance counters are an array of flops. The coarse memory passes
+# would merge its entries into wide words and rename the flops, so the array is
+# mapped here, one word an entry.
+yosys proc
+select -assert-count 2 m:u_hist.u_distance*.distance_q
+memory -nowiden m:u_hist.u_distance*.distance_q
+select -assert-none m:u_hist.u_distance*.distance_q
+
 # COARSE
 synth -top $design_name -flatten -booth -arith_tree -run :fine
 opt_clean -purge

@@ -288,9 +288,6 @@ module henc_cb_emit
   // REGISTERS
   always_ff @(posedge clk) begin
     if (result_write && !result_distance) begin
-      if (result_depth <= 4'd14) begin
-        threshold[result_depth] <= result_threshold;
-      end
       next_code[result_depth + 4'd1] <= result_base & code_mask(result_depth + 4'd1);
     end
     // Depth 15 is written but never read.
@@ -301,9 +298,6 @@ module henc_cb_emit
     // A distance alphabet has at most 30 leaves, so an index among equal
     // weights fits in five bits.
     if (alphabet_load && state == STATE_SWITCH) begin
-      for (int depth = 1; depth <= 14; depth++) begin
-        threshold[depth] <= {distance_threshold[depth][14:5], 4'd0, distance_threshold[depth][4:0]};
-      end
       next_code[15:2] <= distance_base;
     end
     if (launch) begin
@@ -316,7 +310,6 @@ module henc_cb_emit
       large_symbol <= alphabet_large_symbol;
       large_total <= alphabet_large_total;
       added <= alphabet_added;
-      match_count <= '0;
     end
     if (advance_select) begin
       lane_byte <= select_byte;
@@ -328,9 +321,6 @@ module henc_cb_emit
     if (advance_length) begin
       code_length <= lane_length;
       code_pair <= length_pair;
-      for (int depth = 1; depth <= 14; depth++) begin
-        match_count[depth] <= match_count[depth] + 9'(match_step[depth]);
-      end
     end
     if (advance_code) begin
       for (int depth = 1; depth <= 15; depth++) begin
@@ -338,6 +328,34 @@ module henc_cb_emit
       end
       out_lengths <= {code_length[1], code_length[0]};
       out_entries <= {table_entry[1], table_entry[0]};
+    end
+  end
+
+  // THRESHOLDS AND MATCH COUNTS
+  // Reset as well as loaded: synthesis merges the clear of the match counts
+  // into their increment, and a four-state simulation would then keep the
+  // power-up X of every count.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      threshold <= '0;
+    end else if (alphabet_load && state == STATE_SWITCH) begin
+      for (int depth = 1; depth <= 14; depth++) begin
+        threshold[depth] <= {distance_threshold[depth][14:5], 4'd0, distance_threshold[depth][4:0]};
+      end
+    end else if (result_write && !result_distance && result_depth <= 4'd14) begin
+      threshold[result_depth] <= result_threshold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      match_count <= '0;
+    end else if (advance_length) begin
+      for (int depth = 1; depth <= 14; depth++) begin
+        match_count[depth] <= match_count[depth] + 9'(match_step[depth]);
+      end
+    end else if (alphabet_load) begin
+      match_count <= '0;
     end
   end
 
