@@ -287,25 +287,11 @@ module henc_cb_emit
 
   // REGISTERS
   always_ff @(posedge clk) begin
-    if (result_write && !result_distance) begin
-      next_code[result_depth + 4'd1] <= result_base & code_mask(result_depth + 4'd1);
-    end
-    // Depth 15 is written but never read.
-    if (result_write && result_distance) begin
-      distance_threshold[result_depth] <= {result_threshold[18:9], result_threshold[4:0]};
-      distance_base[result_depth + 4'd1] <= result_base & code_mask(result_depth + 4'd1);
-    end
-    // A distance alphabet has at most 30 leaves, so an index among equal
-    // weights fits in five bits.
-    if (alphabet_load && state == STATE_SWITCH) begin
-      next_code[15:2] <= distance_base;
-    end
     if (launch) begin
       region <= launch_region;
       info <= launch_info;
     end
     if (alphabet_load) begin
-      next_code[1] <= '0;
       longest <= alphabet_longest;
       large_symbol <= alphabet_large_symbol;
       large_total <= alphabet_large_total;
@@ -323,11 +309,44 @@ module henc_cb_emit
       code_pair <= length_pair;
     end
     if (advance_code) begin
-      for (int depth = 1; depth <= 15; depth++) begin
-        next_code[depth] <= (next_code[depth] + 15'(code_length[0] == 4'(depth)) + 15'(code_length[1] == 4'(depth))) & code_mask(4'(depth));
-      end
       out_lengths <= {code_length[1], code_length[0]};
       out_entries <= {table_entry[1], table_entry[0]};
+    end
+  end
+
+  // NEXT CODES
+  // Reset as well as loaded: synthesis merges the load of a next code into
+  // its increment, and a four-state simulation would then keep the power-up
+  // X of its top bit.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      next_code <= '0;
+    end else begin
+      if (result_write && !result_distance) begin
+        next_code[result_depth + 4'd1] <= result_base & code_mask(result_depth + 4'd1);
+      end
+      if (alphabet_load && state == STATE_SWITCH) begin
+        next_code[15:2] <= distance_base;
+      end
+      if (alphabet_load) begin
+        next_code[1] <= '0;
+      end
+      if (advance_code) begin
+        for (int depth = 1; depth <= 15; depth++) begin
+          next_code[depth] <= (next_code[depth] + 15'(code_length[0] == 4'(depth)) + 15'(code_length[1] == 4'(depth))) & code_mask(4'(depth));
+        end
+      end
+    end
+  end
+
+  // Depth 15 is written but never read.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      distance_threshold <= '0;
+      distance_base <= '0;
+    end else if (result_write && result_distance) begin
+      distance_threshold[result_depth] <= {result_threshold[18:9], result_threshold[4:0]};
+      distance_base[result_depth + 4'd1] <= result_base & code_mask(result_depth + 4'd1);
     end
   end
 
@@ -339,6 +358,8 @@ module henc_cb_emit
     if (!reset_n) begin
       threshold <= '0;
     end else if (alphabet_load && state == STATE_SWITCH) begin
+      // A distance alphabet has at most 30 leaves, so an index among equal
+      // weights fits in five bits.
       for (int depth = 1; depth <= 14; depth++) begin
         threshold[depth] <= {distance_threshold[depth][14:5], 4'd0, distance_threshold[depth][4:0]};
       end
