@@ -137,7 +137,7 @@ $(KEYS)/route.key: $(FLOW)/6_2_grt.odb FORCE
 
 $(FLOW)/6_2_route.odb: $(KEYS)/route.key
 	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
-	grep -h "Total number of violations" $(LOGS)/route.log | tail -1
+	grep -h "Number of violations" $(LOGS)/route.log | tail -1
 
 route: $(FLOW)/6_2_route.odb
 
