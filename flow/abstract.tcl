@@ -49,7 +49,54 @@ foreach layer_name $reserved_layers {
   puts "ABSTRACT $layer_name $open reserved tracks open, [llength $rects] blockage strips"
 }
 
-# Replace the whole-layer blockage of M6 and M7 in the OBS section
+# SUPPLY PINS
+# The chip's straps land on the M9 supply pins from above and along them, so
+# the M9 blockage leaves each pin's column open, with the layer's spacing on
+# both sides.
+set supply_layer [[ord::get_db_tech] findLayer $supply_pin_layer]
+set supply_reach [$supply_layer getSpacing]
+set supply_vertical [expr {[$supply_layer getDirection] eq "VERTICAL"}]
+set supply_pins {}
+set columns {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $supply_pin_layer} continue
+        dict incr supply_pins [$net getName]
+        if {$supply_vertical} {
+          lappend columns [list [expr {[$box xMin] - $supply_reach}] [expr {[$box xMax] + $supply_reach}]]
+        } else {
+          lappend columns [list [expr {[$box yMin] - $supply_reach}] [expr {[$box yMax] + $supply_reach}]]
+        }
+      }
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  if {![dict exists $supply_pins $net_name]} {
+    error "abstract: no $supply_pin_layer pin of $net_name in the database"
+  }
+}
+set edges [list [expr {$supply_vertical ? [$die xMin] : [$die yMin]}]]
+foreach column [lsort -integer -index 0 $columns] {
+  lappend edges {*}$column
+}
+lappend edges [expr {$supply_vertical ? [$die xMax] : [$die yMax]}]
+set rects {}
+foreach {from to} $edges {
+  if {$to <= $from} continue
+  if {$supply_vertical} {
+    lappend rects "     RECT [um $from] [um [$die yMin]] [um $to] [um [$die yMax]] ;"
+  } else {
+    lappend rects "     RECT [um [$die xMin]] [um $from] [um [$die xMax]] [um $to] ;"
+  }
+}
+dict set strips $supply_pin_layer $rects
+puts "ABSTRACT $supply_pin_layer [llength $columns] supply pin columns open, [llength $rects] blockage strips"
+
+# Replace the whole-layer blockages of M6, M7 and M9 in the OBS section
 set input [open $full_lef]
 set lines [split [read $input] "\n"]
 close $input
@@ -77,6 +124,43 @@ foreach line $lines {
 }
 close $output
 file delete $full_lef
-if {$replaced != [llength $reserved_layers]} {
-  error "abstract: [llength $reserved_layers] reserved layers, $replaced blockages replaced"
+if {$replaced != [dict size $strips]} {
+  error "abstract: [dict size $strips] layers to open, $replaced blockages replaced"
+}
+
+# CONTENTS
+# Every port of the block is a pin of the abstract, and both supplies carry
+# their M9 shapes.
+set input [open $view_dir/$design_name.lef]
+set pins {}
+set pin_name ""
+foreach line [split [read $input] "\n"] {
+  if {[regexp {^  PIN (\S+)$} $line -> pin_name]} {
+    dict set pins $pin_name {use "" shapes 0}
+    set layer_name ""
+  } elseif {[regexp {^  END (\S+)$} $line]} {
+    set pin_name ""
+  } elseif {$pin_name eq ""} {
+    continue
+  } elseif {[regexp {^\s+USE (\w+) ;} $line -> use]} {
+    dict set pins $pin_name use $use
+  } elseif {[regexp {^\s+LAYER (\S+) ;} $line -> layer_name]} {
+    continue
+  } elseif {$layer_name eq $supply_pin_layer && [regexp {^\s+RECT } $line]} {
+    dict set pins $pin_name shapes [expr {[dict get $pins $pin_name shapes] + 1}]
+  }
+}
+close $input
+foreach bterm [$block getBTerms] {
+  if {![dict exists $pins [$bterm getName]]} {
+    error "abstract: no pin [$bterm getName]"
+  }
+}
+dict for {net_name count} $supply_pins {
+  set use [expr {[[$block findNet $net_name] getSigType] eq "POWER" ? "POWER" : "GROUND"}]
+  set written [dict get $pins $net_name shapes]
+  if {[dict get $pins $net_name use] ne $use || $written != $count} {
+    error "abstract: $net_name has $count $supply_pin_layer pin shapes, the abstract $written with use [dict get $pins $net_name use]"
+  }
+  puts "ABSTRACT $net_name $written $supply_pin_layer pin shapes, use $use"
 }
