@@ -12,6 +12,9 @@ puts "PADDING [apply_padding] masters"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_routing_layers -clock [join $clock_trunk_layers -]
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+foreach {layer adjustment} $routing_adjustment_by_layer {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # GLOBAL ROUTE
 # Any overflow left after the congestion iterations stops the stage.
@@ -27,7 +30,7 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct -max_utilization $repair_max_utilization
 repair_timing -setup -setup_margin $setup_margin_ps -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
-detailed_placement
+detailed_placement -max_displacement $repair_displacement_um
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
