@@ -174,10 +174,6 @@ set min_routing_layer M2
 set max_routing_layer M7
 # Share of each layer's tracks that global routing leaves to the detailed router
 set routing_adjustment 0.25
-# M2 and M3 keep less for the detailed router: with the full grid's rail
-# stacks, the clock-gate cluster of PACK's distance table overflowed them at
-# 0.25, and global routing then sent one leaf clock net 160 um around it.
-set routing_adjustment_by_layer {M2 0.15 M3 0.15}
 # Buffers that repair puts on a long wire over a macro may lie further from a
 # row than the legalizer's default reach (um).
 set repair_displacement_um 60
