@@ -28,7 +28,7 @@ CONSTRAINTS := constraints/herse_henc_clocks.tcl constraints/herse_henc_common.t
 
 
 .PHONY: publish-views
-.PHONY: all synth floorplan scan pdn place stitch repair cts global_route route eco final gds lef lib netlist spef sdc views \
+.PHONY: all synth floorplan scan pdn place stitch repair cts global_route trunk_route route eco final gds lef lib netlist spef sdc views \
 	check-manufacturing check-manufacturing-bad check-targets signoff image check-floorplan \
 	check-floorplan-bad early ci-flow ci-model ci-bench ci clean FORCE
 
@@ -131,6 +131,23 @@ $(FLOW)/6_2_grt.odb: $(KEYS)/grt.key
 
 global_route: $(FLOW)/6_2_grt.odb
 
+# TRUNK ROUTE
+# The clock trunks route alone, on their layers, for a two-pass routing that
+# is not yet part of the flow (runs/trunk_pass.rst). A database that fails
+# the manufacturability check is moved aside.
+$(KEYS)/trunk.key: $(FLOW)/6_2_grt.odb FORCE
+	$(KEY) $@ $(TOOLS) --sections "COMMON,FLOORPLAN,PLACEMENT,CLOCK TREE,ROUTING,TRUNK PASS" \
+		flow/trunk_route.tcl flow/held_routes.tcl flow/clock_nets.tcl scripts/check_manufacturing.py $(LOAD) $(CONSTRAINTS) $<
+
+$(FLOW)/6_2_trunk.odb: $(KEYS)/trunk.key
+	$(OPENROAD) flow/trunk_route.tcl > $(LOGS)/trunk_route.log 2>&1 || (tail -20 $(LOGS)/trunk_route.log; exit 1)
+	grep -h "^TRUNK" $(LOGS)/trunk_route.log
+	$(OPENROAD_PYTHON) scripts/check_manufacturing.py $@ --report $(FLOW)/reports/manufacturing_trunk.txt \
+		> $(LOGS)/manufacturing_trunk.log 2>&1 || (cat $(FLOW)/reports/manufacturing_trunk.txt; mv $@ $(FLOW)/6_2_trunk_failed.odb; exit 1)
+	grep -h -E "^(TRUNK|RESERVED)" $(FLOW)/reports/manufacturing_trunk.txt
+
+trunk_route: $(FLOW)/6_2_trunk.odb
+
 # DETAILED ROUTE
 $(KEYS)/route.key: $(FLOW)/6_2_grt.odb FORCE
 	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,CLOCK TREE,ROUTING" flow/route.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
@@ -180,7 +197,7 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.def scripts/stream_gds.py
 VIEWS := $(FLOW)/views
 VIEW_SOURCES := flow/views.tcl flow/settings.tcl $(FLOW)/6_final.odb
 
-$(VIEWS)/herse_henc.v: $(VIEW_SOURCES)
+$(VIEWS)/herse_henc.v $(VIEWS)/herse_henc_power.v &: $(VIEW_SOURCES)
 	VIEW=netlist $(OPENROAD) flow/views.tcl > $(LOGS)/view_netlist.log 2>&1 || (tail -20 $(LOGS)/view_netlist.log; exit 1)
 
 $(VIEWS)/herse_henc_%.sdc: $(VIEW_SOURCES) $(CONSTRAINTS) $(FLOW)/6_final.spef
@@ -188,18 +205,41 @@ $(VIEWS)/herse_henc_%.sdc: $(VIEW_SOURCES) $(CONSTRAINTS) $(FLOW)/6_final.spef
 
 $(VIEWS)/herse_henc_%.lib: $(VIEW_SOURCES) $(CONSTRAINTS) $(FLOW)/6_final.spef
 	VIEW=lib_$* $(OPENROAD) flow/views.tcl > $(LOGS)/view_lib_$*.log 2>&1 || (tail -20 $(LOGS)/view_lib_$*.log; exit 1)
+	grep -h "^MODEL" $(LOGS)/view_lib_$*.log
 
 $(VIEWS)/herse_henc.lef: $(VIEW_SOURCES) flow/abstract.tcl
 	VIEW=lef $(OPENROAD) flow/views.tcl > $(LOGS)/view_lef.log 2>&1 || (tail -20 $(LOGS)/view_lef.log; exit 1)
 	grep -h "^ABSTRACT" $(LOGS)/view_lef.log
 
-gds: $(FLOW)/6_final.gds
+$(VIEWS)/herse_henc.gds: $(FLOW)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+$(VIEWS)/herse_henc.spef: $(FLOW)/6_final.spef
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# The hand-off copy keeps the report whether the check passes or not, with its
+# verdict; a report without its four counts fails.
+$(VIEWS)/herse_henc_manufacturing.txt: $(FLOW)/6_final.odb scripts/check_manufacturing.py | $(LOGS)
+	mkdir -p $(VIEWS)
+	rm -f $@.part
+	-$(OPENROAD_PYTHON) scripts/check_manufacturing.py $< --report $@.part > $(LOGS)/view_manufacturing.log 2>&1
+	for count in TRUNK TRUNK_SPACING RESERVED PADDING; do \
+		grep -q "^$$count [0-9]" $@.part || { echo "manufacturing report without $$count"; tail -5 $(LOGS)/view_manufacturing.log; exit 1; }; \
+	done
+	grep -h -E "^(PASS|FAIL) manufacturability" $(LOGS)/view_manufacturing.log >> $@.part
+	mv $@.part $@
+	grep -h -E "^(TRUNK|TRUNK_SPACING|RESERVED|PADDING|PASS|FAIL) " $@
+
+gds: $(FLOW)/6_final.gds $(VIEWS)/herse_henc.gds
 lef: $(VIEWS)/herse_henc.lef
 lib: $(VIEWS)/herse_henc_ss.lib $(VIEWS)/herse_henc_tt.lib $(VIEWS)/herse_henc_ff.lib
-netlist: $(VIEWS)/herse_henc.v
-spef: $(FLOW)/6_final.spef
+netlist: $(VIEWS)/herse_henc.v $(VIEWS)/herse_henc_power.v
+spef: $(FLOW)/6_final.spef $(VIEWS)/herse_henc.spef
 sdc: $(VIEWS)/herse_henc_func.sdc $(VIEWS)/herse_henc_shift.sdc
-views: gds lef lib netlist spef sdc
+views: gds lef lib netlist spef sdc $(VIEWS)/herse_henc_manufacturing.txt
 
 # The LEF abstract and the timing views are committed under views/; sign-off
 # compares them with the ones just built.
@@ -208,9 +248,70 @@ publish-views: lef lib sdc
 	cp $(VIEWS)/herse_henc.lef $(VIEWS)/herse_henc_ss.lib $(VIEWS)/herse_henc_tt.lib $(VIEWS)/herse_henc_ff.lib \
 		$(VIEWS)/herse_henc_func.sdc $(VIEWS)/herse_henc_shift.sdc views/
 
+# The integration notes' pin tables, from the published abstract
+doc/pins.rst: views/herse_henc.lef scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py $< $@
+
+# TIMING MODEL CHECK
+# Each corner's model, put in place of the block, against flat timing of the
+# routed netlist and its parasitics under the functional constraints.
+.PHONY: model-check model-check-bad
+MODEL_CHECK := $(FLOW)/model_check
+STA := sta -no_init -no_splash -threads $(THREADS) -exit
+
+$(MODEL_CHECK)/flat_%.tcl: scripts/check_timing_model.tcl $(VIEWS)/herse_henc.v $(FLOW)/6_final.spef $(CONSTRAINTS) | $(LOGS)
+	mkdir -p $(MODEL_CHECK)
+	MODEL_SIDE=flat MODEL_CORNER=$* MODEL_NETLIST=$(VIEWS)/herse_henc.v MODEL_SPEF=$(FLOW)/6_final.spef MODEL_FIGURES=$@ \
+		$(STA) scripts/check_timing_model.tcl > $(LOGS)/model_check_flat_$*.log 2>&1 || (tail -20 $(LOGS)/model_check_flat_$*.log; exit 1)
+
+model-check: $(MODEL_CHECK)/flat_ss.tcl $(MODEL_CHECK)/flat_tt.tcl $(MODEL_CHECK)/flat_ff.tcl lib
+	status=0; \
+	for corner in ss tt ff; do \
+		report=$(MODEL_CHECK)/report_$$corner.txt; \
+		rm -f $$report; \
+		MODEL_SIDE=model MODEL_CORNER=$$corner MODEL_LIB=$(VIEWS)/herse_henc_$$corner.lib MODEL_FLAT_FIGURES=$(MODEL_CHECK)/flat_$$corner.tcl \
+			MODEL_FIGURES=$(MODEL_CHECK)/model_$$corner.tcl MODEL_REPORT=$$report \
+			$(STA) scripts/check_timing_model.tcl > $(LOGS)/model_check_$$corner.log 2>&1 || status=1; \
+		[ -s $$report ] || { tail -20 $(LOGS)/model_check_$$corner.log; status=1; continue; }; \
+		grep -h -E "^(PASS|FAIL|INFO|TIMING MODEL) " $$report; \
+	done; \
+	exit $$status
+
+# A copy of the SS model whose tok_ready clock-to-output (rise) is 20 ps
+# slower must fail on that port alone.
+model-check-bad: $(MODEL_CHECK)/flat_ss.tcl $(VIEWS)/herse_henc_ss.lib
+	mkdir -p $(MODEL_CHECK)/bad
+	awk '/pin\("tok_ready"\)/ {inside = 1} inside && /cell_rise\(/ {rise = 1} \
+		inside && rise && /values\(/ { \
+			split($$0, part, "\""); count = split(part[2], value, ","); text = ""; \
+			for (i = 1; i <= count; i++) text = text (i > 1 ? "," : "") sprintf("%.5f", value[i] + 20); \
+			sub(/"[^"]*"/, "\"" text "\""); inside = 0; rise = 0 } \
+		{print}' $(VIEWS)/herse_henc_ss.lib > $(MODEL_CHECK)/bad/herse_henc_ss.lib
+	! cmp -s $(VIEWS)/herse_henc_ss.lib $(MODEL_CHECK)/bad/herse_henc_ss.lib
+	for model in clean damaged; do \
+		lib=$$([ $$model = clean ] && echo $(VIEWS)/herse_henc_ss.lib || echo $(MODEL_CHECK)/bad/herse_henc_ss.lib); \
+		rm -f $(MODEL_CHECK)/bad/report_$$model.txt; \
+		MODEL_SIDE=model MODEL_CORNER=ss MODEL_LIB=$$lib MODEL_FLAT_FIGURES=$(MODEL_CHECK)/flat_ss.tcl \
+			MODEL_FIGURES=$(MODEL_CHECK)/bad/model_$$model.tcl MODEL_REPORT=$(MODEL_CHECK)/bad/report_$$model.txt \
+			$(STA) scripts/check_timing_model.tcl > $(LOGS)/model_check_$$model.log 2>&1 || true; \
+		[ -s $(MODEL_CHECK)/bad/report_$$model.txt ] || { tail -20 $(LOGS)/model_check_$$model.log; exit 1; }; \
+	done
+	grep -q "^PASS ss tok_ready " $(MODEL_CHECK)/bad/report_clean.txt || { echo "tok_ready fails on the clean model"; exit 1; }
+	grep -q "^FAIL ss tok_ready " $(MODEL_CHECK)/bad/report_damaged.txt || { echo "not detected: tok_ready"; exit 1; }
+	grep -q "^  tok_ready clock-to-output rise: model" $(MODEL_CHECK)/bad/report_damaged.txt
+	grep -q "^TIMING MODEL FAIL ss" $(MODEL_CHECK)/bad/report_damaged.txt
+	diff <(grep -E "^(PASS|FAIL) " $(MODEL_CHECK)/bad/report_clean.txt | grep -v " tok_ready ") \
+		<(grep -E "^(PASS|FAIL) " $(MODEL_CHECK)/bad/report_damaged.txt | grep -v " tok_ready ") \
+		|| { echo "the damaged model changed other ports"; exit 1; }
+	grep -h -A1 "^FAIL ss tok_ready " $(MODEL_CHECK)/bad/report_damaged.txt
+	grep -h "^TIMING MODEL" $(MODEL_CHECK)/bad/report_damaged.txt
+
 # MANUFACTURABILITY AND TARGETS
+# A failing check keeps its report beside the target, so that the next make
+# runs the check again instead of taking the report as up to date.
 $(FLOW)/reports/manufacturing.txt: $(FLOW)/6_final.odb scripts/check_manufacturing.py
-	$(OPENROAD_PYTHON) scripts/check_manufacturing.py $< --report $@
+	$(OPENROAD_PYTHON) scripts/check_manufacturing.py $< --report $@.part || { mv $@.part $@.failed; exit 1; }
+	mv $@.part $@
 
 check-manufacturing: $(FLOW)/reports/manufacturing.txt
 

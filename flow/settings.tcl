@@ -185,6 +185,13 @@ foreach tag $vt_tags {
   lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
 
+# TRUNK PASS
+# M2 to M4 stay open this far around the trunk pins (um), room for the via
+# stacks well inside the clock tree's pin access reach; nets that stray below
+# M5 are routed again, at most this many rounds in all.
+set trunk_pin_window_um 0.15
+set trunk_rounds 4
+
 # PATCH
 # Threshold swaps on the routed database (ps): setup and hold margins on the
 # extracted wires, and the setup slack a cell must keep to be slowed.
