@@ -636,6 +636,12 @@ CB and HDR are the two units far above the plan. CB keeps its weight counts, sid
 per-depth results in flops beside W (3,619 flops), and HDR keeps a block's 316 lengths and the
 small builder's tree in flops (2,608 flops).
 
+The code builder change for throughput (eight-lane tally, distance walk under the emit,
+four-symbol ranking) and the four-state resets of the emit come after the freeze. With them
+synthesis gives 71,133 standard cells (9,654 um2, 12,467 flops), and the frozen outline
+starts at 53.5% utilization instead of 52%. Placement and repair bring the design to 75,356
+cells (10,750 um2) before the clock tree, and 84,661 after it.
+
 Area
 ~~~~
 
