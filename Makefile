@@ -172,6 +172,19 @@ $(FLOW)/6_2_eco.odb: $(KEYS)/eco.key
 
 eco: $(FLOW)/6_2_eco.odb
 
+# BUFFER PATCH
+# After the threshold patch, buffers and delay cells with the changed nets routed
+# again around held trunks, into a database of its own. Not yet part of
+# the flow: its last run left four rule faults that rerouting did not clear
+# (runs/eco_buffers.rst).
+.PHONY: eco-buffers
+eco-buffers: $(FLOW)/6_2_eco.odb | $(LOGS)
+	FLOW_THREADS=$(THREADS) $(OPENROAD) flow/extract_check.tcl > $(LOGS)/extract_check.log 2>&1 || (tail -20 $(LOGS)/extract_check.log; exit 1)
+	FLOW_THREADS=$(THREADS) $(OPENROAD) flow/eco_buffers.tcl > $(LOGS)/eco_buffers.log 2>&1 || (tail -20 $(LOGS)/eco_buffers.log; exit 1)
+	FLOW_THREADS=$(THREADS) EXTRACT_STAGE=6_2_eco_buffers $(OPENROAD) flow/extract_check.tcl > $(LOGS)/extract_buffers.log 2>&1 \
+		|| (rm -f $(FLOW)/6_2_eco_buffers.odb; tail -20 $(LOGS)/extract_buffers.log; exit 1)
+	grep -h "^ECO" $(LOGS)/eco_buffers.log
+
 # FILL AND EXTRACTION
 $(KEYS)/fill.key: $(FLOW)/6_2_eco.odb FORCE
 	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,CLOCK TREE,ROUTING" flow/fill.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<

@@ -199,3 +199,24 @@ set eco_setup_margin_ps 0
 set eco_hold_margin_ps 3
 set eco_setup_guard_ps 15
 set eco_passes 8
+
+# BUFFER PATCH
+# Buffers after the swaps: the hold margin of the buffer repair (ps), the
+# slew and capacitance margins (percent) and the utilization it may reach
+set eco_buffer_hold_margin_ps 7
+set eco_slew_margin_pct 10
+set eco_cap_margin_pct 10
+set eco_max_utilization 80
+# A delay cell goes in front of each endpoint that the hold repair leaves,
+# where the endpoint's setup slack (ps) covers the cell at the slow corner.
+set eco_delay_cell HB2xp67_ASAP7_75t_R
+set eco_delay_setup_guard_ps 60
+# Routing passes after the first, each for nets with a pin left without access
+# or a rule violation, and the distance (um) from a net to route within which
+# a trunk is held
+set eco_route_retries 2
+set eco_trunk_reach_um 3
+set eco_threads $thread_count
+if {[info exists ::env(FLOW_THREADS)]} {
+  set eco_threads $::env(FLOW_THREADS)
+}
