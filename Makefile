@@ -380,7 +380,7 @@ check-floorplan-bad: | $(LOGS)
 	$(OPENROAD) tests/cases/bad_floorplan.tcl > $(LOGS)/bad_floorplan.log 2>&1
 	! $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW)/tests/bad_floorplan.odb > $(LOGS)/check_bad.log 2>&1
 	for check in "macro u_bad" "pin sides" "reserved M6 obstructions" "reserved M6 clear" "reserved M7 clear" "routing layers" "macro halo" \
-		"rail stacks" "macro supply pins"; do \
+		"rail stacks" "macro supply pins" "frozen outline"; do \
 		grep -q "^FAIL $$check" $(LOGS)/check_bad.log || { echo "not detected: $$check"; cat $(LOGS)/check_bad.log; exit 1; }; \
 	done
 	grep -E "^FAIL" $(LOGS)/check_bad.log

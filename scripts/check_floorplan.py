@@ -153,6 +153,16 @@ def main():
     property_value = odb.dbDoubleProperty.find(block, "start_utilization")
     if property_value is None:
         report.check("start utilization", False, "the floorplan recorded no start_utilization")
+    elif "frozen_core" in settings:
+        # The outline was sized at 52% for the frozen RTL and then fixed, so
+        # a later netlist starts where it starts; the core must be the frozen one.
+        start = property_value.getValue()
+        frozen_width, frozen_height = (float(value) for value in settings["frozen_core"].split())
+        site = block.getRows()[0].getSite()
+        report.check("frozen outline", abs(core.dx() / micron - frozen_width) < site.getWidth() / micron
+                     and abs(core.dy() / micron - frozen_height) < site.getHeight() / micron,
+                     f"core {core.dx() / micron:.3f} x {core.dy() / micron:.3f} um against {frozen_width} x {frozen_height}")
+        report.note("start utilization", f"{start:.4f} on the frozen outline (sized at {target})")
     else:
         start = property_value.getValue()
         report.check("start utilization", abs(start - target) <= START_UTILIZATION_TOLERANCE and abs(target - 0.52) < 1e-9,

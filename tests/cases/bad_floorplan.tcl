@@ -57,4 +57,7 @@ $ground setSigType GROUND
 [[$block findInst u_bad] findITerm VSS] connect $ground
 
 file mkdir $build_dir/tests
+# An outline other than the frozen one
+odb::dbDoubleProperty_create [ord::get_db_block] start_utilization 0.52
+
 write_db $build_dir/tests/bad_floorplan.odb
