@@ -1,7 +1,7 @@
 source flow/load.tcl
 source flow/clock_nets.tcl
 read_checkpoint $build_dir/6_2_route.odb
-read_flow_constraints 1
+read_flow_constraints 1 0
 set_flow_dont_use
 set block [ord::get_db_block]
 
