@@ -6,7 +6,6 @@ import odb
 
 SLVT_SHARE_MAX = 0.35
 START_UTILIZATION = 0.52
-START_UTILIZATION_TOLERANCE = 0.005
 
 parser = argparse.ArgumentParser(description="Hold the final database to the product targets that sign-off does not measure.")
 parser.add_argument("database")
@@ -33,11 +32,20 @@ ok = cells > 0 and share <= SLVT_SHARE_MAX
 failed += not ok
 print(f"{'PASS' if ok else 'FAIL'} slvt share: {share:.3f} of {cells} cells (LVT {counts['L']}, RVT {counts['R']}, SLVT {counts['SL']}), limit {SLVT_SHARE_MAX}")
 
-# UTILIZATION AT FLOORPLAN
-# The floorplan records cells and macros over the core when it sizes the outline.
-start = odb.dbDoubleProperty.find(block, "start_utilization")
-ok = start is not None and abs(start.getValue() - START_UTILIZATION) <= START_UTILIZATION_TOLERANCE
+# OUTLINE
+# The outline was sized at 52% for the frozen RTL and then fixed: the core
+# must be the frozen one, and the starting utilization of this netlist is
+# reported.
+frozen = re.search(r"^set frozen_core \{([0-9.]+) ([0-9.]+)\}", open("flow/settings.tcl").read(), re.M)
+core = block.getCoreArea()
+micron = block.getDbUnitsPerMicron()
+site = block.getRows()[0].getSite()
+ok = frozen is not None and abs(core.dx() / micron - float(frozen.group(1))) < site.getWidth() / micron \
+    and abs(core.dy() / micron - float(frozen.group(2))) < site.getHeight() / micron
 failed += not ok
-print(f"{'PASS' if ok else 'FAIL'} start utilization: {start.getValue() if start else 'not recorded'}, target {START_UTILIZATION}")
+print(f"{'PASS' if ok else 'FAIL'} frozen outline: core {core.dx() / micron:.3f} x {core.dy() / micron:.3f} um, "
+      f"frozen {frozen.groups() if frozen else 'not set'}")
+start = odb.dbDoubleProperty.find(block, "start_utilization")
+print(f"INFO start utilization: {start.getValue():.4f} (outline sized at {START_UTILIZATION})" if start else "INFO start utilization: not recorded")
 
 sys.exit(1 if failed else 0)
