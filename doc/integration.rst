@@ -7,8 +7,8 @@ This note gives what the chip team needs to place, supply, clock, time and test 
 ports and their behaviour are specified in the interface note, and the design in the
 specification; neither is repeated here beyond what integration depends on.
 
-Figures written as ``<release: ...>`` come from the release run and are filled in from its
-reports. Everything else holds for every build of the frozen RTL.
+Figures of the routed database come from the build of commit ``d0239c6`` (runs/route_release.rst),
+which is not yet signed off.
 
 Views
 -----
@@ -76,14 +76,14 @@ two levels add. The block's own drop, fed at its M9 pins, uses its share:
 ==========  ==========================  ===========================  =========================
 rail        limit for both levels       block's own static drop      left for the chip
 ==========  ==========================  ===========================  =========================
-``VDD``     2%                          ``<release: VDD drop %>``    ``<release: 2% less it>``
-``VSS``     2%                          ``<release: VSS drop %>``    ``<release: 2% less it>``
+``VDD``     2%                          1.83%                        0.17%
+``VSS``     2%                          1.18%                        0.82%
 ==========  ==========================  ===========================  =========================
 
-The block's drop is computed at the sign-off power, with the SRAM currents taken from the
-requirements' figures (Estimates, below). On the routed database of the frozen RTL the block
-alone dropped 4.38% on ``VDD`` and 3.64% on ``VSS``, so until the release figures are below
-2% the chip has no share left at this block.
+The block's drop is computed by sign-off at the workload's power (71.5 mW at TT), with the
+SRAM currents taken from the requirements' figures (Estimates, below), fed over the 26 M9 pin
+shapes of each rail.
+The project's own estimate on the placed database reads 1.84% and 1.69%.
 
 Reserved tracks
 ---------------
@@ -133,17 +133,17 @@ The budgets assume a BUFx4 (RVT) driving each input and 4 fF on each output. The
 hold 33 ps of setup uncertainty on ``clk``, 300 ps on ``ring_clk`` and 8 ps of hold on both,
 with 5% derates on cells and wires (10% on the SRAM macros).
 
-The clock figures that the timing model assumes, from the release database:
+The clock figures that the timing model assumes, from the database of runs/route_release.rst:
 
 ======  ===============================  ===============================  ================================
 corner  ``clk`` insertion, min to max    ``clk`` at the port registers    ``ring_clk`` insertion, min to max
 ======  ===============================  ===============================  ================================
-SS      ``<release: SS clk tree>``       ``<release: SS clk ports>``      ``<release: SS ring_clk tree>``
-TT      ``<release: TT clk tree>``       ``<release: TT clk ports>``      ``<release: TT ring_clk tree>``
-FF      ``<release: FF clk tree>``       ``<release: FF clk ports>``      ``<release: FF ring_clk tree>``
+SS      248.8 to 404.8 ps                273.2 to 330.4 ps                129.7 to 177.1 ps
+TT      189.6 to 324.0 ps                207.4 to 250.2 ps                100.4 to 134.2 ps
+FF      154.6 to 277.5 ps                169.5 to 204.3 ps                83.6 to 110.0 ps
 ======  ===============================  ===============================  ================================
 
-The skew of ``clk`` over all its registers is ``<release: SS clk skew>`` at SS. The flow holds
+The skew of ``clk`` over all its registers is 156 ps (flat, SRAM clock pins included) at SS. The flow holds
 the port registers within 30 ps of the mean arrival.
 
 The timing model of each corner is written by OpenSTA's model writer from the routed database
@@ -167,7 +167,7 @@ Note these limits of the model:
 - The clock-to-output arcs agree with flat timing only when the chip derates them by the same
   5%.
 - A Liberty arc has one clock-to-output table, the late one. The early clock-to-output of each
-  output group is in the model check's report (``<release: early clock-to-output by group>``),
+  output group is in the model check's report (at SS 392.7 ps on ``out_data``, 452.6 ps on ``tok_ready``, 344.7 ps on ``ring_out``),
   and the chip's hold checks at its capture registers need it.
 - ``rst_n`` reaches ``tok_ready`` and ``out_valid`` through the asynchronous clear of the core
   reset synchronizer, so both fall as soon as the reset asserts. The model has no arc for
@@ -203,7 +203,7 @@ match engine and the stream consumer must be reset with the block.
                                     ``rst_n`` alone                  ``ring_rst_n`` alone
 ==================================  ===============================  ===============================
 while asserted                      ``tok_ready`` and ``out_valid``  no ring operation is taken
-                                    0 at once, the stream in         
+                                    0 at once, the stream in
                                     progress is abandoned
 end (edge 0)                        2nd ``clk`` edge after the pin   2nd ``ring_clk`` edge after the
                                     rises                            pin rises
@@ -246,12 +246,11 @@ output, so a chain with an odd number of flops inverts its data.
 =======  ============  ==========================  ==================================
 chain    clock         flops                       inverts
 =======  ============  ==========================  ==================================
-0 to 14  ``clk``       ``<release: flops each>``   ``<release: chains of odd length>``
-15       ``ring_clk``  ``<release: flops>``        ``<release: yes or no>``
+0 to 14  ``clk``       809 or 810                  the eight chains of 809
+15       ``ring_clk``  325                         yes
 =======  ============  ==========================  ==================================
 
-On the routed database of the frozen RTL the chains held 772 or 773 flops on ``clk`` and 325 on
-``ring_clk``, 11,916 in all. The four reset synchronizer flops are on no chain.
+The chains hold 12,467 flops in all. The four reset synchronizer flops are on no chain.
 
 Estimates
 ---------

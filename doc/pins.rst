@@ -208,6 +208,6 @@ out_data[44]  126.492
 ======  =====  ======  ==========  ============  ==========  ================
 supply  layer  straps  width (um)  first x (um)  pitch (um)  y (um)
 ======  =====  ======  ==========  ============  ==========  ================
-VDD     M9     20      1.600       8.528         10.240      2.151 to 236.799
-VSS     M9     20      1.600       3.408         10.240      2.151 to 236.799
+VDD     M9     26      1.600       8.528         7.680       2.151 to 236.799
+VSS     M9     26      1.600       4.688         7.680       2.151 to 236.799
 ======  =====  ======  ==========  ============  ==========  ================

@@ -800,7 +800,9 @@ VDD    1.84% (12.9 mV)        H0 (``u_hist.u_bank0.u_mem``)
 VSS    1.55% (10.8 mV)        clock gate ``u_hdr.u_store.u_odd_gate``
 =====  =====================  ==========================================
 
-Both rails stay inside the limit and miss the aim of 1.5%. The part of H0's drop above the
+Both rails stay inside the limit and miss the aim of 1.5%. On the routed database of the
+release netlist sign-off reads 1.83% on VDD and 1.18% on VSS (runs/route_release.rst), and the
+same estimate on its placed database 1.84% and 1.69%. The part of H0's drop above the
 budget is not in its stacks or pin shapes: solving the network around H0 alone with its M9
 straps held at the supply gives 3.6 mV (10.24 um grid), so the rest comes from how the solver
 feeds the M9 pins, which we have not traced. On the previous grid (stacks at 285 of the 1,921

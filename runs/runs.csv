@@ -14,3 +14,7 @@ cts_frozen,9b00695,clock tree and repair,-3.1,-12.7,-39.8,,,78000,10774.4,route_
 grt_frozen,9b00695,global route and repair,-25.7,-638.1,10.0,0,,78466,10813.3,route_frozen.rst
 route_frozen,9b00695,detailed route (extracted),-27.8,-356.6,-8.2,,0,78466,10813.3,route_frozen.rst
 eco_frozen,9b00695,threshold patch (extracted),14.5,0.0,-4.3,,0,78466,10813.3,route_frozen.rst
+grt_release_stacks,06dbde7,global route and repair (grid stacks counted; stopped in legalization),,,-318.1,0,,,,route_release.rst
+grt_release,d0239c6,global route and repair,-30.2,-819.3,10.0,0,,85380,11711.2,route_release.rst
+route_release,d0239c6,detailed route (extracted),-34.7,-722.5,-0.7,,0,85380,11711.2,route_release.rst
+eco_release,d0239c6,threshold patch (extracted),4.6,0.0,3.0,,0,85380,11711.2,route_release.rst

@@ -1,5 +1,5 @@
 Clock trunks in a routing pass of their own
-==========================================
+===========================================
 
 The manufacturability rule holds the clock trunks (every clock net that drives more than
 register clock pins, 398 nets here) to M5 and M6 at double spacing. Global routing already

@@ -71,11 +71,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after floorplanning and stitches the chains by placement"
 
-# RECODED REGISTERS
-[[retimed]]
-registers = ["u_hdr.u_builder.key_symbol"]
-reason = "the header builder loads key_symbol[r] with symbol_index + r for r = 0 to 3 in one cycle, so synthesis takes some bits of ranks 1 to 3 as equal or inverted bits of rank 0 and drops those flops (only in the RTL: key_symbol[5], [11], [15], [16]); the less registers that they feed then differ only through them"
-
 # HAND-OFF VIEWS
 # The LEF abstract and the Liberty views of the three corners, written by
 # make publish-views from the routed database.

@@ -10,77 +10,74 @@ on clock gates and cells with five or more signal pins, every fourth M6/M7 track
 
 ![Routed layout](doc/images/routed.png)
 
-The design is **not signed off**. The RTL is frozen at commit `c638059`. The physical figures
-below come from the routed database of that RTL built with the scripts of commit `9b00695`
-(runs/route_frozen.rst), and from the full `signoff run` on it (runs/signoff.csv); the bench,
-coverage and mutant figures are from `c638059`. Later commits change the patch stage's
-extraction, which that run showed to be wrong; they have not been through the flow.
+The design is **not signed off**. The release database is built by `make final` at commit
+`d0239c6` (RTL of `755126d`, the frozen RTL with the code builder throughput change and the
+four-state resets; every stage's content key matches that commit). The table gives the full
+`signoff run` on it (runs/signoff.csv, runs/route_release.rst) and the project's own checks on
+the same database.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sign-off run | `signoff run signoff/herse_henc.toml` in full | SIGNOFF FAIL: 21 checks pass; rtl, routing, ir, drc, lvs and electrical fail; slack and goals open | build/signoff/herse_henc, runs/signoff.csv, runs/route_frozen.rst |
-| Core clock, setup by mode and corner | 1.11 ns, slack >= 0 | met in every session; worst +14.5 ps (func, SS) | sign-off `slack` |
-| Hold by mode and corner | slack >= 0 | -6.1 ps at FF and -4.2 ps at TT (func and shift), `scan_in[0]` into one HIST flop; met at SS (pending) | sign-off `slack` |
-| Clocks | propagated, port registers near the mean | pass (16 of 16) | sign-off `clocks` |
-| Slew and load | Liberty and SDC limits | one pin 328 ps against 320 at SS (pending) | sign-off `electrical` |
-| Throughput | one group per 2,500 cycles | 2,529 cycles, mean of two periods; largest single period 2,898 (pending) | bench `test=workload`, runs/throughput.rst |
+| Sign-off run | `signoff run signoff/herse_henc.toml` in full | SIGNOFF FAIL: 27 checks pass; rtl fails; clocks open (pending) | build/signoff/herse_henc, runs/signoff.csv |
+| Core clock, setup by mode and corner | 1.11 ns, slack >= 0 | met in every session; worst +4.6 ps (func, SS) | sign-off `slack` (39 of 39) |
+| Hold by mode and corner | slack >= 0 | met; worst +3.0 ps (FF) | sign-off `slack` |
+| Clocks | propagated, clock pin slew at most 60 ps at TT, port registers near the mean | 14 of 16: 9 flop clock pins of one PACK gate's leaf at up to 70.9 ps at TT (pending) | sign-off `clocks` |
+| Slew and load | Liberty and SDC limits | pass (13 of 13) | sign-off `electrical` |
+| Throughput | one group per 2,500 cycles | 2,480 cycles (mean of two periods); largest single period 2,830 | sign-off `goals`, bench `test=workload` |
 | Cost lanes | 8 to 16 | 16 | specification, Cycle model |
-| Cells | about 50,000 planned | 66,171 synthesized, 69,523 placed, 78,466 routed | runs/route_frozen.rst |
-| SLVT share | <= 35% of cells | 3.9% of logic cells | own check `check-targets` |
-| Outline (frozen) | height/width 1.0 to 1.25, 52% start | core 202.34 x 234.63 um (1.160), die 206.66 x 238.95 um = 49,381.4 um2, 52.0% | build/flow/logs/floorplan.log |
-| Reserved tracks | no shape on every fourth M6/M7 track | 0 shapes of 162,598 checked | own check `check-manufacturing` |
-| Padding | one site each side of listed cells | 0 of 20,880 unpadded | own check `check-manufacturing` |
-| Clock trunks | M5/M6 only, double spacing | 101 stubs off M5/M6, 27 trunk shapes on M7 beside reserved tracks (pending) | own check `check-manufacturing` |
-| Routing | no violation | router 0 violations, but sign-off finds 22,728 M2 minimum-area faults and corner spacing: the patch stage dropped the router's patches (pending) | runs/route_frozen.rst |
-| DRC | kit deck clean | fails: grid stacks and a dense clock area (pending) | sign-off `drc` |
-| LVS | every pin on its net | fails: one VDD to VSS short at the top strap, 18 M2 patch pieces missing from the GDS (pending; the pieces return with the corrected patch stage) | sign-off `lvs` |
-| Static IR drop | <= 2% per rail | 4.38% VDD, 3.64% VSS (pending) | sign-off `ir` |
-| Power | reported | pass (4 of 4) | sign-off `power` |
-| Grid, placement, macros, structure, crossings, equivalence | pass | pass | sign-off |
-| RTL against the final netlist | match | 108 registers of HIST's distance banks differ or pair wrongly (pending) | sign-off `rtl` |
+| Cells | about 50,000 planned | 71,133 synthesized, 75,356 placed, 85,380 routed | runs/route_release.rst |
+| SLVT share | <= 35% of cells | 4.2% of logic cells | own check `check-targets` |
+| Outline (frozen) | height/width 1.0 to 1.25, 52% start at freeze | core 202.34 x 234.63 um, die 206.66 x 238.95 um = 49,381.4 um2; this netlist starts at 53.5% | sign-off `goals`, own check `check-targets` |
+| Reserved tracks | no shape on every fourth M6/M7 track | 0 of 275,075 shapes | own check `check-manufacturing` |
+| Padding | one site each side of listed cells | 0 of 23,041 unpadded | own check `check-manufacturing` |
+| Clock trunks | M5/M6 only, double spacing | 159 pieces off M5/M6 and 36 M7 shapes beside reserved tracks (pending) | own check `check-manufacturing` |
+| Routing | no violation | pass (6 of 6) | sign-off `routing` |
+| DRC | kit deck, no class beyond a stock block's | pass (3 of 3, 101 windows) | sign-off `drc` |
+| LVS | every pin on its net | pass (7 of 7) | sign-off `lvs` |
+| Static IR drop | <= 2% per rail | VDD 1.83%, VSS 1.18% | sign-off `ir`; own estimate `make grid-drop` VDD 1.84%, VSS 1.69% |
+| Power | reported | 71.5 mW at the workload (TT) | sign-off `power` |
+| Grid, placement, macros, structure, crossings, equivalence, parasitics, corners, SDC | pass | pass | sign-off |
+| RTL against the final netlist | match | fails: 30 `less` registers of the header builder pair through four `key_symbol` flops that synthesis drops (pending) | sign-off `rtl` |
 | Gate-level simulation | bench passes on both netlists | pass (22 of 22) | sign-off `gatesim` |
-| Bench | every run passes | 11 of 11 runs pass | sign-off `bench` |
-| Coverage | >= 90% lines and branches | 99.58% lines, 98.87% branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off `mutants` |
-| Scan shift | every chain | 16 of 16 chains on the final database | own check `scan-check` |
-| Four-state after reset | no control output unknown | fails on the synthesized netlist (pending) | own check `four-state`, runs/scan_and_x.rst |
+| Bench | every run passes | 15 of 15 | sign-off `bench` |
+| Coverage | >= 90% lines and branches | pass | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 | pass, same six survivors as before | sign-off `mutants` |
+| Scan shift | every chain | 16 of 16 chains (809 or 810 flops on `clk`, 325 on `ring_clk`) | own check `scan-check` |
+| Four-state after reset | no control output unknown | pass (1,616 core cycles) | own check `four-state` |
+| Timing model | within 3 ps or 2% of flat timing | 418 arcs at SS, TT and FF, 0 of 21 groups outside | own check `model-check` |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; LEF and Liberty equal the committed ones | `make views`, `views/`, sign-off `rebuilt` |
 
 ## Closed and open
 
-Closed: specification, interface note and design review (two rounds); reference model and
-vectors; full RTL of every unit with all nine macros, frozen; the self-checking bench on the
-RTL; constraints by mode; the flow from synthesis to GDS with the frozen outline, scan chains
-stitched by placement, clock trees with trunk rules, routing, a threshold patch on the routed
-database, fill, GDS, LEF abstract, Liberty by corner, netlist, SPEF and SDC; `make signoff`;
-the project's checks with their planted bad cases.
+Closed: specification, interface note and design review; reference model and vectors; full
+RTL of every unit with all nine macros, frozen, with the code builder change for throughput
+and the four-state resets; the self-checking bench; constraints by mode; the flow from
+synthesis to GDS with the frozen outline, scan chains stitched by placement, a power grid
+with via stacks on every rail and macro pin shape, clock trees, routing, a threshold patch on
+the routed database, fill, GDS; hand-off views with a checked timing model; `make signoff`;
+the project's checks with their planted bad cases; integration notes (doc/integration.rst).
 
 Open (each in `signoff/pending` or listed here):
-- Throughput 2,529 against 2,500 (the code builder and header encoder as built); a change
-  on branch `throughput-study` measures 2,482 but leaves a surviving mutant in the code
-  builder's work-store order and has not been through the flow.
-- Grid via stacks: DRC at the M8 landings and V8 arrays, and a VDD to VSS short where nine
-  VSS stacks land inside the topmost VDD strap. Branch `grid-stacks` holds a third version
-  that the kit deck finds clean on clips and over the die on M5 and above; it needs a new
-  layout.
-- Routing rules: the patch stage extracted the routed wires in the session that wrote its
-  database, and extraction drops the router's patches, so M2 and M3 minimum area and corner
-  spacing fail. The stage now extracts in a session of its own (`flow/extract.tcl`). Rerun on
-  the same routed database, sign-off's routing check passes 5 of 6 items there (only the grid
-  short is left); the full sign-off has not been repeated on it. The DRC faults in a dense clock area near
-  (150, 120) um (V1 enclosure, corner spacing on M2/M3) are probably the same patches; not
-  confirmed. The 18 M2 pieces missing from the GDS were patch shapes: on the database rebuilt
-  with the corrected stage, LVS's wire check passes and only the short remains.
-- Static IR drop 4.38% and 3.64% against 2%, worst at the H0 register file.
-- Hold: one scan input path, -6.1 ps at FF. The patch stage can only swap thresholds, and
-  this path is a single port buffer.
-- Clock trunks: 101 stubs off M5/M6 and 27 shapes on M7 beside reserved tracks; the detailed
-  router does not hold trunk nets to their layer range.
-- The RTL comparison pairs 108 registers of HIST's distance banks with different logic; not
-  yet examined.
-- Four-state run: H1's never-read output register reaches HIST's forward word through a gate
-  that mixes both banks; gate simulation from random starts passes.
-- One pin 8 ps over the slew limit.
+- The RTL comparison: the header builder loads rank r of `key_symbol` with `symbol_index + r`,
+  and synthesis drops the bits of ranks 1 to 3 that equal or invert bits of rank 0, so 30
+  `less` registers cannot be paired. Listed as recoded, the check's random runs never moved
+  them and it stopped with an error; the flops must be kept in synthesis, which needs a new
+  database. Gate simulation and equivalence pass.
+- Clock trunks: 159 trunk wire pieces off M5/M6 and 36 trunk shapes on M7 beside reserved
+  tracks. The detailed router leaves the layer range in crowded places. A trunk pass ahead of
+  the signal pass (`make trunk_route`) reached 47 pieces and 0 spacing faults on a test
+  database but is not in the flow (runs/trunk_pass.rst).
+- Clock pin slew: 9 flop clock pins of one PACK distance-table gate at up to 70.9 ps against
+  60 ps at TT. The clock-gate cluster of PACK's distance table near (150, 130) um is the most
+  crowded place of the block, and its leaf wires come out long there; its placement is the
+  cause to work on.
+- The buffer patch on the routed database (`make eco-buffers`) is written but left four
+  checker faults on a rerouted net in its only run (runs/eco_buffers.rst); the release
+  database uses the threshold patch.
+- The static drop estimate misses the 1.5% aim on both rails (VDD 1.84%, VSS 1.69%), inside
+  the 2% limit.
+- Release 1.0 (`signoff run --release`, tag `v1.0`) waits for a signed-off database;
+  doc/release.rst is a draft.
 
 ## Building and testing
 
@@ -96,7 +93,8 @@ corner (one corner a session, from constraints without input drivers), netlist, 
 with the ones just built. `make signoff` rebuilds every result from a clean checkout and runs
 the project's own checks (`check-manufacturing`, `check-targets`, `check-floorplan`,
 `scan-check`, `four-state`, each with a `-bad` target that shows it fails on a damaged input)
-and the sign-off command.
+and the sign-off command. `make model-check` compares the Liberty models with flat timing of
+the routed netlist, and `make grid-drop` estimates the static drop on the placed database.
 
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with read_slang,
 OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the ORFS asap7 platform in
@@ -117,6 +115,3 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the ORFS asa
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `views/` | hand-off views written by `make publish-views` (generated) |
 | `runs/` | run table and run records |
-
-Branches `throughput-study` and `grid-stacks` hold two changes measured in copies of the
-project and not yet on the main line (runs/throughput.rst, runs/route_frozen.rst).
