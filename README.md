@@ -10,11 +10,12 @@ on clock gates and cells with five or more signal pins, every fourth M6/M7 track
 
 ![Routed layout](doc/images/routed.png)
 
-The design is **not signed off**. The release database is built by `make final` at commit
+The design is **not signed off**. The current database is built by `make final` at commit
 `d0239c6` (RTL of `755126d`, the frozen RTL with the code builder throughput change and the
-four-state resets; every stage's content key matches that commit). The table gives the full
-`signoff run` on it (runs/signoff.csv, runs/route_release.rst) and the project's own checks on
-the same database.
+four-state resets; every stage's content key matches that commit). The table gives the second full
+`signoff run` on it, at commit `d0239c6` (runs/signoff.csv, runs/route_release.rst), and the
+project's own checks on the same database. The first run, at `de4bfe5`, failed rtl and clocks
+with the same figures.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -77,7 +78,7 @@ Open (each in `signoff/pending` or listed here):
 - The static drop estimate misses the 1.5% aim on both rails (VDD 1.84%, VSS 1.69%), inside
   the 2% limit.
 - Release 1.0 (`signoff run --release`, tag `v1.0`) waits for a signed-off database;
-  doc/release.rst is a draft.
+  doc/release.rst gives the figures of the current candidate.
 
 ## Building and testing
 
