@@ -23,6 +23,9 @@ module henc_small_builder #(
   localparam int RANKS = 4;
   localparam int RANK_STEPS = (2 * PAIRS + RANKS - 1) / RANKS;
   localparam int INDEX_BITS = $clog2(RANKS * RANK_STEPS + 1);
+  // RANKS is a power of two, so a rank step is the symbol index without its low bits.
+  localparam int RANK_BITS = $clog2(RANKS);
+  localparam int STEP_BITS = INDEX_BITS - RANK_BITS;
 
   typedef enum logic [2:0] {
     PHASE_IDLE,
@@ -96,6 +99,11 @@ module henc_small_builder #(
   // ahead of it.
   logic [2*PAIRS-1:0][3:0]             length_store;
   logic [2*PAIRS-1:0][LIMIT-1:0]       code_store;
+  // The symbol index is always a multiple of RANKS, so only its step is stored;
+  // a register for the low bits would hold a constant that synthesis drops.
+  logic [STEP_BITS-1:0]                rank_step;
+  logic [STEP_BITS-1:0]                key_step;
+  logic [STEP_BITS-1:0]                less_step;
   logic [INDEX_BITS-1:0]               symbol_index;
   logic [INDEX_BITS-1:0]               less_index;
   logic                                key_valid;
@@ -109,6 +117,16 @@ module henc_small_builder #(
   logic [COUNT_BITS-1:0]               used_total;
   logic                                rank_issue;
   logic                                rank_drained;
+
+  assign symbol_index = {rank_step, RANK_BITS'(0)};
+  assign less_index = {less_step, RANK_BITS'(0)};
+
+  // Rank r of a step takes symbol symbol_index + r.
+  always_comb begin
+    for (int r = 0; r < RANKS; r++) begin
+      key_symbol[r] = {key_step, RANK_BITS'(r)};
+    end
+  end
 
   assign rank_issue = phase == PHASE_RANK && symbol_index < INDEX_BITS'(RANKS * RANK_STEPS);
   assign rank_drained = phase == PHASE_RANK && !rank_issue && !key_valid && !less_valid;
@@ -134,12 +152,12 @@ module henc_small_builder #(
             key_used[r] <= used[j];
           end
         end
-        key_symbol[r] <= symbol_index + INDEX_BITS'(r);
       end
+      key_step <= rank_step;
     end
     if (key_valid) begin
       less <= less_next;
-      less_index <= key_symbol[0];
+      less_step <= key_step;
     end
   end
 
@@ -434,7 +452,7 @@ module henc_small_builder #(
     if (!reset_n) begin
       phase <= PHASE_IDLE;
       added <= '0;
-      symbol_index <= '0;
+      rank_step <= '0;
       key_valid <= 1'b0;
       less_valid <= 1'b0;
       used_total <= '0;
@@ -478,7 +496,7 @@ module henc_small_builder #(
         used_total <= used_total + COUNT_BITS'(key_used_count);
       end
       if (rank_issue) begin
-        symbol_index <= symbol_index + INDEX_BITS'(RANKS);
+        rank_step <= rank_step + STEP_BITS'(1);
       end
 
       // leaf and node queues
@@ -602,7 +620,7 @@ module henc_small_builder #(
       if (start) begin
         phase <= PHASE_RANK;
         added <= added_next;
-        symbol_index <= '0;
+        rank_step <= '0;
         used_total <= '0;
         key_valid <= 1'b0;
         less_valid <= 1'b0;
