@@ -20,3 +20,18 @@ foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
 report_stage final
+report_tree final
+
+# Flop and SRAM clock pins apart: sign-off holds the flops' pins to the limit
+# at the typical corner, which the slow corner read here bounds from above.
+set worst {flops {0 ""} SRAMs {0 ""}}
+foreach pin [sta::all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  set kind [expr {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] ? "SRAMs" : "flops"}]
+  if {$slew > [lindex [dict get $worst $kind] 0]} {
+    dict set worst $kind [list $slew [get_full_name $pin]]
+  }
+}
+dict for {kind found} $worst {
+  puts [format "CLOCK pin slew of %s worst %.1f ps at %s (limit %s)" $kind {*}$found $clock_slew_max_ps]
+}

@@ -44,6 +44,73 @@ proc read_constraints {} {
   set_parasitics
 }
 
+# GRID STACKS SET ASIDE
+# The grid's via stacks and their M3 to M7 pieces take few tracks, but the
+# global router counts each one against a whole gcell edge; with them in
+# place it detoured leaf clock nets by 160 um. They leave for global routing
+# (in placement's congestion estimate too) and come back, unchanged, before
+# a database is written.
+proc grid_stack_shapes {} {
+  set shapes {}
+  foreach net_name {VDD VSS} {
+    foreach wire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          if {[[$via getBottomLayer] getName] ni {M2 M3 M4 M5 M6 M7}} continue
+          lappend shapes [list $box $wire via $via {*}[$box getViaXY]]
+        } elseif {[[$box getTechLayer] getName] in {M3 M4 M5 M6 M7}} {
+          lappend shapes [list $box $wire rect [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+proc set_grid_stacks_aside {} {
+  set stacks {}
+  foreach shape [grid_stack_shapes] {
+    lappend stacks [lrange $shape 1 end]
+    odb::dbSBox_destroy [lindex $shape 0]
+  }
+  puts "GRID stacks set aside: [llength $stacks] shapes"
+  return $stacks
+}
+
+proc restore_grid_stacks {stacks} {
+  foreach shape $stacks {
+    lassign $shape wire kind object x1 y1 x2 y2
+    if {$kind eq "via"} {
+      odb::dbSBox_create $wire $object $x1 $y1 STRIPE
+    } else {
+      odb::dbSBox_create $wire $object $x1 $y1 $x2 $y2 STRIPE
+    }
+  }
+  set restored {}
+  foreach shape [grid_stack_shapes] {
+    lappend restored [lrange $shape 1 end]
+  }
+  if {[lsort $restored] ne [lsort $stacks]} {
+    error "grid stacks: [llength $stacks] set aside, [llength $restored] restored, not the same shapes"
+  }
+  puts "GRID stacks restored: [llength $restored] shapes"
+}
+
+# LAYERS
+# Signals on M2 to M7 and the supply on M8 and M9. The clock layer range
+# binds only clock nets that drive more than register clock pins, that is
+# the trunk nets of the tree stage.
+proc set_global_routing_layers {} {
+  global min_routing_layer max_routing_layer clock_trunk_layers routing_adjustment
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  set_routing_layers -clock [join $clock_trunk_layers -]
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+}
+
 proc set_flow_dont_use {} {
   global dont_use_cells
   foreach pattern $dont_use_cells {

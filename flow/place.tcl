@@ -16,11 +16,26 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 if {[info exists ::env(PLACE_TIMING_DRIVEN)]} {
   set place_timing_driven $::env(PLACE_TIMING_DRIVEN)
 }
-if {$place_timing_driven} {
-  global_placement -timing_driven -density $place_density
-} else {
-  global_placement -density $place_density
+# Routability from the global router: the PACK distance tables (1,100
+# registers behind 60 clock gates, with their read multiplexers) cleared
+# global routing only after 25 to 40 rounds of detours, and leaf clock nets
+# detoured there broke the clock pin slew limit. The placer's own estimate
+# put that area under its target, so the global router, with the layers and
+# adjustment of the routing stage and the grid stacks set aside as there,
+# judges where cells must spread.
+set_global_routing_layers
+set grid_stacks [set_grid_stacks_aside]
+set routability {}
+if {$place_routability_use_grt} {
+  lappend routability -routability_use_grt
 }
+lappend routability -routability_target_rc_metric $place_routability_target
+if {$place_timing_driven} {
+  global_placement -timing_driven -routability_driven {*}$routability -density $place_density
+} else {
+  global_placement -routability_driven {*}$routability -density $place_density
+}
+restore_grid_stacks $grid_stacks
 
 estimate_parasitics -placement
 report_stage global_place

@@ -131,6 +131,10 @@ set flop_to_scan {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # repair; the test mode stays at its functional value.
 set flow_free_ports {scan_en}
 set place_density 0.62
+# Routability mode: estimate congestion with the global router (1) or the
+# placer's own estimate (0), and the congestion that makes it spread cells
+set place_routability_use_grt 1
+set place_routability_target 1.01
 set place_timing_driven 1
 set padding_sites 1
 set padding_min_signal_pins 5
