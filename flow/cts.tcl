@@ -113,6 +113,28 @@ foreach net $trunks {
 }
 puts "TRUNK [llength $trunks] nets on clock_trunk"
 
+# LEAF RULE
+# Leaf nets (clock nets to register clock pins only) are wider on the layers
+# of clock_leaf_width: in the crowded PACK distance tables both routers took
+# leaves round the area, and on M3 at the default width 80 um of leaf wire
+# gave 70 ps of clock pin slew at TT against the 60 ps limit.
+if {[llength $clock_leaf_width]} {
+  set widths {}
+  set spacings {}
+  foreach {layer factor} $clock_leaf_width {
+    lappend widths $layer *$factor
+    lappend spacings $layer *1
+  }
+  create_ndr -name clock_leaf -width $widths -spacing $spacings
+  set leaves 0
+  dict for {name net} [clock_network] {
+    if {$net in $trunks} continue
+    assign_ndr -ndr clock_leaf -net [$net getName]
+    incr leaves
+  }
+  puts "LEAF $leaves nets on clock_leaf"
+}
+
 report_tree cts
 report_stage cts
 write_db $build_dir/6_1_cts.odb

@@ -16,24 +16,24 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 if {[info exists ::env(PLACE_TIMING_DRIVEN)]} {
   set place_timing_driven $::env(PLACE_TIMING_DRIVEN)
 }
-# Routability from the global router: the PACK distance tables (1,100
-# registers behind 60 clock gates, with their read multiplexers) cleared
-# global routing only after 25 to 40 rounds of detours, and leaf clock nets
-# detoured there broke the clock pin slew limit. The placer's own estimate
-# put that area under its target, so the global router, with the layers and
-# adjustment of the routing stage and the grid stacks set aside as there,
-# judges where cells must spread.
+# Routability: the PACK distance tables (1,100 registers behind 60 clock
+# gates, with their read multiplexers) cleared global routing only after 25
+# to 40 rounds of detours, and leaf clock nets detoured there broke the clock
+# pin slew limit. At its default target the placer's congestion estimate put
+# that area under the target and spread nothing; with the target of
+# place_routability_target it widens the cells of the worst tiles. Its
+# estimate reads the routing stage's layers and adjustment, with the grid
+# stacks set aside as in global routing. (The global router as the estimate,
+# -routability_use_grt, stopped the timing-driven placer with a floating
+# point exception in the legalizer.)
 set_global_routing_layers
 set grid_stacks [set_grid_stacks_aside]
-set routability {}
-if {$place_routability_use_grt} {
-  lappend routability -routability_use_grt
-}
-lappend routability -routability_target_rc_metric $place_routability_target
 if {$place_timing_driven} {
-  global_placement -timing_driven -routability_driven {*}$routability -density $place_density
+  global_placement -timing_driven -routability_driven \
+    -routability_target_rc_metric $place_routability_target -density $place_density
 } else {
-  global_placement -routability_driven {*}$routability -density $place_density
+  global_placement -routability_driven \
+    -routability_target_rc_metric $place_routability_target -density $place_density
 }
 restore_grid_stacks $grid_stacks
 

@@ -131,10 +131,9 @@ set flop_to_scan {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # repair; the test mode stays at its functional value.
 set flow_free_ports {scan_en}
 set place_density 0.62
-# Routability mode: estimate congestion with the global router (1) or the
-# placer's own estimate (0), and the congestion that makes it spread cells
-set place_routability_use_grt 1
-set place_routability_target 1.01
+# Estimated routing congestion above which the placer widens cells (its
+# default is 1.01)
+set place_routability_target 0.75
 set place_timing_driven 1
 set padding_sites 1
 set padding_min_signal_pins 5
@@ -168,6 +167,8 @@ set clock_pin_access_um 0.5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_wire_layer M5
+# Width factors of the leaf clock nets by layer (none: the default width)
+set clock_leaf_width {M3 2 M4 2 M5 2}
 # Clock-pin slew is held at the slow corner to the typical corner's limit.
 set clock_slew_max_ps 60
 set port_skew_max_ps 30
