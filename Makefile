@@ -81,7 +81,7 @@ pdn: $(FLOW)/4_pdn.odb
 
 # GLOBAL PLACEMENT
 $(KEYS)/place.key: $(FLOW)/4_pdn.odb FORCE
-	$(KEY) $@ $(TOOLS) --text "timing driven $(PLACE_TIMING_DRIVEN)" --sections "COMMON,PLACEMENT" \
+	$(KEY) $@ $(TOOLS) --text "timing driven $(PLACE_TIMING_DRIVEN)" --sections "COMMON,PLACEMENT,CLOCK TREE,ROUTING" \
 		flow/place.tcl $(LOAD) $(CONSTRAINTS) $<
 
 $(FLOW)/5_1_global.odb: $(KEYS)/place.key

@@ -176,7 +176,10 @@ set port_budget_ports {tok_* out_* ring_in ring_out ring_shift ring_capture ring
 
 # ROUTING
 set min_routing_layer M2
-set max_routing_layer M7
+# M7 is left out: signals used 0.03% of it, and the detailed router's M7
+# jogs on clock trunks were the only trunk shapes beside reserved tracks
+# (36 of them); the chip routes over the block there.
+set max_routing_layer M6
 # Share of each layer's tracks that global routing leaves to the detailed router
 set routing_adjustment 0.25
 # Buffers that repair puts on a long wire over a macro may lie further from a
