@@ -310,7 +310,7 @@ for {set attempt 0} {1} {incr attempt} {
   puts "TRUNKS HELD [llength $held] of [llength $trunks] nets"
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -output_drc $build_dir/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
   } message]
   set output [utl::teeStringEnd]
   release_nets

@@ -6,8 +6,7 @@ set_thread_count $route_threads
 
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_trunk_layers -]
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 if {[check_antennas -report_file $build_dir/reports/antenna_route.txt]} {
   error "antenna violations after detailed routing"
