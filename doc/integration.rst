@@ -100,6 +100,11 @@ The chip may route its own signal wires along the reserved tracks at the layer's
 (32 nm). M5 and M8 are blocked over the whole outline, so such a wire enters and leaves the
 outline on its own layer.
 
+The block routes its signals and clocks on M2 to M6. On M7 it has only the grid's via
+columns (runs of at most 1.89 um at each strap crossing, specification, Power grid); the
+abstract still blocks M7 outside the reserved tracks, since it blocks each layer that the
+block uses.
+
 The block's clock trunks on M6 sit on the middle track of the three free tracks between two
 reserved tracks. The trunks must keep double spacing (64 nm) to any other wire, and the chip
 can put a wire of any net on a reserved track. On the middle track the trunk is two pitches

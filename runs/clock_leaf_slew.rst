@@ -1,0 +1,94 @@
+Clock pin slew in the PACK distance tables
+==========================================
+
+Sign-off's ``clocks`` check holds every flop clock pin to 60 ps of slew at TT. The release
+candidate (flow of ``3796b13``, RTL of ``755126d``) failed it on 9 of 12,471 flop clock pins,
+all in the leaves of PACK's distance-table gates (``u_pack.u_dist.g_bank[*].g_code[*]``).
+This record gives what was measured on that database, the three changes tried and their
+results. Figures at TT come from a script of the project's own (OpenSTA with the kit's TT
+Liberty, the flow's extracted SPEF and the functional SDC, slew of every flop and SRAM clock
+pin); sign-off's figure for the same pin agrees (70.87 ps).
+
+The cause
+---------
+
+Distribution of the flop clock pin slew at TT on the candidate, in 5 ps bins (count of pins
+from the lower edge)::
+
+    5: 261   10: 10,952   15: 1,199   20: 105   25: 16   30: 14   35: 3   40: 3   45: 3
+    50: 1    55: 3        60: 5       65: 2     70: 2
+
+A typical leaf gives 10 to 15 ps. The worst leaf, ``clknet_1_1__leaf_...g_bank[0].g_code[29]
+.entry_clk``, is a BUFx12 driving 10 flops within 15 x 10 um, yet it has 80 um of wire
+(M3 54.8 um, M2 22.2 um, M4 3.8 um, 68 vias, 12.5 fF): the detailed router joined the left
+and right halves of the leaf through y = 104 um, 14 um below the lowest pin, outside its
+guides, which were compact. The wire resistance of M2 and M3, not the driver (13 ps), makes
+the slew.
+
+The area is the most crowded of the block. In 10 um bins of the clock-tree database, the
+three bins at x = 150 um, y = 110 to 130 um held 58 of PACK's 60 distance-table clock gates
+and 164 clock buffers, at 80 to 88% cell utilization against a median bin of 52%. Global
+placement pulls each gate towards the decoder of its enable, and the tree stage builds each
+gate's subtree (a BUFx12 at the gate and two BUFx12 leaf drivers) beside the gate. Global
+routing of that database needed 25 rounds of detours to clear its overflow, and its first
+congestion report lists a gcell edge in that area at 209 against a capacity of 23.
+
+Attempt 1: layer adjustments by layer
+-------------------------------------
+
+Global routing and detailed routing were run again on the candidate's clock-tree database
+with the adjustment raised on M2 (0.5) and M3 (0.4) and left at 0.25 above, so that global
+routing moves wire up and leaves room on M2 and M3 for pin access (6 threads, 50 minutes of
+detailed routing). Demand moved as intended (M2 246,430 to 197,382, M3 373,681 to 326,249,
+M4 and M5 up by 48,000 and 55,000), and routing closed with 0 violations, but global routing
+needed 42 rounds and the slew got worse: 25 flop clock pins over 60 ps at TT, worst 125.8 ps
+(``g_bank[0].g_code[7]``). The change was dropped.
+
+Attempt 2: clock gates moved to their registers
+-----------------------------------------------
+
+After global placement, each of the 98 clock gates was moved to the median of its registers'
+clock pins (mean move 19.5 um, largest 72.2 um), so that the tree stage would build each
+subtree among its registers. The run used the new RTL (commit ``fd1e344``); the placer's
+routability mode with its own estimate was on as well and inflated nothing (below). The gates spread over five bins instead of three, but the registers of
+the distance tables stay where they are, and the six bins of that area stood at 75 to 88%
+after the tree. Global routing needed 40 rounds; after detailed routing (0 violations), 27
+flop clock pins were over 60 ps at TT, worst 85.2 ps (``g_bank[0].g_code[3]``). That leaf's
+pins span 11 x 13 um, but its global routing guides reach 23 um above them and its wire is
+93 um: here the detour comes from global routing. The change was dropped.
+
+Attempt 3: spread the worst tiles, and wider leaves
+---------------------------------------------------
+
+Both attempts show leaves detouring round a crowded area, by global routing or by detailed
+routing. Two changes act on the two parts of the slew, the detour and the resistance of the
+wire:
+
+- The placer's routability mode, with its own estimate, found nothing to do at its default
+  target (worst 0.5% of tiles at 0.81 of capacity against 1.01; no cell widened). With the
+  global router as its estimate (``-routability_use_grt``) the timing-driven placer stopped
+  with a floating point exception in the legalizer (``dpl::Opendp::pointOffMacro``, signal
+  8), so that option was dropped. At a target of 0.75, the placer widened the cells of the
+  worst tiles by 118.75 um2 (+1.05%) on the new netlist.
+- Leaf clock nets (clock nets to register clock pins only) get a non-default rule of double
+  width on M3, M4 and M5 (``clock_leaf_width``), which halves the resistance of their long
+  runs; M2, where the pins are reached, keeps its width.
+
+The same runs close M7 to the block's routing (signals used 0.03% of it); that bears on the
+trunk count, not on the slew.
+
+Two runs from placement at commit ``79bd340`` (detailed routing at ``d8d1ea9``, whose only
+change gives the router its layer range through ``set_routing_layers``): with both changes,
+and with the placement change alone (``clock_leaf_width`` empty). Placement took 25 minutes
+at the target of 0.75 (it did not reach it: final weighted congestion 1.14), and widened
+cells by 319.74 um2 (+2.83%); its first try stopped on a missing reports folder of the
+scratch build area, after placement had finished.
+
+With both changes, global routing needed 11 rounds (0 overflow) and read setup -3.2 ps and
+hold +8.9 ps after repair; 1,464 leaf nets carry the wide rule. Detailed routing went
+38,449 and 6,928 violations in its first two iterations, more than the candidate's
+(25,621 and 2,905). The run with the placement change alone needed 50 rounds and more in
+global routing and was stopped in its second detailed routing iteration (26,345 violations
+after the first), to give the cores to the first run.
+
+Results of the routed database: to be filled from that run.

@@ -10,12 +10,20 @@ on clock gates and cells with five or more signal pins, every fourth M6/M7 track
 
 ![Routed layout](doc/images/routed.png)
 
-The design is **not signed off**. The current database is built by `make final` at commit
-`d0239c6` (RTL of `755126d`, the frozen RTL with the code builder throughput change and the
-four-state resets; every stage's content key matches that commit). The table gives the second full
-`signoff run` on it, at commit `d0239c6` (runs/signoff.csv, runs/route_release.rst), and the
-project's own checks on the same database. The first run, at `de4bfe5`, failed rtl and clocks
-with the same figures.
+The design is **not signed off**. The table gives the last database that went through a full
+sign-off run: the candidate built by `make final` at commit `d0239c6` (RTL of `755126d`),
+with the second full `signoff run` on it at commit `d0239c6` (runs/signoff.csv,
+runs/route_release.rst) and the project's own checks on the same database.
+
+Since then the RTL and the flow have changed, and no full sign-off run has been made on
+their database yet:
+- RTL (`fd1e344`): the header builder stores one rank step instead of four `key_symbol`
+  indices, so no RTL register holds a constant or a copy that synthesis drops. Sign-off's
+  `rtl` passes (7 of 7) on the new synthesized netlist (`signoff run --only rtl`, 726 s);
+  bench, coverage and mutants pass with the same six survivors.
+- Flow (`9e9d52f` to the head): routability-driven placement at a congestion target of
+  0.75, leaf clock nets at double width on M3 to M5, and signals on M2 to M6 (M7 left to the
+  chip), for the clock pin slew in PACK's distance tables (runs/clock_leaf_slew.rst).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -59,19 +67,19 @@ the routed database, fill, GDS; hand-off views with a checked timing model; `mak
 the project's checks with their planted bad cases; integration notes (doc/integration.rst).
 
 Open (each in `signoff/pending` or listed here):
-- The RTL comparison: the header builder loads rank r of `key_symbol` with `symbol_index + r`,
-  and synthesis drops the bits of ranks 1 to 3 that equal or invert bits of rank 0, so 30
-  `less` registers cannot be paired. Listed as recoded, the check's random runs never moved
-  them and it stopped with an error; the flops must be kept in synthesis, which needs a new
-  database. Gate simulation and equivalence pass.
+- The RTL comparison on the candidate: synthesis dropped four `key_symbol` flops of the
+  header builder, so 30 `less` registers could not be paired. Fixed in the RTL (`fd1e344`,
+  see above); the check passes on the new synthesized netlist, not yet on a routed one.
 - Clock trunks: 159 trunk wire pieces off M5/M6 and 36 trunk shapes on M7 beside reserved
   tracks. The detailed router leaves the layer range in crowded places. A trunk pass ahead of
   the signal pass (`make trunk_route`) reached 47 pieces and 0 spacing faults on a test
   database but is not in the flow (runs/trunk_pass.rst).
-- Clock pin slew: 9 flop clock pins of one PACK distance-table gate at up to 70.9 ps against
-  60 ps at TT. The clock-gate cluster of PACK's distance table near (150, 130) um is the most
-  crowded place of the block, and its leaf wires come out long there; its placement is the
-  cause to work on.
+- Clock pin slew: 9 flop clock pins of PACK distance-table leaves at up to 70.9 ps against
+  60 ps at TT on the candidate. The leaves detour round the most crowded area of the block,
+  where 58 of PACK's 60 distance-table gates and 164 clock buffers sat at 80 to 88%
+  utilization. Layer adjustments by layer (25 pins over, worst 125.8 ps) and clock gates
+  moved to their registers (27 pins over, worst 85.2 ps) made it worse; the head's spread
+  placement with wider leaves is being routed (runs/clock_leaf_slew.rst).
 - The buffer patch on the routed database (`make eco-buffers`) is written but left four
   checker faults on a rerouted net in its only run (runs/eco_buffers.rst); the release
   database uses the threshold patch.
