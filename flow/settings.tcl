@@ -168,7 +168,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_wire_layer M5
 # Width factors of the leaf clock nets by layer (none: the default width)
-set clock_leaf_width {M3 2 M4 2 M5 2}
+set clock_leaf_width {}
 # Clock-pin slew is held at the slow corner to the typical corner's limit.
 set clock_slew_max_ps 60
 set port_skew_max_ps 30

@@ -91,4 +91,16 @@ hold +8.9 ps after repair; 1,464 leaf nets carry the wide rule. Detailed routing
 global routing and was stopped in its second detailed routing iteration (26,345 violations
 after the first), to give the cores to the first run.
 
-Results of the routed database: to be filled from that run.
+The run with both changes did not finish detailed routing within the session: violations
+by iteration 38,449, 6,928, 5,255, 1,684, 1,131 and 763, each iteration 6 to 20 minutes on 8
+threads. The router's report after the fifth iteration names the cause: of its 763 markers,
+361 are the kit's rect-only rule (every layer from M2 to M7 carries ``RECTONLY``), on M3
+(88), M4 (102) and M5 (171), and the sources of 579 marker entries are leaf nets of the
+distance tables, 539 of the markers lying in the 20 um bin at (140, 120) um. A double-width
+wire that turns a corner or lands on a via makes a shape that is not a rectangle, so the wide
+leaf rule cannot route clean in this kit. It is switched off (``clock_leaf_width`` empty),
+which is the configuration of the second run; that run's clock-tree and globally routed
+databases are kept for the next detailed routing.
+
+So the third attempt has no routed result: the spread placement alone is unmeasured, and
+the wide leaves are ruled out by the kit's rect-only rule.
