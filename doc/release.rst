@@ -68,7 +68,11 @@ FF      418           0 of 21              3.5 ps at ``scan_out[7]`` (limit 6.3)
 Open items
 ----------
 
-- The RTL comparison: synthesis drops four ``key_symbol`` flops of the header builder, and the
-  30 ``less`` registers that they feed cannot be paired; the flops must be kept in synthesis.
-- Clock pin slew on the leaf of one PACK distance-table gate (70.9 ps against 60 ps at TT).
-- Clock trunks off M5 and M6 (159 pieces) and trunk shapes on M7 beside reserved tracks (36).
+- The RTL comparison: synthesis dropped four ``key_symbol`` flops of the header builder, and
+  the 30 ``less`` registers that they feed could not be paired. The RTL now stores one rank
+  step (commit ``fd1e344``) and ``rtl`` passes on its synthesized netlist; no routed database
+  of that RTL is signed off yet.
+- Clock pin slew on the leaves of PACK's distance-table gates (70.9 ps against 60 ps at TT);
+  the attempts so far are in runs/clock_leaf_slew.rst.
+- Clock trunks off M5 and M6 (159 pieces) and trunk shapes on M7 beside reserved tracks (36);
+  the flow now leaves M7 to the chip, not yet measured on a routed database.

@@ -22,8 +22,11 @@ their database yet:
   `rtl` passes (7 of 7) on the new synthesized netlist (`signoff run --only rtl`, 726 s);
   bench, coverage and mutants pass with the same six survivors.
 - Flow (`9e9d52f` to the head): routability-driven placement at a congestion target of
-  0.75, leaf clock nets at double width on M3 to M5, and signals on M2 to M6 (M7 left to the
-  chip), for the clock pin slew in PACK's distance tables (runs/clock_leaf_slew.rst).
+  0.75 and signals on M2 to M6 (M7 left to the chip), for the clock pin slew in PACK's
+  distance tables and the M7 trunk jogs (runs/clock_leaf_slew.rst). A leaf clock rule of
+  double width was tried with them and switched off again: it breaks the kit's rect-only
+  rule (361 of 763 router markers after six iterations). The head's database is routed
+  globally; its detailed routing and sign-off are not done.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -71,15 +74,18 @@ Open (each in `signoff/pending` or listed here):
   header builder, so 30 `less` registers could not be paired. Fixed in the RTL (`fd1e344`,
   see above); the check passes on the new synthesized netlist, not yet on a routed one.
 - Clock trunks: 159 trunk wire pieces off M5/M6 and 36 trunk shapes on M7 beside reserved
-  tracks. The detailed router leaves the layer range in crowded places. A trunk pass ahead of
-  the signal pass (`make trunk_route`) reached 47 pieces and 0 spacing faults on a test
-  database but is not in the flow (runs/trunk_pass.rst).
+  tracks on the candidate. The detailed router leaves the layer range in crowded places. A
+  trunk pass ahead of the signal pass (`make trunk_route`) reached 47 pieces and 0 spacing
+  faults on a test database but is not in the flow (runs/trunk_pass.rst). The head closes
+  M7 to the block's routing, which removes the M7 jogs and the spacing faults' cause; it is
+  not yet measured on a routed database.
 - Clock pin slew: 9 flop clock pins of PACK distance-table leaves at up to 70.9 ps against
   60 ps at TT on the candidate. The leaves detour round the most crowded area of the block,
   where 58 of PACK's 60 distance-table gates and 164 clock buffers sat at 80 to 88%
   utilization. Layer adjustments by layer (25 pins over, worst 125.8 ps) and clock gates
-  moved to their registers (27 pins over, worst 85.2 ps) made it worse; the head's spread
-  placement with wider leaves is being routed (runs/clock_leaf_slew.rst).
+  moved to their registers (27 pins over, worst 85.2 ps) made it worse; wide leaves break
+  the rect-only rule; the spread placement alone has no routed result yet
+  (runs/clock_leaf_slew.rst).
 - The buffer patch on the routed database (`make eco-buffers`) is written but left four
   checker faults on a rerouted net in its only run (runs/eco_buffers.rst); the release
   database uses the threshold patch.
