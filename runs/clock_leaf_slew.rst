@@ -102,5 +102,16 @@ leaf rule cannot route clean in this kit. It is switched off (``clock_leaf_width
 which is the configuration of the second run; that run's clock-tree and globally routed
 databases are kept for the next detailed routing.
 
-So the third attempt has no routed result: the spread placement alone is unmeasured, and
-the wide leaves are ruled out by the kit's rect-only rule.
+The second run (spread placement, default leaves, M2 to M6; commit ``fff89aa``, whose
+settings equal that run's) was then routed in detail from its kept global route: violations
+26,345, 2,812, about 1,800, 29, 1, 0 (8 threads, about 35 minutes), 490,326 um of wire. On
+that routed database (flow's extraction, TT Liberty, functional SDC) the slew is worse than
+on the candidate: 60 of 12,569 flop and SRAM clock pins over 60 ps at TT, worst 133.3 ps
+(``u_pack.u_dist.g_bank[0].g_code[12]``); typical leaves stay at 10 to 15 ps. The spread
+placement does not cure the detours, so all three attempts missed the limit; the candidate
+(9 pins, 70.9 ps) remains the best figure.
+
+The manufacturability check on the same routed database (own check, ``check_manufacturing``)
+gives TRUNK 189 pieces (M4 83.6 um, M3 22.3 um, M2 0.1 um; no M7), TRUNK_SPACING 0 (the 36
+spacing faults were all M7 shapes), RESERVED 0 and PADDING 0: closing M7 removed the spacing
+faults; the M4 and M3 jogs remain.

@@ -25,8 +25,9 @@ their database yet:
   0.75 and signals on M2 to M6 (M7 left to the chip), for the clock pin slew in PACK's
   distance tables and the M7 trunk jogs (runs/clock_leaf_slew.rst). A leaf clock rule of
   double width was tried with them and switched off again: it breaks the kit's rect-only
-  rule (361 of 763 router markers after six iterations). The head's database is routed
-  globally; its detailed routing and sign-off are not done.
+  rule (361 of 763 router markers after six iterations). The head's database was routed
+  at the end of the stop (0 violations) but is not signed off, and its clock pin slew is
+  worse than the candidate's.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -77,15 +78,16 @@ Open (each in `signoff/pending` or listed here):
   tracks on the candidate. The detailed router leaves the layer range in crowded places. A
   trunk pass ahead of the signal pass (`make trunk_route`) reached 47 pieces and 0 spacing
   faults on a test database but is not in the flow (runs/trunk_pass.rst). The head closes
-  M7 to the block's routing, which removes the M7 jogs and the spacing faults' cause; it is
-  not yet measured on a routed database.
+  M7 to the block's routing: on its routed database (not signed off) the trunk spacing
+  faults fell to 0 and the pieces off M5/M6 stand at 189 (M4 and M3 jogs).
 - Clock pin slew: 9 flop clock pins of PACK distance-table leaves at up to 70.9 ps against
   60 ps at TT on the candidate. The leaves detour round the most crowded area of the block,
   where 58 of PACK's 60 distance-table gates and 164 clock buffers sat at 80 to 88%
   utilization. Layer adjustments by layer (25 pins over, worst 125.8 ps) and clock gates
   moved to their registers (27 pins over, worst 85.2 ps) made it worse; wide leaves break
-  the rect-only rule; the spread placement alone has no routed result yet
-  (runs/clock_leaf_slew.rst).
+  the rect-only rule; the spread placement alone, routed at the end of the stop, was worse
+  too (60 pins over, worst 133.3 ps at TT). Three attempts have missed; the candidate's
+  figure is the best (runs/clock_leaf_slew.rst).
 - The buffer patch on the routed database (`make eco-buffers`) is written but left four
   checker faults on a rerouted net in its only run (runs/eco_buffers.rst); the release
   database uses the threshold patch.
