@@ -131,9 +131,11 @@ set flop_to_scan {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # repair; the test mode stays at its functional value.
 set flow_free_ports {scan_en}
 set place_density 0.62
-# Estimated routing congestion above which the placer widens cells (its
-# default is 1.01)
-set place_routability_target 0.75
+# Estimated routing congestion above which the placer widens cells; empty
+# leaves the routability mode off. At 0.75 it widened cells by 2.83% and the
+# routed leaves of the PACK distance tables detoured more, not less (60 flop
+# clock pins over the slew limit against 9 without it), so it is off.
+set place_routability_target {}
 set place_timing_driven 1
 set padding_sites 1
 set padding_min_signal_pins 5
