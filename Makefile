@@ -28,7 +28,7 @@ CONSTRAINTS := constraints/herse_henc_clocks.tcl constraints/herse_henc_common.t
 
 
 .PHONY: publish-views
-.PHONY: all synth floorplan scan pdn place stitch repair cts global_route trunk_route route eco final gds lef lib netlist spef sdc views \
+.PHONY: all synth floorplan scan pdn place stitch repair cts global_route trunk_route route leaf eco final gds lef lib netlist spef sdc views \
 	check-manufacturing check-manufacturing-bad check-targets signoff image check-floorplan \
 	check-floorplan-bad early ci-flow ci-model ci-bench ci clean FORCE
 
@@ -158,10 +158,22 @@ $(FLOW)/6_2_route.odb: $(KEYS)/route.key
 
 route: $(FLOW)/6_2_route.odb
 
+# LEAF ROUTE
+# Leaf clock nets that the router took round a crowded area are routed again
+# inside the box of their pins.
+$(KEYS)/leaf.key: $(FLOW)/6_2_route.odb FORCE
+	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,CLOCK TREE,ROUTING,LEAF ROUTE" flow/leaf_route.tcl flow/held_routes.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
+
+$(FLOW)/6_2_leaf.odb: $(KEYS)/leaf.key
+	$(OPENROAD) flow/leaf_route.tcl > $(LOGS)/leaf_route.log 2>&1 || (tail -20 $(LOGS)/leaf_route.log; exit 1)
+	grep -h "^LEAF" $(LOGS)/leaf_route.log
+
+leaf: $(FLOW)/6_2_leaf.odb
+
 # THRESHOLD PATCH
 # Setup and hold on the extracted wires, mended by threshold swaps only, so
 # that the routed wires stay valid; fill follows.
-$(KEYS)/eco.key: $(FLOW)/6_2_route.odb FORCE
+$(KEYS)/eco.key: $(FLOW)/6_2_leaf.odb FORCE
 	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,CLOCK TREE,ROUTING,PATCH" flow/extract.tcl flow/eco.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
 
 $(FLOW)/6_2_eco.odb: $(KEYS)/eco.key

@@ -1,6 +1,6 @@
 source flow/load.tcl
 source flow/clock_nets.tcl
-read_checkpoint $build_dir/6_2_route.odb
+read_checkpoint $build_dir/6_2_leaf.odb
 read_flow_constraints 1 0
 set_flow_dont_use
 set block [ord::get_db_block]
@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 # that flow/extract.tcl wrote in a session of its own: extraction in this
 # session would drop the router's patches from the database written below.
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/6_2_route.spef
+  read_spef -corner $corner $build_dir/6_2_leaf.spef
 }
 report_stage eco_before
 

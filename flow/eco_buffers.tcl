@@ -16,7 +16,7 @@ set started [clock seconds]
 # Nets that the edits change keep what is left of their parasitics, so the
 # patched database is judged again by flow/extract_check.tcl.
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/6_2_route.spef
+  read_spef -corner $corner $build_dir/6_2_leaf.spef
 }
 report_stage eco_before
 
@@ -37,30 +37,6 @@ proc cell_footprint {inst} {
     set stem $master
   }
   return [list {*}[$inst getLocation] [$inst getOrient] $stem]
-}
-
-proc net_terms {net} {
-  set terms {}
-  foreach iterm [$net getITerms] {
-    lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend terms [$bterm getName]
-  }
-  return [lsort $terms]
-}
-
-# Opcodes and data of a wire, to prove that it did not change
-proc wire_signature {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-  set signature {}
-  for {set index 0} {$index < [$wire length]} {incr index} {
-    lappend signature [$wire getOpcode $index] [$wire getData $index]
-  }
-  return $signature
 }
 
 set footprints {}
@@ -198,190 +174,11 @@ foreach net [$block getNets] {
 puts "ECO [dict size $added] cells added, [llength $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
 
-# TRUNKS HELD
-# The router moves routed nets even when their wires are FIXED, so for each
-# pass the trunks near the nets to route are held as special nets (see
-# flow/held_routes.tcl). Trunks further away stay ordinary nets, because a
-# held trunk shows rule violations against its neighbours that the router
-# would then chase over the whole die. The check after routing proves that
-# no trunk changed.
-proc trunks_near {trunks nets reach} {
-  set tiles {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      set box [[$iterm getInst] getBBox]
-      for {set column [expr {([$box xMin] - $reach) / $reach}]} {$column <= ([$box xMax] + $reach) / $reach} {incr column} {
-        for {set row [expr {([$box yMin] - $reach) / $reach}]} {$row <= ([$box yMax] + $reach) / $reach} {incr row} {
-          dict set tiles $column,$row 1
-        }
-      }
-    }
-  }
-  set near {}
-  foreach trunk $trunks {
-    foreach shape [wire_shapes [$trunk getWire]] {
-      if {[lindex $shape 0] eq "via"} {
-        lassign $shape - - x1 y1
-        set x2 $x1
-        set y2 $y1
-      } else {
-        lassign $shape - - x1 y1 x2 y2
-      }
-      set hit 0
-      for {set column [expr {$x1 / $reach}]} {$column <= $x2 / $reach && !$hit} {incr column} {
-        for {set row [expr {$y1 / $reach}]} {$row <= $y2 / $reach} {incr row} {
-          if {[dict exists $tiles $column,$row]} {
-            set hit 1
-            break
-          }
-        }
-      }
-      if {$hit} {
-        lappend near $trunk
-        break
-      }
-    }
-  }
-  return $near
-}
-
-# DETAILED ROUTE
-# A pass can stop on a pin without an access point (DRT-1231) on a net that
-# the edits did not touch, and the router's own count can miss a violation
-# that the design rule check finds afterwards. The nets of either lose their
-# wires and route again in the next pass.
-proc access_fault_nets {text} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach line [split $text "\n"] {
-    if {![string match *DRT-1231* $line]} continue
-    foreach word [regexp -all -inline {[^\s,;:()']+} $line] {
-      set net [$block findNet $word]
-      if {$net eq "NULL"} {
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
-        }
-      }
-      if {$net ne "NULL" && $net ni $nets} {
-        lappend nets $net
-      }
-    }
-  }
-  return $nets
-}
-
-# Violations of the check that involve a net routed again or a new cell,
-# as lists of their nets
-proc rule_faults {file routed added} {
-  set block [ord::get_db_block]
-  set channel [open $file r]
-  set faults {}
-  foreach line [split [read $channel] "\n"] {
-    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-    set nets {}
-    set ours 0
-    foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        lappend nets $name
-        if {[dict exists $routed $name]} {
-          set ours 1
-        }
-      } elseif {[regexp {^inst:(.+)$} $source -> name] && [dict exists $added $name]} {
-        set ours 1
-      }
-    }
-    if {$ours} {
-      lappend faults $nets
-    }
-  }
-  close $channel
-  return $faults
-}
-
-set routed {}
-foreach net $rerouted {
-  dict set routed [$net getName] 1
-}
-set route_started [clock seconds]
-for {set attempt 0} {1} {incr attempt} {
-  set held [trunks_near $trunks $rerouted [expr {round($eco_trunk_reach_um * [$block getDbUnitsPerMicron])}]]
-  hold_nets $held {} 1
-  puts "TRUNKS HELD [llength $held] of [llength $trunks] nets"
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  release_nets
-  set again {}
-  if {$failed} {
-    set again [access_fault_nets "$output\n$message"]
-    if {![llength $again]} {
-      error "detailed routing failed: $message"
-    }
-    set cause "pins without access"
-  } else {
-    set violations [drt::detailed_route_num_drvs]
-    if {$violations > 0} {
-      write_db $build_dir/6_2_eco_buffers_failed.odb
-      error "$violations routing violations after the patch, see reports/eco_drc.rpt"
-    }
-    drt::check_drc -output_file $build_dir/reports/eco_check_drc.rpt
-    set faults [rule_faults $build_dir/reports/eco_check_drc.rpt $routed $added]
-    if {![llength $faults]} break
-    foreach nets $faults {
-      foreach name $nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![dict exists $trunk_names $name] && $net ni $again} {
-          lappend again $net
-        }
-      }
-    }
-    set cause "[llength $faults] rule violations"
-  }
-  if {$attempt >= $eco_route_retries} {
-    write_db $build_dir/6_2_eco_buffers_failed.odb
-    error "detailed routing left $cause after [expr {$attempt + 1}] passes, see reports/eco_check_drc.rpt"
-  }
-  foreach net $again {
-    if {[dict exists $trunk_names [$net getName]]} {
-      error "detailed routing stopped on the clock trunk net [$net getName]"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    if {![dict exists $routed [$net getName]]} {
-      dict set routed [$net getName] 1
-      lappend rerouted $net
-    }
-  }
-  puts "ECO route pass $attempt left $cause, [llength $again] nets routed again"
-}
-set route_seconds [expr {[clock seconds] - $route_started}]
-
-# CHECKS
-# The database is written only once the wires of every changed net exist
-# and the trunks are the same as before.
-set opens {}
-foreach net $rerouted {
-  if {[llength [net_terms $net]] > 1 && [$net getWire] eq "NULL"} {
-    lappend opens [$net getName]
-  }
-}
-if {[llength $opens]} {
-  write_db $build_dir/6_2_eco_buffers_failed.odb
-  error "[llength $opens] nets without a wire after the patch: [lrange $opens 0 19]"
-}
-foreach net $trunks {
-  if {[wire_signature $net] ne [dict get $trunk_signatures [$net getName]]} {
-    write_db $build_dir/6_2_eco_buffers_failed.odb
-    error "the clock trunk net [$net getName] changed in the patch"
-  }
-}
-if {[check_antennas -report_file $build_dir/reports/antenna_eco.txt]} {
-  error "antenna violations after the patch"
-}
+# TRUNKS HELD AND DETAILED ROUTE
+# See route_patch in flow/held_routes.tcl: the trunks near the nets to route
+# are held for each pass, and the nets of access faults or rule violations
+# route again.
+set route_seconds [route_patch rerouted $added $trunks $trunk_signatures eco $eco_trunk_reach_um $eco_route_retries]
 puts "ECO $delay_cells delay cells, [llength $rerouted] nets routed in $route_seconds s, no violation on them, trunks unchanged"
 puts "ECO stage [expr {[clock seconds] - $started}] s"
 write_db $build_dir/6_2_eco_buffers.odb

@@ -2,11 +2,11 @@ source flow/load.tcl
 source flow/clock_nets.tcl
 
 # The routed database by default, the patched one for the check after it
-set stage 6_2_route
+set stage 6_2_leaf
 if {[info exists ::env(EXTRACT_STAGE)]} {
   set stage $::env(EXTRACT_STAGE)
 }
-set report [dict get {6_2_route route_extracted 6_2_eco eco} $stage]
+set report [dict get {6_2_leaf route_extracted 6_2_eco eco} $stage]
 read_checkpoint $build_dir/$stage.odb
 set_thread_count $eco_threads
 
@@ -58,7 +58,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
   error "no annotation report for $stage"
 }
 puts "EXTRACTED $stage $unannotated drivers without parasitics, $partial with some loads unreached"
-if {$stage ne "6_2_route"} {
+if {$stage ne "6_2_leaf"} {
   set reference $build_dir/reports/route_extracted_annotation.txt
   if {![file exists $reference]} {
     error "no annotation report of the routed database to compare with"

@@ -20,22 +20,21 @@ if {[info exists ::env(PLACE_TIMING_DRIVEN)]} {
 # gates, with their read multiplexers) cleared global routing only after 25
 # to 40 rounds of detours, and leaf clock nets detoured there broke the clock
 # pin slew limit. At its default target the placer's congestion estimate put
-# that area under the target and spread nothing; with a target in
+# that area under the target and spread nothing; with the target of
 # place_routability_target it widens the cells of the worst tiles. Its
 # estimate reads the routing stage's layers and adjustment, with the grid
 # stacks set aside as in global routing. (The global router as the estimate,
 # -routability_use_grt, stopped the timing-driven placer with a floating
-# point exception in the legalizer.) An empty target leaves the mode off.
-set place_args [list -density $place_density]
-if {$place_timing_driven} {
-  lappend place_args -timing_driven
-}
-if {$place_routability_target ne ""} {
-  lappend place_args -routability_driven -routability_target_rc_metric $place_routability_target
-}
+# point exception in the legalizer.)
 set_global_routing_layers
 set grid_stacks [set_grid_stacks_aside]
-global_placement {*}$place_args
+if {$place_timing_driven} {
+  global_placement -timing_driven -routability_driven \
+    -routability_target_rc_metric $place_routability_target -density $place_density
+} else {
+  global_placement -routability_driven \
+    -routability_target_rc_metric $place_routability_target -density $place_density
+}
 restore_grid_stacks $grid_stacks
 
 estimate_parasitics -placement

@@ -131,11 +131,9 @@ set flop_to_scan {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # repair; the test mode stays at its functional value.
 set flow_free_ports {scan_en}
 set place_density 0.62
-# Estimated routing congestion above which the placer widens cells; empty
-# leaves the routability mode off. At 0.75 it widened cells by 2.83% and the
-# routed leaves of the PACK distance tables detoured more, not less (60 flop
-# clock pins over the slew limit against 9 without it), so it is off.
-set place_routability_target {}
+# Estimated routing congestion above which the placer widens cells (its
+# default is 1.01)
+set place_routability_target 0.75
 set place_timing_driven 1
 set padding_sites 1
 set padding_min_signal_pins 5
@@ -194,6 +192,18 @@ set fill_cells {}
 foreach tag $vt_tags {
   lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
+
+# LEAF ROUTE
+# A leaf clock net is routed again inside the box of its pins when its wire
+# is longer than this many times their half perimeter and longer than the
+# minimum (um); its guides then cover the box, widened by the margin (um), on
+# these layers. Trunks within the reach (um) are held while it routes.
+set leaf_detour_ratio 2.0
+set leaf_detour_min_um 40
+set leaf_guide_layers {M2 M3 M4 M5}
+set leaf_guide_margin_um 2
+set leaf_trunk_reach_um 3
+set leaf_route_retries 2
 
 # TRUNK PASS
 # M2 to M4 stay open this far around the trunk pins (um), room for the via
