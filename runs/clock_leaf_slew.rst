@@ -115,3 +115,40 @@ The manufacturability check on the same routed database (own check, ``check_manu
 gives TRUNK 189 pieces (M4 83.6 um, M3 22.3 um, M2 0.1 um; no M7), TRUNK_SPACING 0 (the 36
 spacing faults were all M7 shapes), RESERVED 0 and PADDING 0: closing M7 removed the spacing
 faults; the M4 and M3 jogs remain.
+
+The fix: a leaf route stage
+---------------------------
+
+The three attempts acted on placement and on global routing, and the leaves still detoured.
+The detour is a routing outcome on a handful of nets, so it is now mended where it arises:
+``make leaf`` (``flow/leaf_route.tcl``, commit ``dd4a6ad``) runs after detailed routing. Each
+leaf clock net whose routed wire is longer than twice the half perimeter of its pins and
+longer than 40 um (``leaf_detour_ratio``, ``leaf_detour_min_um``) loses its wire, and its
+guides become one box over its pins, widened by 2 um, on M2, M3, M4 and M5. The detailed
+router then routes it inside that box, where M4 and M5 have room, with the trunks nearby held
+as in the buffer patch. The stage fails on any routing violation, on a rule fault of the
+design rule check that involves a rerouted net, on a net left without wire, and if the
+trunks have more wire pieces outside M5/M6 than before.
+
+Trial on the routed database of ``fff89aa`` (the spread placement above, 60 pins over the
+limit), with the stage's logic as a scratch script, 6 threads:
+
+- 66 of 1,464 leaf nets were over the limit, all in the distance tables; their wire went
+  from 5,323 um to 2,829 um in all (worst: 154.1 to 47.5 um for a leaf whose pins span
+  33.7 um).
+- Detailed routing: 956, 8, 4 and 0 violations, 21.5 minutes.
+- Clock pin slew at TT (own script as above): no flop clock pin over 35 ps; worst 34.6 ps
+  (``g_bank[1].g_code[19]``), against 133.3 ps before. Distribution in 5 ps bins:
+  ``5: 291  10: 10,992  15: 972  20: 243  25: 65  30: 6``.
+- Manufacturability check unchanged: TRUNK 189, TRUNK_SPACING 0, RESERVED 0, PADDING 0.
+
+The stage's first run as written (same input) stopped in its own check: it required every
+trunk wire to be unchanged, as the buffer patch does, and the router had rewritten the
+trunks' wire records (every one of the 429 differs in its encoding, while the count of trunk
+pieces outside M5/M6 stayed 189). The check now compares that count instead, and the
+manufacturability check judges the trunks on the final database.
+
+With the leaves mended after routing, the spread placement is kept (target 0.75): global
+routing clears in 11 rounds with it. Without it (new RTL, run of ``b1509ff``), the first
+global routing used up its 50 rounds three times over, each time dropping the double-spacing
+rule of one distance-table trunk to go on (GRT-0273), and was stopped after 27 minutes.
