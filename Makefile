@@ -162,11 +162,17 @@ route: $(FLOW)/6_2_route.odb
 # Leaf clock nets that the router took round a crowded area are routed again
 # inside the box of their pins.
 $(KEYS)/leaf.key: $(FLOW)/6_2_route.odb FORCE
-	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,CLOCK TREE,ROUTING,LEAF ROUTE" flow/leaf_route.tcl flow/held_routes.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
+	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,CLOCK TREE,ROUTING,LEAF ROUTE" flow/leaf_route.tcl flow/leaf_check.tcl flow/held_routes.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
 
 $(FLOW)/6_2_leaf.odb: $(KEYS)/leaf.key
+	rm -f $(FLOW)/6_2_leaf_unchecked.odb
 	$(OPENROAD) flow/leaf_route.tcl > $(LOGS)/leaf_route.log 2>&1 || (tail -20 $(LOGS)/leaf_route.log; exit 1)
 	grep -h "^LEAF" $(LOGS)/leaf_route.log
+	LEAF_CHECK_STAGE=6_2_route $(OPENROAD) flow/leaf_check.tcl > $(LOGS)/leaf_check_route.log 2>&1 \
+		|| (mv $@ $(FLOW)/6_2_leaf_unchecked.odb; tail -20 $(LOGS)/leaf_check_route.log; exit 1)
+	LEAF_CHECK_STAGE=6_2_leaf $(OPENROAD) flow/leaf_check.tcl > $(LOGS)/leaf_check_leaf.log 2>&1 \
+		|| (mv $@ $(FLOW)/6_2_leaf_unchecked.odb; tail -20 $(LOGS)/leaf_check_leaf.log; exit 1)
+	grep -h "^LEAF CHECK" $(LOGS)/leaf_check_route.log $(LOGS)/leaf_check_leaf.log
 
 leaf: $(FLOW)/6_2_leaf.odb
 

@@ -401,7 +401,11 @@ proc rule_faults {file routed added} {
 # PATCH ROUTING
 # Routes again, on a routed database, the nets in the list named by
 # rerouted_var, which have lost their wires; added holds the names of new
-# cells. The trunks near those nets are held for each pass. A pass can stop on
+# cells. The trunks within trunk_reach_um of those nets are held for each pass
+# (none for a reach of 0). The router checks its own work against a held
+# trunk as against a supply wire: corner and end-of-line spacing to it went
+# unreported in the leaf route stage and were found by sign-off's check on
+# the written database. A pass can stop on
 # a pin without an access point (DRT-1231) on a net that the patch did not
 # touch, and the router's own count can miss a violation that the design rule
 # check finds afterwards: the nets of either lose their wires and route again
@@ -424,7 +428,10 @@ proc route_patch {rerouted_var added trunks trunk_signatures prefix trunk_reach_
   }
   set route_started [clock seconds]
   for {set attempt 0} {1} {incr attempt} {
-    set held [trunks_near $trunks $rerouted [expr {round($trunk_reach_um * [$block getDbUnitsPerMicron])}]]
+    set held {}
+    if {$trunk_reach_um > 0} {
+      set held [trunks_near $trunks $rerouted [expr {round($trunk_reach_um * [$block getDbUnitsPerMicron])}]]
+    }
     hold_nets $held {} 1
     puts "TRUNKS HELD [llength $held] of [llength $trunks] nets"
     utl::teeStringBegin

@@ -94,6 +94,25 @@ dict for {name item} $detoured {
   lappend rerouted $net
 }
 
+# CHECK AREA
+# The box over the leaves routed again, widened by 5 um, is checked afresh
+# after the stage by flow/leaf_check.tcl, on this stage's input and output.
+set channel [open $build_dir/reports/leaf_box.txt w]
+if {[llength $rerouted]} {
+  set boxes {}
+  foreach net $rerouted {
+    lappend boxes [pin_box $net]
+  }
+  set reach [expr {$margin + 5 * $dbu}]
+  puts $channel [list [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] - $reach}] \
+    [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] - $reach}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] + $reach}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + $reach}]]
+} else {
+  puts $channel none
+}
+close $channel
+
 # DETAILED ROUTE
 # With the flow's layer range; see route_patch in flow/held_routes.tcl.
 set route_seconds 0

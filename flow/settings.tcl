@@ -197,12 +197,15 @@ foreach tag $vt_tags {
 # A leaf clock net is routed again inside the box of its pins when its wire
 # is longer than this many times their half perimeter and longer than the
 # minimum (um); its guides then cover the box, widened by the margin (um), on
-# these layers. Trunks within the reach (um) are held while it routes.
+# these layers. No trunk is held while it routes (reach 0 um): held as
+# special nets, the trunks near the leaves got corner and end-of-line spacing
+# faults that the router did not see. The leaves' area is checked afresh
+# after the stage.
 set leaf_detour_ratio 2.0
 set leaf_detour_min_um 40
 set leaf_guide_layers {M2 M3 M4 M5}
 set leaf_guide_margin_um 2
-set leaf_trunk_reach_um 3
+set leaf_trunk_reach_um 0
 set leaf_route_retries 2
 
 # TRUNK PASS
