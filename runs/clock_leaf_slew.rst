@@ -152,3 +152,34 @@ With the leaves mended after routing, the spread placement is kept (target 0.75)
 routing clears in 11 rounds with it. Without it (new RTL, run of ``b1509ff``), the first
 global routing used up its 50 rounds three times over, each time dropping the double-spacing
 rule of one distance-table trunk to go on (GRT-0273), and was stopped after 27 minutes.
+
+Sign-off of the first leaf route database
+-----------------------------------------
+
+The routed database of ``fff89aa`` went through the leaf route stage as committed in
+``dd4a6ad`` (66 leaves, 5,322.9 to 2,829.2 um, 1,136 s on 8 threads, trunk pieces outside
+M5/M6 189 before and after), the threshold patch (setup +0.6 ps, hold +0.6 ps in the flow)
+and fill, and then through a full ``signoff run`` at ``1d977eb`` (7 cores, 1,713 s,
+``--record``): SIGNOFF FAIL, 25 checks pass.
+
+- ``clocks`` passes every item: flop clock pin slew 34.644 ps at TT, worst at
+  ``g_bank[1].g_code[19].entry_q[6]``, 0 of 12,471 pins over 60 ps (the same figure as the
+  own script); it is counted as failed only because the pending row for it was still there.
+- ``rtl`` passes every item on the new RTL (7 of 8, the eighth the stale pending row).
+- ``routing`` (4 rules, 10 markers) and ``drc`` (M3.S.6 4, M4.S.2 2) fail, all in the
+  leaves' area between (143, 123) and (148, 135) um, each marker between a rerouted leaf and a
+  trunk (a distance-table gate's output or its first buffer's), or between a trunk and a
+  signal next to it. The stage had held the trunks within 3 um as special nets, and the
+  router checks a new wire against a special net as against a supply strap, without the
+  corner and end-of-line spacing rules; its own check after the pass read its memory of the
+  pass and reported nothing. A fresh ``drt::check_drc`` over the same area on the written
+  database shows them (Corner Spacing 4 to 10, Lef58EolKeepOut 29 to 32,
+  Lef58SpacingEndOfLine 4 to 5 against the stage's input).
+
+The stage now holds no trunk (``leaf_trunk_reach_um 0``, commit ``6d02c10``); the count of
+trunk pieces outside M5/M6 still may not rise. A fresh rule check of the leaves' area
+(``flow/leaf_check.tcl``, the box over the rerouted leaves widened by 7 um) runs on the
+stage's input and output, and the output may have no more violations of any type than the
+input; else the database is moved aside. Run on the held-trunk database above it fails as it
+should: ``the leaf route stage added violations: Lef58EolKeepOut 29 to 32,
+Lef58SpacingEndOfLine 4 to 5, Corner Spacing 4 to 10``.
