@@ -637,10 +637,11 @@ per-depth results in flops beside W (3,619 flops), and HDR keeps a block's 316 l
 small builder's tree in flops (2,608 flops).
 
 The code builder change for throughput (eight-lane tally, distance walk under the emit,
-four-symbol ranking) and the four-state resets of the emit come after the freeze. With them
-synthesis gives 71,133 standard cells (9,654 um2, 12,467 flops), and the frozen outline
-starts at 53.5% utilization instead of 52%. Placement and repair bring the design to 75,356
-cells (10,750 um2) before the clock tree, and 84,661 after it.
+four-symbol ranking), the four-state resets of the emit and the header builder's rank step
+come after the freeze. With them synthesis gives 71,261 standard cells (9,660 um2, 12,471
+flops), and the frozen outline starts at 53.5% utilization instead of 52%. Placement and
+repair bring the design to 75,516 cells (10,761 um2) before the clock tree, 84,418 after it
+and 85,150 (11,693 um2, taps included) after routing, 57.8% of the core.
 
 Area
 ~~~~

@@ -18,3 +18,11 @@ grt_release_stacks,06dbde7,global route and repair (grid stacks counted; stopped
 grt_release,d0239c6,global route and repair,-30.2,-819.3,10.0,0,,85380,11711.2,route_release.rst
 route_release,d0239c6,detailed route (extracted),-34.7,-722.5,-0.7,,0,85380,11711.2,route_release.rst
 eco_release,d0239c6,threshold patch (extracted),4.6,0.0,3.0,,0,85380,11711.2,route_release.rst
+place_spread,fff89aa,detailed placement and repair (routability target 0.75),0.2,0.0,10.1,,,75516,10760.7,signoff_pass.rst
+cts_spread,fff89aa,clock tree and repair,-5.7,-16.6,-21.6,,,84418,11631.1,signoff_pass.rst
+grt_spread,fff89aa,global route and repair,-1.0,-4.0,9.9,0,,85150,11692.9,signoff_pass.rst
+grt_no_routability,b1509ff,global route (stopped: 50 rounds three times over),,,,,,,,clock_leaf_slew.rst
+leaf_trial,fff89aa,leaf route trial script (trunks held),,,,,0,85150,11692.9,clock_leaf_slew.rst
+leaf_held,dd4a6ad,leaf route stage (trunks held) and threshold patch (extracted; sign-off routing and DRC failed),0.6,0.0,0.6,,0,85150,11692.9,clock_leaf_slew.rst
+leaf_release,6d02c10,leaf route stage (no trunk held; extracted before patch),-4.3,-6.2,-9.9,,0,85150,11692.9,signoff_pass.rst
+eco_leaf_release,6d02c10,threshold patch (extracted),0.6,0.0,0.5,,0,85150,11692.9,signoff_pass.rst

@@ -10,51 +10,51 @@ on clock gates and cells with five or more signal pins, every fourth M6/M7 track
 
 ![Routed layout](doc/images/routed.png)
 
-The design is **not signed off**. The table gives the last database that went through a full
-sign-off run: the candidate built by `make final` at commit `d0239c6` (RTL of `755126d`),
-with the second full `signoff run` on it at commit `d0239c6` (runs/signoff.csv,
-runs/route_release.rst) and the project's own checks on the same database.
+**Sign-off: SIGNOFF PASS** (29 checks pass, 5 not applicable) on the routed database built by
+`make final` with the flow of commit `6d02c10` and the RTL of `fd1e344`, in the full
+`signoff run` at commit `7819d17`, which holds that database's views (runs/signoff_pass.rst,
+runs/signoff.csv). The project's own checks on the same database pass except the
+manufacturability check, which fails on the clock trunks alone (189 trunk wire pieces off
+M5/M6; trunk spacing, reserved tracks and padding at 0); that item stays pending after three
+attempts (signoff/pending, runs/trunk_pass.rst, runs/clock_leaf_slew.rst).
 
-Since then the RTL and the flow have changed, and no full sign-off run has been made on
-their database yet:
+What changed since the previous candidate (commit `d0239c6`, SIGNOFF FAIL with rtl failing and
+clocks open):
 - RTL (`fd1e344`): the header builder stores one rank step instead of four `key_symbol`
-  indices, so no RTL register holds a constant or a copy that synthesis drops. Sign-off's
-  `rtl` passes (7 of 7) on the new synthesized netlist (`signoff run --only rtl`, 726 s);
-  bench, coverage and mutants pass with the same six survivors.
-- Flow (`9e9d52f` to the head): routability-driven placement at a congestion target of
-  0.75 and signals on M2 to M6 (M7 left to the chip), for the clock pin slew in PACK's
-  distance tables and the M7 trunk jogs (runs/clock_leaf_slew.rst). A leaf clock rule of
-  double width was tried with them and switched off again: it breaks the kit's rect-only
-  rule (361 of 763 router markers after six iterations). The head's database was routed
-  at the end of the stop (0 violations) but is not signed off, and its clock pin slew is
-  worse than the candidate's.
+  indices, so no register holds a constant or a copy that synthesis drops; `rtl` passes.
+- Leaf route stage (`dd4a6ad`, `6d02c10`): leaf clock nets that the router took round the
+  crowded PACK distance tables (66 nets, 5,323 um of wire) are routed again inside the box of
+  their pins on M2 to M5 (2,834 um); the worst flop clock pin slew at TT fell from 133.3 ps
+  to 33.8 ps (runs/clock_leaf_slew.rst). A fresh rule check of the leaves' area guards it.
+- Placement with the routability target 0.75, and signals on M2 to M6 (M7 left to the chip):
+  global routing clears in 11 rounds, and the trunk spacing faults on M7 are gone.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sign-off run | `signoff run signoff/herse_henc.toml` in full | SIGNOFF FAIL: 27 checks pass; rtl fails; clocks open (pending) | build/signoff/herse_henc, runs/signoff.csv |
-| Core clock, setup by mode and corner | 1.11 ns, slack >= 0 | met in every session; worst +4.6 ps (func, SS) | sign-off `slack` (39 of 39) |
-| Hold by mode and corner | slack >= 0 | met; worst +3.0 ps (FF) | sign-off `slack` |
-| Clocks | propagated, clock pin slew at most 60 ps at TT, port registers near the mean | 14 of 16: 9 flop clock pins of one PACK gate's leaf at up to 70.9 ps at TT (pending) | sign-off `clocks` |
-| Slew and load | Liberty and SDC limits | pass (13 of 13) | sign-off `electrical` |
-| Throughput | one group per 2,500 cycles | 2,480 cycles (mean of two periods); largest single period 2,830 | sign-off `goals`, bench `test=workload` |
+| Sign-off run | `signoff run signoff/herse_henc.toml` in full | SIGNOFF PASS: 29 checks pass, 5 not applicable | runs/signoff_pass.rst, runs/signoff.csv |
+| Core clock, setup by mode and corner | 1.11 ns, slack >= 0 | met in every session; worst +0.6 ps (func, SS) | sign-off `slack` (39 of 39) |
+| Hold by mode and corner | slack >= 0 | met; worst +0.5 ps (FF), +10.1 ps (TT) | sign-off `slack` |
+| Clocks | propagated, clock pin slew at most 60 ps at TT, port registers near the mean | 16 of 16; worst flop clock pin slew 33.8 ps at TT; port-register skew 44.0 ps against 55.5 ps (func, SS) | sign-off `clocks` |
+| Slew and load | Liberty and SDC limits | pass (13 of 13); worst data slew 315.4 ps against 320 ps (SS) | sign-off `electrical` |
+| Throughput | one group per 2,500 cycles | 2,480 cycles a group | sign-off `goals`, bench `test=workload` |
 | Cost lanes | 8 to 16 | 16 | specification, Cycle model |
-| Cells | about 50,000 planned | 71,133 synthesized, 75,356 placed, 85,380 routed | runs/route_release.rst |
-| SLVT share | <= 35% of cells | 4.2% of logic cells | own check `check-targets` |
-| Outline (frozen) | height/width 1.0 to 1.25, 52% start at freeze | core 202.34 x 234.63 um, die 206.66 x 238.95 um = 49,381.4 um2; this netlist starts at 53.5% | sign-off `goals`, own check `check-targets` |
-| Reserved tracks | no shape on every fourth M6/M7 track | 0 of 275,075 shapes | own check `check-manufacturing` |
-| Padding | one site each side of listed cells | 0 of 23,041 unpadded | own check `check-manufacturing` |
-| Clock trunks | M5/M6 only, double spacing | 159 pieces off M5/M6 and 36 M7 shapes beside reserved tracks (pending) | own check `check-manufacturing` |
+| Cells | about 50,000 planned | 71,261 synthesized, 75,516 placed before the clock tree, 85,150 routed (with taps); 80,528 in sign-off's count | runs/signoff_pass.rst |
+| SLVT share | <= 35% of cells | 4.4% of 80,528 cells | own check `check-targets` |
+| Outline (frozen) | height/width 1.0 to 1.25, 52% start at freeze | core 202.34 x 234.63 um, die 206.66 x 238.95 um = 49,381.4 um2; this netlist starts at 53.5%, routed 57.8% | sign-off `goals`, own check `check-targets` |
+| Reserved tracks | no shape on every fourth M6/M7 track | 0 of 274,560 shapes | own check `check-manufacturing` |
+| Padding | one site each side of listed cells | 0 of 22,779 unpadded | own check `check-manufacturing` |
+| Clock trunks | M5/M6 only, double spacing | 189 pieces off M5/M6 (M4 and M3 jogs); 0 spacing faults (pending) | own check `check-manufacturing` |
 | Routing | no violation | pass (6 of 6) | sign-off `routing` |
 | DRC | kit deck, no class beyond a stock block's | pass (3 of 3, 101 windows) | sign-off `drc` |
 | LVS | every pin on its net | pass (7 of 7) | sign-off `lvs` |
-| Static IR drop | <= 2% per rail | VDD 1.83%, VSS 1.18% | sign-off `ir`; own estimate `make grid-drop` VDD 1.84%, VSS 1.69% |
-| Power | reported | 71.5 mW at the workload (TT) | sign-off `power` |
+| Static IR drop | <= 2% per rail | VDD 1.83%, VSS 1.20% | sign-off `ir`; own estimate `make grid-drop` on the candidate of `d0239c6` VDD 1.84%, VSS 1.69% |
+| Power | reported | 71.6 mW at the workload (TT), 54.9 mW of it in the macros | sign-off `power` |
 | Grid, placement, macros, structure, crossings, equivalence, parasitics, corners, SDC | pass | pass | sign-off |
-| RTL against the final netlist | match | fails: 30 `less` registers of the header builder pair through four `key_symbol` flops that synthesis drops (pending) | sign-off `rtl` |
+| RTL against the final netlist | match | pass (7 of 7) | sign-off `rtl` |
 | Gate-level simulation | bench passes on both netlists | pass (22 of 22) | sign-off `gatesim` |
 | Bench | every run passes | 15 of 15 | sign-off `bench` |
 | Coverage | >= 90% lines and branches | pass | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 | pass, same six survivors as before | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 | pass: 26 of 30 and 18 of 20 caught, same six survivors as before | sign-off `mutants` |
 | Scan shift | every chain | 16 of 16 chains (809 or 810 flops on `clk`, 325 on `ring_clk`) | own check `scan-check` |
 | Four-state after reset | no control output unknown | pass (1,616 core cycles) | own check `four-state` |
 | Timing model | within 3 ps or 2% of flat timing | 418 arcs at SS, TT and FF, 0 of 21 groups outside | own check `model-check` |
@@ -63,38 +63,33 @@ their database yet:
 ## Closed and open
 
 Closed: specification, interface note and design review; reference model and vectors; full
-RTL of every unit with all nine macros, frozen, with the code builder change for throughput
-and the four-state resets; the self-checking bench; constraints by mode; the flow from
-synthesis to GDS with the frozen outline, scan chains stitched by placement, a power grid
-with via stacks on every rail and macro pin shape, clock trees, routing, a threshold patch on
-the routed database, fill, GDS; hand-off views with a checked timing model; `make signoff`;
-the project's checks with their planted bad cases; integration notes (doc/integration.rst).
+RTL of every unit with all nine macros, frozen, with the code builder change for throughput,
+the four-state resets and the header builder's rank step; the self-checking bench;
+constraints by mode; the flow from synthesis to GDS with the frozen outline, scan chains
+stitched by placement, a power grid with via stacks on every rail and macro pin shape, clock
+trees, routing, the leaf route stage with its fresh rule check, a threshold patch on the
+routed database, fill, GDS; hand-off views with a checked timing model; `make signoff` and
+its SIGNOFF PASS; the project's checks with their planted bad cases; integration notes
+(doc/integration.rst).
 
 Open (each in `signoff/pending` or listed here):
-- The RTL comparison on the candidate: synthesis dropped four `key_symbol` flops of the
-  header builder, so 30 `less` registers could not be paired. Fixed in the RTL (`fd1e344`,
-  see above); the check passes on the new synthesized netlist, not yet on a routed one.
-- Clock trunks: 159 trunk wire pieces off M5/M6 and 36 trunk shapes on M7 beside reserved
-  tracks on the candidate. The detailed router leaves the layer range in crowded places. A
-  trunk pass ahead of the signal pass (`make trunk_route`) reached 47 pieces and 0 spacing
-  faults on a test database but is not in the flow (runs/trunk_pass.rst). The head closes
-  M7 to the block's routing: on its routed database (not signed off) the trunk spacing
-  faults fell to 0 and the pieces off M5/M6 stand at 189 (M4 and M3 jogs).
-- Clock pin slew: 9 flop clock pins of PACK distance-table leaves at up to 70.9 ps against
-  60 ps at TT on the candidate. The leaves detour round the most crowded area of the block,
-  where 58 of PACK's 60 distance-table gates and 164 clock buffers sat at 80 to 88%
-  utilization. Layer adjustments by layer (25 pins over, worst 125.8 ps) and clock gates
-  moved to their registers (27 pins over, worst 85.2 ps) made it worse; wide leaves break
-  the rect-only rule; the spread placement alone, routed at the end of the stop, was worse
-  too (60 pins over, worst 133.3 ps at TT). Three attempts have missed; the candidate's
-  figure is the best (runs/clock_leaf_slew.rst).
-- The buffer patch on the routed database (`make eco-buffers`) is written but left four
-  checker faults on a rerouted net in its only run (runs/eco_buffers.rst); the release
-  database uses the threshold patch.
-- The static drop estimate misses the 1.5% aim on both rails (VDD 1.84%, VSS 1.69%), inside
-  the 2% limit.
-- Release 1.0 (`signoff run --release`, tag `v1.0`) waits for a signed-off database;
-  doc/release.rst gives the figures of the current candidate.
+- Clock trunks: 189 trunk wire pieces off M5/M6 on the signed-off database (M4 83.6 um, M3
+  22.3 um: short jogs of the detailed router next to pins and where it changes track), so
+  the manufacturability check fails. Three attempts: the global layer range with the trunk
+  spacing rule (101 pieces and 27 M7 shapes on the frozen RTL), a trunk pass ahead of the
+  signal pass (47 pieces on a test database, not in the flow, runs/trunk_pass.rst), and M7
+  closed to the block's routing (0 spacing faults, 189 pieces). The best figure is 47.
+- Timing margins are thin: setup +0.6 ps at SS and hold +0.5 ps at FF on the signed-off
+  database, with the threshold patch's margins of 0 and 3 ps.
+- The buffer patch on the routed database (`make eco-buffers`) is written but not in the
+  flow: its only run left four checker faults on a rerouted net (runs/eco_buffers.rst), and
+  its check that every trunk wire stays unchanged would fail as written, since the detailed
+  router rewrites the wire records of every trunk (seen in the leaf route stage, where that
+  check was replaced by the count of trunk pieces off M5/M6).
+- The static drop misses the 1.5% aim on VDD (1.83% at sign-off; VSS 1.20%), inside the 2%
+  limit.
+- Rebuild: an empty build area at `dd4a6ad` gave byte-identical files up to global routing;
+  detailed routing was not repeated there.
 
 ## Building and testing
 
@@ -103,7 +98,8 @@ design, bench, coverage and mutants, the flow through global placement with its 
 macro and supply checks, `signoff run --early` on the placed database, and the floorplan
 check with its planted bad case. `.ci/run` installs what it needs and runs it.
 
-`make final` builds synthesis through fill into `build/flow/`; each stage reruns only when
+`make final` builds synthesis through fill into `build/flow/` (the leaf route stage,
+`make leaf`, sits between detailed routing and the threshold patch); each stage reruns only when
 the content of its inputs changes. `make views` writes the GDS, LEF abstract, Liberty of each
 corner (one corner a session, from constraints without input drivers), netlist, SPEF and SDC;
 `make publish-views` copies the LEF, Liberty and SDC into `views/`, which sign-off compares
