@@ -7,8 +7,8 @@ This note gives what the chip team needs to place, supply, clock, time and test 
 ports and their behaviour are specified in the interface note, and the design in the
 specification; neither is repeated here beyond what integration depends on.
 
-Figures of the routed database come from the build of commit ``d0239c6`` (runs/route_release.rst),
-which is not yet signed off.
+Figures of the routed database come from the signed-off build: the flow of commit ``6d02c10``,
+signed off at ``7819d17`` (runs/signoff_pass.rst).
 
 Views
 -----
@@ -77,13 +77,14 @@ two levels add. The block's own drop, fed at its M9 pins, uses its share:
 rail        limit for both levels       block's own static drop      left for the chip
 ==========  ==========================  ===========================  =========================
 ``VDD``     2%                          1.83%                        0.17%
-``VSS``     2%                          1.18%                        0.82%
+``VSS``     2%                          1.20%                        0.80%
 ==========  ==========================  ===========================  =========================
 
-The block's drop is computed by sign-off at the workload's power (71.5 mW at TT), with the
+The block's drop is computed by sign-off at the workload's power (71.6 mW at TT), with the
 SRAM currents taken from the requirements' figures (Estimates, below), fed over the 26 M9 pin
 shapes of each rail.
-The project's own estimate on the placed database reads 1.84% and 1.69%.
+The project's own estimate on the placed database of the earlier candidate (commit
+``d0239c6``, same grid) read 1.84% and 1.69%.
 
 Reserved tracks
 ---------------
@@ -138,18 +139,22 @@ The budgets assume a BUFx4 (RVT) driving each input and 4 fF on each output. The
 hold 33 ps of setup uncertainty on ``clk``, 300 ps on ``ring_clk`` and 8 ps of hold on both,
 with 5% derates on cells and wires (10% on the SRAM macros).
 
-The clock figures that the timing model assumes, from the database of runs/route_release.rst:
+The clock figures that the timing model assumes, from flat timing of the signed-off database
+(``make model-check``, runs/signoff_pass.rst); the port registers are those of the functional
+ports, the scan chain ends left out:
 
 ======  ===============================  ===============================  ================================
 corner  ``clk`` insertion, min to max    ``clk`` at the port registers    ``ring_clk`` insertion, min to max
 ======  ===============================  ===============================  ================================
-SS      248.8 to 404.8 ps                273.2 to 330.4 ps                129.7 to 177.1 ps
-TT      189.6 to 324.0 ps                207.4 to 250.2 ps                100.4 to 134.2 ps
-FF      154.6 to 277.5 ps                169.5 to 204.3 ps                83.6 to 110.0 ps
+SS      250.7 to 428.3 ps                289.8 to 359.2 ps                129.8 to 178.1 ps
+TT      191.5 to 341.8 ps                219.2 to 272.8 ps                100.7 to 134.3 ps
+FF      156.9 to 292.5 ps                178.5 to 223.1 ps                83.9 to 109.7 ps
 ======  ===============================  ===============================  ================================
 
-The skew of ``clk`` over all its registers is 156 ps (flat, SRAM clock pins included) at SS. The flow holds
-the port registers within 30 ps of the mean arrival.
+The skew of ``clk`` over all its registers is 177.6 ps (flat, SRAM clock pins included) at SS.
+The flow aims the port registers at 30 ps from the mean arrival; sign-off's limit is 55.5 ps,
+and the farthest port register of ``clk`` sits 44.0 ps from the mean at SS (30.8 ps at TT,
+23.5 ps at FF).
 
 The timing model of each corner is written by OpenSTA's model writer from the routed database
 and its parasitics, with the clock trees propagated. It carries setup and hold constraints for
@@ -172,7 +177,7 @@ Note these limits of the model:
 - The clock-to-output arcs agree with flat timing only when the chip derates them by the same
   5%.
 - A Liberty arc has one clock-to-output table, the late one. The early clock-to-output of each
-  output group is in the model check's report (at SS 392.7 ps on ``out_data``, 452.6 ps on ``tok_ready``, 344.7 ps on ``ring_out``),
+  output group is in the model check's report (at SS 409.4 ps on ``out_data``, 473.1 ps on ``tok_ready``, 318.5 ps on ``ring_out``),
   and the chip's hold checks at its capture registers need it.
 - ``rst_n`` reaches ``tok_ready`` and ``out_valid`` through the asynchronous clear of the core
   reset synchronizer, so both fall as soon as the reset asserts. The model has no arc for

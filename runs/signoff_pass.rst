@@ -79,5 +79,20 @@ Figures (runs/signoff.csv)
 The project's own checks on the same database (``make signoff``'s list): check-targets,
 check-floorplan, scan-check (16 of 16 chains), four-state and every ``-bad`` case pass;
 check-manufacturing fails on the clock trunks alone: TRUNK 189 pieces off M5/M6 (M4
-83.6 um, M3 22.3 um, M2 0.1 um), TRUNK_SPACING 0, RESERVED 0 (274,560 M6/M7 shapes),
+83.6 um, M3 22.3 um, M2 0.1 um), TRUNK_SPACING 0, RESERVED 0 (274,551 M6/M7 shapes),
 PADDING 0 (22,779 listed cells). That item stays in signoff/pending.
+
+Manufacturability report of the hand-off (``build/flow/views/herse_henc_manufacturing.txt``,
+written by ``make views`` from the signed-off database, flow of ``6d02c10``), its count lines
+and verdict as printed::
+
+    TRUNK 189 faults: 429 trunk nets, wire by layer M2 0.1 um, M3 22.3 um, M4 83.6 um, M5 5546.1 um, M6 3891.0 um; pin access within 0.50 um of a pin M2 162.0 um, M3 328.2 um, M4 521.7 um
+    TRUNK_SPACING 0 trunk shapes under 2 times minimum spacing to a reserved track: M6 4409 checked; by layer and gap none
+    RESERVED 0 shapes on reserved tracks: 274551 shapes on M6 M7 checked, every 4th track
+    PADDING 0 unpadded sides: 22779 listed cells of 303 listed masters, 1 site each side
+    FAIL manufacturability: trunk 189, trunk spacing 0, reserved 0, padding 0
+
+Timing model check (``make model-check`` on the same database and the views of ``7819d17``):
+418 arcs at each of SS, TT and FF, 0 of 21 port groups outside 3 ps or 2%; the largest
+clock-to-output difference is 7.6 ps at SS (limit 11.1), 5.0 ps at TT (limit 8.1) and 3.5 ps
+at FF (limit 6.5), each at ``scan_out[1]``.

@@ -41,7 +41,7 @@ clocks open):
 | Cells | about 50,000 planned | 71,261 synthesized, 75,516 placed before the clock tree, 85,150 routed (with taps); 80,528 in sign-off's count | runs/signoff_pass.rst |
 | SLVT share | <= 35% of cells | 4.4% of 80,528 cells | own check `check-targets` |
 | Outline (frozen) | height/width 1.0 to 1.25, 52% start at freeze | core 202.34 x 234.63 um, die 206.66 x 238.95 um = 49,381.4 um2; this netlist starts at 53.5%, routed 57.8% | sign-off `goals`, own check `check-targets` |
-| Reserved tracks | no shape on every fourth M6/M7 track | 0 of 274,560 shapes | own check `check-manufacturing` |
+| Reserved tracks | no shape on every fourth M6/M7 track | 0 of 274,551 shapes | own check `check-manufacturing` |
 | Padding | one site each side of listed cells | 0 of 22,779 unpadded | own check `check-manufacturing` |
 | Clock trunks | M5/M6 only, double spacing | 189 pieces off M5/M6 (M4 and M3 jogs); 0 spacing faults (pending) | own check `check-manufacturing` |
 | Routing | no violation | pass (6 of 6) | sign-off `routing` |
@@ -57,7 +57,7 @@ clocks open):
 | Mutants | 26 of 30, 14 of 20 | pass: 26 of 30 and 18 of 20 caught, same six survivors as before | sign-off `mutants` |
 | Scan shift | every chain | 16 of 16 chains (809 or 810 flops on `clk`, 325 on `ring_clk`) | own check `scan-check` |
 | Four-state after reset | no control output unknown | pass (1,616 core cycles) | own check `four-state` |
-| Timing model | within 3 ps or 2% of flat timing | 418 arcs at SS, TT and FF, 0 of 21 groups outside | own check `model-check` |
+| Timing model | within 3 ps or 2% of flat timing | 418 arcs at SS, TT and FF, 0 of 21 groups outside; largest clock-to-output difference 7.6 ps at SS (limit 11.1) | own check `model-check` (runs/signoff_pass.rst) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; LEF and Liberty equal the committed ones | `make views`, `views/`, sign-off `rebuilt` |
 
 ## Closed and open
@@ -90,6 +90,24 @@ Open (each in `signoff/pending` or listed here):
   limit.
 - Rebuild: an empty build area at `dd4a6ad` gave byte-identical files up to global routing;
   detailed routing was not repeated there.
+
+## Hand-off views
+
+Built from the signed-off database into `build/flow/views/` (the LEF, Liberty and SDC are
+also committed in `views/` and compared by sign-off's `rebuilt`):
+
+| View | File | Make target |
+|---|---|---|
+| GDS of the filled layout | `herse_henc.gds` | `make gds` |
+| Netlist, and a power-aware copy with VDD and VSS | `herse_henc.v`, `herse_henc_power.v` | `make netlist` |
+| LEF abstract (pins, M9 supply pins, M6/M7 obstructions with the reserved tracks open) | `herse_henc.lef` | `make lef` |
+| Timing model at SS, TT and FF, one corner a session | `herse_henc_ss.lib`, `_tt.lib`, `_ff.lib` | `make lib` |
+| SPEF (the kit has one set of extraction rules) | `herse_henc.spef` | `make spef` |
+| SDC by mode | `herse_henc_func.sdc`, `herse_henc_shift.sdc` | `make sdc` |
+| Manufacturability report with its verdict | `herse_henc_manufacturing.txt` | `make views` |
+
+`make views` builds them all. Integration notes: doc/integration.rst; release notes:
+doc/release.rst.
 
 ## Building and testing
 
