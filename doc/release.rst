@@ -2,47 +2,58 @@ Herse-HENC release
 ==================
 
 This release hands the block ``herse_henc`` to chip integration: the block-splitting Deflate
-Huffman encoder in ASAP7 at 900 MHz, one flat level with nine SRAM macros. It is built from
-a clean checkout with ``make signoff``, and its views are published by ``make views
-publish-views``. The integration notes describe each view and how to place, supply, clock and
-time the block.
+Huffman encoder in ASAP7 at 900 MHz, one flat level with nine SRAM macros. It is built with
+``make final`` and ``make views``, its LEF, Liberty and SDC are published in ``views/`` by
+``make publish-views``, and ``make signoff`` runs the project's checks and the sign-off
+command. The integration notes describe each view and how to place, supply, clock and time
+the block.
 
-Release 1.0 is not made yet: it needs a database that sign-off passes. This note gives the
-candidate of commit ``d0239c6`` (runs/route_release.rst), whose figures the tables hold, and
-what keeps it from release.
+Release 1.0 contains the RTL of commit ``fd1e344``, the flow of ``6d02c10`` and the views of
+``7819d17``. Its figures come from the database that flow built (runs/signoff_pass.rst) and
+from the sign-off runs at ``7819d17``.
 
 Verdict
 -------
 
-``signoff run signoff/herse_henc.toml`` on the candidate gives ``SIGNOFF FAIL``: 27 checks pass, ``rtl`` fails and ``clocks``
-is open. The run with
-``--release`` was not made, since a pending row stops it.
+``signoff run signoff/herse_henc.toml`` gives ``SIGNOFF PASS``: 29 checks pass, five have
+nothing to judge (``frozen``: the configuration freezes nothing; ``antenna``: the kit has no
+antenna rules; ``levels``: no macro is a hardened block; ``faults``: no fault listed;
+``record``: the figures were written to runs/signoff.csv, not compared).
+
+``signoff run signoff/herse_henc.toml --release`` on the same build and commit gives
+``SIGNOFF PASS``: 30 checks pass (the 29 above and ``record``, which compares 17 figures with
+runs/signoff.csv), four have nothing to judge. The release bars hold: nothing was open under
+a sign-off check. The tag ``v1.0`` is on commit ``7819d17``, whose RTL, flow and views these
+runs judged; later commits change records and notes only.
+
+The project's manufacturability check fails on the clock trunks alone (189 wire pieces off
+M5/M6), which stays an open item below.
 
 Results against the targets
 ---------------------------
 
 =================================  ==========================  ==================================  ===============================
-target                             requirement                 candidate                           from
+target                             requirement                 release 1.0                         from
 =================================  ==========================  ==================================  ===============================
-core clock, setup, every mode      1.11 ns at SS, slack >= 0   +4.6 ps (func, SS)                  sign-off ``slack``
-hold, every mode                   slack >= 0                  +3.0 ps (FF)                        sign-off ``slack``
+core clock, setup, every mode      1.11 ns at SS, slack >= 0   +0.6 ps (func, SS)                  sign-off ``slack``
+hold, every mode                   slack >= 0                  +0.5 ps (FF)                        sign-off ``slack``
 slew, capacitance, fanout          Liberty and SDC limits      pass                                sign-off ``electrical``
-clock pin slew                     at most 60 ps at TT         70.9 ps on 9 pins (open)            sign-off ``clocks``
+clock pin slew                     at most 60 ps at TT         33.8 ps                             sign-off ``clocks``
 throughput                         one group per 2,500 cycles  2,480 cycles                        sign-off ``goals``
-SLVT share                         at most 35% of cells        4.2%                                ``make check-targets``
+SLVT share                         at most 35% of cells        4.4%                                ``make check-targets``
 outline                            fixed at RTL freeze         206.66 x 238.95 um die              sign-off ``goals``
-cells and area                     about 50,000 planned        85,380 cells, 11,576 um2            final report, sign-off
+cells and area                     about 50,000 planned        85,150 cells, 11,693 um2            final report, sign-off
 reserved tracks                    0 shapes                    0                                   ``make check-manufacturing``
 padding                            0 unpadded sides            0                                   ``make check-manufacturing``
-clock trunks on M5 and M6          0 pieces off M5 and M6      159 (open)                          ``make check-manufacturing``
-trunk spacing                      double spacing              36 faults on M7 (open)              ``make check-manufacturing``
+clock trunks on M5 and M6          0 pieces off M5 and M6      189 (open)                          ``make check-manufacturing``
+trunk spacing                      double spacing              0 faults                            ``make check-manufacturing``
 static IR drop, ``VDD``            within 2%                   1.83%                               sign-off ``ir``
-static IR drop, ``VSS``            within 2%                   1.18%                               sign-off ``ir``
+static IR drop, ``VSS``            within 2%                   1.20%                               sign-off ``ir``
 routing                            no violation                pass                                sign-off ``routing``
 DRC                                no class beyond a stock     pass (101 windows)                  sign-off ``drc``
                                    block's
 LVS                                every pin on its net        pass                                sign-off ``lvs``
-power                              reported                    71.5 mW at TT                       sign-off ``power``
+power                              reported                    71.6 mW at TT                       sign-off ``power``
 scan shift                         every chain                 16 of 16                            ``make scan-check``
 four-state after reset             no control output unknown   pass                                ``make four-state``
 =================================  ==========================  ==================================  ===============================
@@ -60,19 +71,22 @@ judged in earnest.
 ======  ============  ===================  ==============================================
 corner  arcs          port groups outside  largest clock-to-output difference
 ======  ============  ===================  ==============================================
-SS      418           0 of 21              7.5 ps at ``scan_out[4]`` (limit 10.4)
-TT      418           0 of 21              4.9 ps at ``scan_out[7]`` (limit 7.8)
-FF      418           0 of 21              3.5 ps at ``scan_out[7]`` (limit 6.3)
+SS      418           0 of 21              7.6 ps at ``scan_out[1]`` (limit 11.1)
+TT      418           0 of 21              5.0 ps at ``scan_out[1]`` (limit 8.1)
+FF      418           0 of 21              3.5 ps at ``scan_out[1]`` (limit 6.5)
 ======  ============  ===================  ==============================================
 
 Open items
 ----------
 
-- The RTL comparison: synthesis dropped four ``key_symbol`` flops of the header builder, and
-  the 30 ``less`` registers that they feed could not be paired. The RTL now stores one rank
-  step (commit ``fd1e344``) and ``rtl`` passes on its synthesized netlist; no routed database
-  of that RTL is signed off yet.
-- Clock pin slew on the leaves of PACK's distance-table gates (70.9 ps against 60 ps at TT);
-  the attempts so far are in runs/clock_leaf_slew.rst.
-- Clock trunks off M5 and M6 (159 pieces) and trunk shapes on M7 beside reserved tracks (36);
-  the flow now leaves M7 to the chip, not yet measured on a routed database.
+- Clock trunks: 189 trunk wire pieces off M5 and M6 (M4 83.6 um, M3 22.3 um), short jogs of
+  the detailed router; trunk spacing, reserved tracks and padding are clean. Three attempts
+  missed zero (101 pieces with the layer range alone, 47 with a trunk pass ahead of the
+  signals on a test database, 189 with M7 closed); see runs/trunk_pass.rst and
+  runs/clock_leaf_slew.rst.
+- Thin timing margins: setup +0.6 ps at SS and hold +0.5 ps at FF.
+- The buffer patch on the routed database is not in the flow (runs/eco_buffers.rst).
+- The static drop on ``VDD`` (1.83%) misses the 1.5% aim, inside the 2% limit.
+- ``make signoff`` from an empty build area: the stages up to global routing were rebuilt
+  from empty and gave byte-identical files; the rest of that run is recorded in
+  runs/signoff_pass.rst if it ended in this stop.

@@ -96,3 +96,15 @@ Timing model check (``make model-check`` on the same database and the views of `
 418 arcs at each of SS, TT and FF, 0 of 21 port groups outside 3 ps or 2%; the largest
 clock-to-output difference is 7.6 ps at SS (limit 11.1), 5.0 ps at TT (limit 8.1) and 3.5 ps
 at FF (limit 6.5), each at ``scan_out[1]``.
+
+Release run
+-----------
+
+``signoff run signoff/herse_henc.toml -j 12 --release --out build/signoff/release`` on the same
+build at ``7819d17`` (1,355 s, while a second build ran beside it)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS herse_henc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every other check gave the same verdict and figures as the run above (setup +0.601 ps, hold
++0.546 ps, 2,480 cycles, 71.554 mW).
