@@ -6,7 +6,7 @@ set stage 6_2_leaf
 if {[info exists ::env(EXTRACT_STAGE)]} {
   set stage $::env(EXTRACT_STAGE)
 }
-set report [dict get {6_2_leaf route_extracted 6_2_eco eco} $stage]
+set report [dict get {6_2_leaf route_extracted 6_2_eco eco 6_2_eco_buffers eco_buffers} $stage]
 read_checkpoint $build_dir/$stage.odb
 set_thread_count $eco_threads
 

@@ -272,6 +272,18 @@ proc stray_segments {net layer_names reach} {
   return $count
 }
 
+# Wire pieces of the trunks outside the trunk layers, beyond the pin access
+# reach of their pins, over all trunks
+proc trunk_strays {trunks} {
+  global clock_trunk_layers clock_pin_access_um
+  set reach [expr {round($clock_pin_access_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set count 0
+  foreach net $trunks {
+    incr count [stray_segments $net $clock_trunk_layers $reach]
+  }
+  return $count
+}
+
 # Instance and port pins of a net, by name
 proc net_terms {net} {
   set terms {}

@@ -51,14 +51,6 @@ set trunk_signatures {}
 foreach net $trunks {
   dict set trunk_signatures [$net getName] [wire_signature $net]
 }
-proc trunk_strays {trunks} {
-  global clock_trunk_layers clock_pin_access_um dbu
-  set count 0
-  foreach net $trunks {
-    incr count [stray_segments $net $clock_trunk_layers [expr {round($clock_pin_access_um * $dbu)}]]
-  }
-  return $count
-}
 set strays_before [trunk_strays $trunks]
 
 set leaves 0

@@ -236,9 +236,10 @@ set eco_delay_cell HB2xp67_ASAP7_75t_R
 set eco_delay_setup_guard_ps 60
 # Routing passes after the first, each for nets with a pin left without access
 # or a rule violation, and the distance (um) from a net to route within which
-# a trunk is held
+# a trunk is held: none, since the router does not check corner and
+# end-of-line spacing against a held trunk (see the leaf route stage)
 set eco_route_retries 2
-set eco_trunk_reach_um 3
+set eco_trunk_reach_um 0
 set eco_threads $thread_count
 if {[info exists ::env(FLOW_THREADS)]} {
   set eco_threads $::env(FLOW_THREADS)

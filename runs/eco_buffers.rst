@@ -64,3 +64,28 @@ database passed the stage's own checks. The DRT-1231 retry and the delay-cell st
 on a small test design, where the open, rule and trunk checks were each seen to fail on a
 damaged input. The margin of 7 ps was chosen to exercise the buffer path, not derived from
 the correlation of the flow's figures with sign-off's.
+
+Run on the signed-off database
+------------------------------
+
+Changes first: the stage holds no trunk (``eco_trunk_reach_um 0``), because the router does
+not check corner and end-of-line spacing against a trunk held as a special net (found in the
+leaf route stage, runs/clock_leaf_slew.rst), which fits the four faults of the run above; the
+check that every trunk wire stays unchanged is replaced by the count of trunk pieces outside
+M5/M6, which may not rise, since the router rewrites the wire records of every trunk it does
+not hold; and ``flow/extract_check.tcl`` now knows the patched stage's name (it stopped on it).
+
+Run with the flow's scripts at the head of this change, on the threshold patch's database of
+the signed-off build (flow of ``6d02c10``), 5 threads, in a scratch build area:
+
+- Edits: 2 slew buffers and 34 hold buffers (31 hold endpoints at the 7 ps margin), no delay
+  cell; 36 cells added, 72 nets routed again.
+- Detailed routing: 202, 62, 15, 10 and 0 violations, 1,879 s; the design rule check found no
+  fault on a rerouted net or a new cell, so no retry; trunk pieces outside M5/M6 189 before
+  and after; no antenna fault.
+- Extracted timing of the patched database (``flow/extract_check.tcl``): setup +0.6 ps at SS,
+  hold +7.2 ps at FF (+0.5 ps before), and no driver left without parasitics beyond the
+  routed database's 84.
+
+Not run: fill, views and sign-off on the patched database. The release database does not use
+the buffer patch, so the stage is still not part of ``make final``.
