@@ -85,8 +85,9 @@ Open items
   signals on a test database, 189 with M7 closed); see runs/trunk_pass.rst and
   runs/clock_leaf_slew.rst.
 - Thin timing margins: setup +0.6 ps at SS and hold +0.5 ps at FF.
-- The buffer patch on the routed database is not in the flow (runs/eco_buffers.rst).
+- The buffer patch on the routed database is not in the flow; it now routes clean on the
+  release database's threshold patch (runs/eco_buffers.rst).
 - The static drop on ``VDD`` (1.83%) misses the 1.5% aim, inside the 2% limit.
-- ``make signoff`` from an empty build area: the stages up to global routing were rebuilt
-  from empty and gave byte-identical files; the rest of that run is recorded in
-  runs/signoff_pass.rst if it ended in this stop.
+- ``make signoff`` exits 1 while the manufacturability check fails. From an empty build area
+  it rebuilt the signed-off database byte for byte and printed ``SIGNOFF PASS herse_henc: 30
+  passed`` (runs/signoff_pass.rst).

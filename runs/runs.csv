@@ -26,3 +26,5 @@ leaf_trial,fff89aa,leaf route trial script (trunks held),,,,,0,85150,11692.9,clo
 leaf_held,dd4a6ad,leaf route stage (trunks held) and threshold patch (extracted; sign-off routing and DRC failed),0.6,0.0,0.6,,0,85150,11692.9,clock_leaf_slew.rst
 leaf_release,6d02c10,leaf route stage (no trunk held; extracted before patch),-4.3,-6.2,-9.9,,0,85150,11692.9,signoff_pass.rst
 eco_leaf_release,6d02c10,threshold patch (extracted),0.6,0.0,0.5,,0,85150,11692.9,signoff_pass.rst
+rebuild_empty,374750f,make signoff from an empty build area (database byte-identical; SIGNOFF PASS),0.6,0.0,0.5,,0,85150,11692.9,signoff_pass.rst
+eco_buffers_release,36a2908,buffer patch on the release threshold patch (extracted; not in the flow),0.6,0.0,7.2,,0,85186,11695.5,eco_buffers.rst

@@ -11,10 +11,10 @@ did not run them again), and the leaf route stage, patch and fill with ``6d02c10
 commit: ``signoff run signoff/herse_henc.toml -j 14 --record`` (1,026 s), with the
 project's own checks before it as ``make signoff`` runs them.
 
-The stages up to global routing were built twice, in the build area of the routed database
-and again from an empty build area at ``dd4a6ad``: synthesis, floorplan, scan, grid,
-placement, stitching, repair, clock tree and global routing gave byte-identical files. The
-second build was stopped before detailed routing.
+The database was built a second time from an empty build area: ``make final`` at ``dd4a6ad``
+up to global routing, then ``make signoff`` (8 threads) at ``374750f``, whose stage inputs
+equal those of ``6d02c10`` and whose views equal ``7819d17``'s (see "Rebuild from empty"
+below).
 
 Verdict
 -------
@@ -108,3 +108,20 @@ build at ``7819d17`` (1,355 s, while a second build ran beside it)::
 
 Every other check gave the same verdict and figures as the run above (setup +0.601 ps, hold
 +0.546 ps, 2,480 cycles, 71.554 mW).
+
+Rebuild from empty
+------------------
+
+Every stage of the second build, from synthesis to fill, gave a file byte-identical to the
+signed-off build's (``1_synth.v`` to ``6_final.odb``, compared by SHA-256); ``6_final.spef``
+differs in its date line alone. ``make signoff`` then ran the project's checks and the
+sign-off command to the end and
+printed::
+
+    SIGNOFF PASS herse_henc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+(``record`` compared the figures with the committed runs/signoff.csv: 17 of 17). Of the
+project's checks, all passed but ``check-manufacturing``
+(``FAIL manufacturability: trunk 189, trunk spacing 0, reserved 0, padding 0``), so the
+target ended with ``make: *** [Makefile:379: signoff] Error 1``, as it should while that
+item is open.

@@ -18,7 +18,11 @@ manufacturability check, which fails on the clock trunks alone (189 trunk wire p
 M5/M6; trunk spacing, reserved tracks and padding at 0); that item stays pending after three
 attempts (signoff/pending, runs/trunk_pass.rst, runs/clock_leaf_slew.rst). The release run
 (`signoff run --release`) on the same build also gives SIGNOFF PASS (30 checks, `record`
-included); release 1.0 is tagged `v1.0` on `7819d17` (doc/release.rst).
+included); release 1.0 is tagged `v1.0` on `7819d17` (doc/release.rst). A second build from
+an empty build area (`make final` to global routing at `dd4a6ad`, then `make signoff` at
+`374750f`, same stage inputs) gave every stage's file byte for byte equal to the signed-off
+build's and printed `SIGNOFF PASS herse_henc: 30 passed`; `make signoff` then exits 1 on the
+open manufacturability check, as it must while that item is open.
 
 What changed since the previous candidate (commit `d0239c6`, SIGNOFF FAIL with rtl failing and
 clocks open):
@@ -83,15 +87,16 @@ Open (each in `signoff/pending` or listed here):
   closed to the block's routing (0 spacing faults, 189 pieces). The best figure is 47.
 - Timing margins are thin: setup +0.6 ps at SS and hold +0.5 ps at FF on the signed-off
   database, with the threshold patch's margins of 0 and 3 ps.
-- The buffer patch on the routed database (`make eco-buffers`) is written but not in the
-  flow: its only run left four checker faults on a rerouted net (runs/eco_buffers.rst), and
-  its check that every trunk wire stays unchanged would fail as written, since the detailed
-  router rewrites the wire records of every trunk (seen in the leaf route stage, where that
-  check was replaced by the count of trunk pieces off M5/M6).
+- The buffer patch on the routed database (`make eco-buffers`) is not in the flow. Since
+  commit `36a2908` it holds no trunk and judges the trunks by their pieces off M5/M6; on the
+  threshold patch's database of the signed-off build it added 36 buffers, routed 72 nets
+  with no violation and raised extracted hold at FF from +0.5 to +7.2 ps
+  (runs/eco_buffers.rst), but fill, views and sign-off were not run on its output.
+- Commit `36a2908` also moved a procedure that the leaf route stage uses into
+  flow/held_routes.tcl, so a build at the head runs that stage and the later ones again
+  (same logic); the signed-off figures come from the flow of `6d02c10`.
 - The static drop misses the 1.5% aim on VDD (1.83% at sign-off; VSS 1.20%), inside the 2%
   limit.
-- Rebuild: an empty build area at `dd4a6ad` gave byte-identical files up to global routing;
-  detailed routing was not repeated there.
 
 ## Hand-off views
 
