@@ -28,7 +28,7 @@ CONSTRAINTS := constraints/herse_henc_clocks.tcl constraints/herse_henc_common.t
 
 
 .PHONY: publish-views
-.PHONY: all synth floorplan scan pdn place stitch repair cts global_route trunk_route route leaf eco final gds lef lib netlist spef sdc views \
+.PHONY: all synth floorplan scan pdn place stitch repair cts global_route trunk_route route leaf eco buffers final gds lef lib netlist spef sdc views \
 	check-manufacturing check-manufacturing-bad check-targets signoff image check-floorplan \
 	check-floorplan-bad early ci-flow ci-model ci-bench ci clean FORCE
 
@@ -178,12 +178,14 @@ leaf: $(FLOW)/6_2_leaf.odb
 
 # THRESHOLD PATCH
 # Setup and hold on the extracted wires, mended by threshold swaps only, so
-# that the routed wires stay valid; fill follows.
+# that the routed wires stay valid. The extraction check also writes the
+# list of drivers without parasitics that the buffer patch is held to.
 $(KEYS)/eco.key: $(FLOW)/6_2_leaf.odb FORCE
-	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,CLOCK TREE,ROUTING,PATCH" flow/extract.tcl flow/eco.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
+	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,CLOCK TREE,ROUTING,PATCH" flow/extract_check.tcl flow/eco.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
 
 $(FLOW)/6_2_eco.odb: $(KEYS)/eco.key
-	$(OPENROAD) flow/extract.tcl > $(LOGS)/extract.log 2>&1 || (tail -20 $(LOGS)/extract.log; exit 1)
+	$(OPENROAD) flow/extract_check.tcl > $(LOGS)/extract_check.log 2>&1 || (tail -20 $(LOGS)/extract_check.log; exit 1)
+	grep -h "^EXTRACTED" $(LOGS)/extract_check.log
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
 	grep -h "^ECO" $(LOGS)/eco.log
 	cat $(FLOW)/reports/eco.txt
@@ -191,20 +193,25 @@ $(FLOW)/6_2_eco.odb: $(KEYS)/eco.key
 eco: $(FLOW)/6_2_eco.odb
 
 # BUFFER PATCH
-# After the threshold patch, buffers and delay cells with the changed nets routed
-# again around held trunks, into a database of its own. Not yet part of
-# the flow: its last run left four rule faults that rerouting did not clear
-# (runs/eco_buffers.rst).
+# After the threshold swaps, buffers and delay cells for the last hold and
+# electrical misses, with the changed nets routed again on the routed
+# database; its extraction must leave no driver or load open that the routed
+# database had connected.
+$(KEYS)/buffers.key: $(FLOW)/6_2_eco.odb FORCE
+	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,CLOCK TREE,ROUTING,PATCH,BUFFER PATCH" flow/eco_buffers.tcl flow/extract_check.tcl flow/held_routes.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
+
+$(FLOW)/6_2_eco_buffers.odb: $(KEYS)/buffers.key
+	$(OPENROAD) flow/eco_buffers.tcl > $(LOGS)/eco_buffers.log 2>&1 || (tail -20 $(LOGS)/eco_buffers.log; exit 1)
+	EXTRACT_STAGE=6_2_eco_buffers $(OPENROAD) flow/extract_check.tcl > $(LOGS)/extract_buffers.log 2>&1 \
+		|| (mv $@ $(FLOW)/6_2_eco_buffers_unchecked.odb; tail -20 $(LOGS)/extract_buffers.log; exit 1)
+	grep -h "^ECO\|^EXTRACTED" $(LOGS)/eco_buffers.log $(LOGS)/extract_buffers.log
+
+buffers: $(FLOW)/6_2_eco_buffers.odb
 .PHONY: eco-buffers
-eco-buffers: $(FLOW)/6_2_eco.odb | $(LOGS)
-	FLOW_THREADS=$(THREADS) $(OPENROAD) flow/extract_check.tcl > $(LOGS)/extract_check.log 2>&1 || (tail -20 $(LOGS)/extract_check.log; exit 1)
-	FLOW_THREADS=$(THREADS) $(OPENROAD) flow/eco_buffers.tcl > $(LOGS)/eco_buffers.log 2>&1 || (tail -20 $(LOGS)/eco_buffers.log; exit 1)
-	FLOW_THREADS=$(THREADS) EXTRACT_STAGE=6_2_eco_buffers $(OPENROAD) flow/extract_check.tcl > $(LOGS)/extract_buffers.log 2>&1 \
-		|| (rm -f $(FLOW)/6_2_eco_buffers.odb; tail -20 $(LOGS)/extract_buffers.log; exit 1)
-	grep -h "^ECO" $(LOGS)/eco_buffers.log
+eco-buffers: buffers
 
 # FILL AND EXTRACTION
-$(KEYS)/fill.key: $(FLOW)/6_2_eco.odb FORCE
+$(KEYS)/fill.key: $(FLOW)/6_2_eco_buffers.odb FORCE
 	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,CLOCK TREE,ROUTING" flow/fill.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
 
 $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.spef &: $(KEYS)/fill.key

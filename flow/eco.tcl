@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
 # The patch is judged on the routed wires of both corners, from the SPEF
-# that flow/extract.tcl wrote in a session of its own: extraction in this
+# that flow/extract_check.tcl wrote in a session of its own: extraction in this
 # session would drop the router's patches from the database written below.
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/6_2_leaf.spef

@@ -1,6 +1,6 @@
 source flow/load.tcl
 source flow/clock_nets.tcl
-read_checkpoint $build_dir/6_2_eco.odb
+read_checkpoint $build_dir/6_2_eco_buffers.odb
 read_flow_constraints 1 0
 
 # FILL
