@@ -11,21 +11,29 @@ on clock gates and cells with five or more signal pins, every fourth M6/M7 track
 ![Routed layout](doc/images/routed.png)
 
 **Sign-off: SIGNOFF PASS** (29 checks pass, 5 not applicable) on the routed database built by
-`make final` with the flow of commit `6d02c10` and the RTL of `fd1e344`, in the full
-`signoff run` at commit `7819d17`, which holds that database's views (runs/signoff_pass.rst,
+`make final` with the flow of commit `bac075f`, which puts the buffer patch into the flow, and
+the RTL of `fd1e344`, in the full `signoff run --record` at `bac075f` (runs/signoff_buffers.rst,
 runs/signoff.csv). The project's own checks on the same database pass except the
 manufacturability check, which fails on the clock trunks alone (189 trunk wire pieces off
-M5/M6; trunk spacing, reserved tracks and padding at 0); that item stays pending after three
-attempts (signoff/pending, runs/trunk_pass.rst, runs/clock_leaf_slew.rst). The release run
-(`signoff run --release`) on the same build also gives SIGNOFF PASS (30 checks, `record`
-included); release 1.0 is tagged `v1.0` on `7819d17` (doc/release.rst). A second build from
-an empty build area (`make final` to global routing at `dd4a6ad`, then `make signoff` at
-`374750f`, same stage inputs) gave every stage's file byte for byte equal to the signed-off
-build's and printed `SIGNOFF PASS herse_henc: 30 passed`; `make signoff` then exits 1 on the
-open manufacturability check, as it must while that item is open.
+M5/M6; trunk spacing, reserved tracks and padding at 0); that item stays pending
+(signoff/pending, runs/trunk_pass.rst, runs/clock_leaf_slew.rst).
 
-What changed since the previous candidate (commit `d0239c6`, SIGNOFF FAIL with rtl failing and
-clocks open):
+Release 1.0 (tag `v1.0` on `7819d17`, doc/release.rst) is the earlier signed-off database
+without the buffer patch (flow of `6d02c10`): SIGNOFF PASS in the full run and in the release
+run (30 checks, `record` included), and a second build of it from an empty build area gave
+every stage's file byte for byte equal and printed `SIGNOFF PASS herse_henc: 30 passed`
+(runs/signoff_pass.rst). The release run and the rebuild from empty were not repeated on the
+database of `bac075f`. `make signoff` exits 1 on the open manufacturability check, as it must
+while that item is open.
+
+What changed since release 1.0 (`7819d17`):
+- The buffer patch is a stage of `make final` (`make buffers`, `bac075f`): after the threshold
+  swaps it adds buffers for the last hold and slew misses on the routed database and routes
+  the changed nets again. Hold at FF rose from +0.5 ps to +7.2 ps (36 buffers, 72 nets);
+  setup stays +0.6 ps.
+
+What changed between the candidate of `d0239c6` (SIGNOFF FAIL with rtl failing and clocks
+open) and release 1.0:
 - RTL (`fd1e344`): the header builder stores one rank step instead of four `key_symbol`
   indices, so no register holds a constant or a copy that synthesis drops; `rtl` passes.
 - Leaf route stage (`dd4a6ad`, `6d02c10`): leaf clock nets that the router took round the
@@ -37,15 +45,15 @@ clocks open):
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sign-off run | `signoff run signoff/herse_henc.toml` in full | SIGNOFF PASS: 29 checks pass, 5 not applicable | runs/signoff_pass.rst, runs/signoff.csv |
+| Sign-off run | `signoff run signoff/herse_henc.toml` in full | SIGNOFF PASS: 29 checks pass, 5 not applicable | runs/signoff_buffers.rst, runs/signoff.csv |
 | Core clock, setup by mode and corner | 1.11 ns, slack >= 0 | met in every session; worst +0.6 ps (func, SS) | sign-off `slack` (39 of 39) |
-| Hold by mode and corner | slack >= 0 | met; worst +0.5 ps (FF), +10.1 ps (TT) | sign-off `slack` |
+| Hold by mode and corner | slack >= 0 | met; worst +7.2 ps (FF), +13.5 ps (TT) | sign-off `slack` |
 | Clocks | propagated, clock pin slew at most 60 ps at TT, port registers near the mean | 16 of 16; worst flop clock pin slew 33.8 ps at TT; port-register skew 44.0 ps against 55.5 ps (func, SS) | sign-off `clocks` |
-| Slew and load | Liberty and SDC limits | pass (13 of 13); worst data slew 315.4 ps against 320 ps (SS) | sign-off `electrical` |
+| Slew and load | Liberty and SDC limits | pass (13 of 13); worst data slew 287.8 ps against 320 ps (SS) | sign-off `electrical` |
 | Throughput | one group per 2,500 cycles | 2,480 cycles a group | sign-off `goals`, bench `test=workload` |
 | Cost lanes | 8 to 16 | 16 | specification, Cycle model |
-| Cells | about 50,000 planned | 71,261 synthesized, 75,516 placed before the clock tree, 85,150 routed (with taps); 80,528 in sign-off's count | runs/signoff_pass.rst |
-| SLVT share | <= 35% of cells | 4.4% of 80,528 cells | own check `check-targets` |
+| Cells | about 50,000 planned | 71,261 synthesized, 75,516 placed before the clock tree, 85,186 routed (with taps); 80,564 in sign-off's count | runs/signoff_buffers.rst |
+| SLVT share | <= 35% of cells | 4.4% of 80,564 cells | own check `check-targets` |
 | Outline (frozen) | height/width 1.0 to 1.25, 52% start at freeze | core 202.34 x 234.63 um, die 206.66 x 238.95 um = 49,381.4 um2; this netlist starts at 53.5%, routed 57.8% | sign-off `goals`, own check `check-targets` |
 | Reserved tracks | no shape on every fourth M6/M7 track | 0 of 274,551 shapes | own check `check-manufacturing` |
 | Padding | one site each side of listed cells | 0 of 22,779 unpadded | own check `check-manufacturing` |
@@ -63,19 +71,19 @@ clocks open):
 | Mutants | 26 of 30, 14 of 20 | pass: 26 of 30 and 18 of 20 caught, same six survivors as before | sign-off `mutants` |
 | Scan shift | every chain | 16 of 16 chains (809 or 810 flops on `clk`, 325 on `ring_clk`) | own check `scan-check` |
 | Four-state after reset | no control output unknown | pass (1,616 core cycles) | own check `four-state` |
-| Timing model | within 3 ps or 2% of flat timing | 418 arcs at SS, TT and FF, 0 of 21 groups outside; largest clock-to-output difference 7.6 ps at SS (limit 11.1) | own check `model-check` (runs/signoff_pass.rst) |
+| Timing model | within 3 ps or 2% of flat timing | 418 arcs at SS, TT and FF, 0 of 21 groups outside; largest clock-to-output difference 7.6 ps at SS (limit 11.1) | own check `model-check` (runs/signoff_buffers.rst) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; LEF and Liberty equal the committed ones | `make views`, `views/`, sign-off `rebuilt` |
 
 ## Closed and open
 
-Closed: specification, interface note and design review; reference model and vectors; full
-RTL of every unit with all nine macros, frozen, with the code builder change for throughput,
-the four-state resets and the header builder's rank step; the self-checking bench;
-constraints by mode; the flow from synthesis to GDS with the frozen outline, scan chains
-stitched by placement, a power grid with via stacks on every rail and macro pin shape, clock
-trees, routing, the leaf route stage with its fresh rule check, a threshold patch on the
-routed database, fill, GDS; hand-off views with a checked timing model; `make signoff` and
-its SIGNOFF PASS; the project's checks with their planted bad cases; integration notes
+Closed: specification, interface note and design review; reference model and vectors; full RTL
+of every unit with all nine macros, frozen, with the code builder change for throughput, the
+four-state resets and the header builder's rank step; the self-checking bench; constraints by
+mode; the flow from synthesis to GDS with the frozen outline, scan chains stitched by
+placement, a power grid with via stacks on every rail and macro pin shape, clock trees,
+routing, the leaf route stage with its fresh rule check, a threshold patch and a buffer patch
+on the routed database, fill, GDS; hand-off views with a checked timing model; `make signoff`
+and its SIGNOFF PASS; the project's checks with their planted bad cases; integration notes
 (doc/integration.rst).
 
 Open (each in `signoff/pending` or listed here):
@@ -85,16 +93,8 @@ Open (each in `signoff/pending` or listed here):
   spacing rule (101 pieces and 27 M7 shapes on the frozen RTL), a trunk pass ahead of the
   signal pass (47 pieces on a test database, not in the flow, runs/trunk_pass.rst), and M7
   closed to the block's routing (0 spacing faults, 189 pieces). The best figure is 47.
-- Timing margins are thin: setup +0.6 ps at SS and hold +0.5 ps at FF on the signed-off
-  database, with the threshold patch's margins of 0 and 3 ps.
-- The buffer patch on the routed database (`make eco-buffers`) is not in the flow. Since
-  commit `36a2908` it holds no trunk and judges the trunks by their pieces off M5/M6; on the
-  threshold patch's database of the signed-off build it added 36 buffers, routed 72 nets
-  with no violation and raised extracted hold at FF from +0.5 to +7.2 ps
-  (runs/eco_buffers.rst), but fill, views and sign-off were not run on its output.
-- Commit `36a2908` also moved a procedure that the leaf route stage uses into
-  flow/held_routes.tcl, so a build at the head runs that stage and the later ones again
-  (same logic); the signed-off figures come from the flow of `6d02c10`.
+- Setup margin is thin: +0.6 ps at SS on the signed-off database; the threshold and buffer
+  patches repair setup at a margin of 0. Hold is +7.2 ps at FF after the buffer patch.
 - The static drop misses the 1.5% aim on VDD (1.83% at sign-off; VSS 1.20%), inside the 2%
   limit.
 
@@ -124,7 +124,8 @@ macro and supply checks, `signoff run --early` on the placed database, and the f
 check with its planted bad case. `.ci/run` installs what it needs and runs it.
 
 `make final` builds synthesis through fill into `build/flow/` (the leaf route stage,
-`make leaf`, sits between detailed routing and the threshold patch); each stage reruns only when
+`make leaf`, sits between detailed routing and the threshold patch, `make eco`, and the
+buffer patch, `make buffers`, follows that); each stage reruns only when
 the content of its inputs changes. `make views` writes the GDS, LEF abstract, Liberty of each
 corner (one corner a session, from constraints without input drivers), netlist, SPEF and SDC;
 `make publish-views` copies the LEF, Liberty and SDC into `views/`, which sign-off compares
