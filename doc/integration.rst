@@ -7,8 +7,10 @@ This note gives what the chip team needs to place, supply, clock, time and test 
 ports and their behaviour are specified in the interface note, and the design in the
 specification; neither is repeated here beyond what integration depends on.
 
-Figures of the routed database come from the signed-off build: the flow of commit ``6d02c10``,
-signed off at ``7819d17`` (runs/signoff_pass.rst).
+Figures of the routed database come from the signed-off build of the flow of commit
+``bac075f``, with the buffer patch (runs/signoff_buffers.rst). Release 1.0 (``7819d17``, flow of
+``6d02c10``, runs/signoff_pass.rst) has the same outline, pins, grid and clock tree; its clock
+figures differ from these by 0.1 ps at most.
 
 Views
 -----
@@ -140,18 +142,18 @@ hold 33 ps of setup uncertainty on ``clk``, 300 ps on ``ring_clk`` and 8 ps of h
 with 5% derates on cells and wires (10% on the SRAM macros).
 
 The clock figures that the timing model assumes, from flat timing of the signed-off database
-(``make model-check``, runs/signoff_pass.rst); the port registers are those of the functional
+(``make model-check``, runs/signoff_buffers.rst); the port registers are those of the functional
 ports, the scan chain ends left out:
 
 ======  ===============================  ===============================  ================================
 corner  ``clk`` insertion, min to max    ``clk`` at the port registers    ``ring_clk`` insertion, min to max
 ======  ===============================  ===============================  ================================
-SS      250.7 to 428.3 ps                289.8 to 359.2 ps                129.8 to 178.1 ps
-TT      191.5 to 341.8 ps                219.2 to 272.8 ps                100.7 to 134.3 ps
+SS      250.7 to 428.4 ps                289.7 to 359.2 ps                129.8 to 178.1 ps
+TT      191.5 to 341.9 ps                219.2 to 272.8 ps                100.6 to 134.3 ps
 FF      156.9 to 292.5 ps                178.5 to 223.1 ps                83.9 to 109.7 ps
 ======  ===============================  ===============================  ================================
 
-The skew of ``clk`` over all its registers is 177.6 ps (flat, SRAM clock pins included) at SS.
+The skew of ``clk`` over all its registers is 177.7 ps (flat, SRAM clock pins included) at SS.
 The flow aims the port registers at 30 ps from the mean arrival; sign-off's limit is 55.5 ps,
 and the farthest port register of ``clk`` sits 44.0 ps from the mean at SS (30.8 ps at TT,
 23.5 ps at FF).
@@ -177,7 +179,7 @@ Note these limits of the model:
 - The clock-to-output arcs agree with flat timing only when the chip derates them by the same
   5%.
 - A Liberty arc has one clock-to-output table, the late one. The early clock-to-output of each
-  output group is in the model check's report (at SS 409.4 ps on ``out_data``, 473.1 ps on ``tok_ready``, 318.5 ps on ``ring_out``),
+  output group is in the model check's report (at SS 409.4 ps on ``out_data``, 473.1 ps on ``tok_ready``, 318.4 ps on ``ring_out``),
   and the chip's hold checks at its capture registers need it.
 - ``rst_n`` reaches ``tok_ready`` and ``out_valid`` through the asynchronous clear of the core
   reset synchronizer, so both fall as soon as the reset asserts. The model has no arc for
