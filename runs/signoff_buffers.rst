@@ -27,6 +27,34 @@ the 72 changed nets were routed again in 1,393 s with no router violation and no
 ``drt::check_drc`` fault on them, trunk pieces off M5/M6 stayed at 189, and its extraction
 left no driver open beyond the routed database's 84.
 
+Margins and correlation
+-----------------------
+
+The repair margins of each stage (flow/settings.tcl) and the worst slack that the stage's own
+report gives (flow constraints, SS for setup, FF for hold; estimated wires up to global
+routing, extracted wires after detailed routing), against sign-off's figures for the same
+database:
+
+=============================================  =====================  ==========  =========
+stage (report)                                 margins setup / hold   setup (SS)  hold (FF)
+=============================================  =====================  ==========  =========
+placement repair (``place``)                   0 / 10 ps, slew 10%    +0.2 ps     +10.1 ps
+clock tree (``cts``)                           0 / 10 ps              -5.7 ps     -21.6 ps
+global route, before its repair                                       -71.5 ps    -37.4 ps
+global route, after its repair                 0 / 10 ps              -1.0 ps     +9.9 ps
+detailed and leaf route, extracted             none                   -4.3 ps     -9.9 ps
+threshold patch (``eco``)                      0 / 3 ps               +0.6 ps     +0.5 ps
+buffer patch (``eco_buffers``), fill           0 / 7 ps, slew 10%     +0.6 ps     +7.2 ps
+sign-off ``slack``                                                    +0.6 ps     +7.2 ps
+=============================================  =====================  ==========  =========
+
+From the repaired global route to the extracted wires, setup lost 3.3 ps and hold 19.8 ps
+(the port inputs also carry a 20 ps hold margin in the flow only). After extraction the
+flow's figures equal sign-off's to 0.1 ps, so the patches on the routed database set the
+final margins. The figures above up to detailed routing come from the reports of those
+stages, which this build took over from the signed-off build of ``6d02c10`` with equal
+inputs.
+
 Verdict
 -------
 
