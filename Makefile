@@ -176,6 +176,16 @@ $(FLOW)/6_2_leaf.odb: $(KEYS)/leaf.key
 
 leaf: $(FLOW)/6_2_leaf.odb
 
+# TRUNK REPAIR
+# Not part of the flow: the trunk nets that stray below M5 on the leaf route
+# stage's database, routed again with the free M4 tracks round their guides
+# blocked (runs/trunk_repair.rst). Its one run left more pieces than it
+# found, so the stage stopped and wrote 6_2_trunks_failed.odb.
+.PHONY: trunk-repair
+trunk-repair: $(FLOW)/6_2_leaf.odb | $(LOGS)
+	$(OPENROAD) flow/trunk_repair.tcl > $(LOGS)/trunk_repair.log 2>&1 || (tail -20 $(LOGS)/trunk_repair.log; exit 1)
+	grep -h "^TRUNK REPAIR" $(LOGS)/trunk_repair.log
+
 # THRESHOLD PATCH
 # Setup and hold on the extracted wires, mended by threshold swaps only, so
 # that the routed wires stay valid. The extraction check also writes the

@@ -215,6 +215,21 @@ set leaf_route_retries 2
 set trunk_pin_window_um 0.15
 set trunk_rounds 4
 
+# TRUNK REPAIR
+# Not part of the flow (make trunk-repair, runs/trunk_repair.rst). Trunk nets
+# with wire below M5 beyond the pin access reach are routed again while the
+# free track intervals of these layers round their guides (widened by the
+# region margin, um) are blocked, except for windows of this margin (um) at
+# their pins, with an end margin (um) to the shapes on the track and the next
+# tracks; at most this many rounds, and routing passes after the first in
+# each round.
+set trunk_repair_layers {M4}
+set trunk_repair_region_um 1.0
+set trunk_repair_window_um 0.25
+set trunk_repair_end_um 0.08
+set trunk_repair_rounds 1
+set trunk_repair_retries 2
+
 # PATCH
 # Threshold swaps on the routed database (ps): setup and hold margins on the
 # extracted wires, and the setup slack a cell must keep to be slowed.

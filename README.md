@@ -16,7 +16,7 @@ the RTL of `fd1e344`, in the full `signoff run --record` at `bac075f` (runs/sign
 runs/signoff.csv). The project's own checks on the same database pass except the
 manufacturability check, which fails on the clock trunks alone (189 trunk wire pieces off
 M5/M6; trunk spacing, reserved tracks and padding at 0); that item stays pending
-(signoff/pending, runs/trunk_pass.rst, runs/clock_leaf_slew.rst).
+(signoff/pending, runs/trunk_pass.rst, runs/clock_leaf_slew.rst, runs/trunk_repair.rst).
 
 Release 1.0 (tag `v1.0` on `7819d17`, doc/release.rst) is the earlier signed-off database
 without the buffer patch (flow of `6d02c10`): SIGNOFF PASS in the full run and in the release
@@ -57,7 +57,7 @@ open) and release 1.0:
 | Outline (frozen) | height/width 1.0 to 1.25, 52% start at freeze | core 202.34 x 234.63 um, die 206.66 x 238.95 um = 49,381.4 um2; this netlist starts at 53.5%, routed 57.8% | sign-off `goals`, own check `check-targets` |
 | Reserved tracks | no shape on every fourth M6/M7 track | 0 of 274,551 shapes | own check `check-manufacturing` |
 | Padding | one site each side of listed cells | 0 of 22,779 unpadded | own check `check-manufacturing` |
-| Clock trunks | M5/M6 only, double spacing | 189 pieces off M5/M6 (M4 and M3 jogs); 0 spacing faults (pending) | own check `check-manufacturing` |
+| Clock trunks | M5/M6 only, double spacing | 189 pieces off M5/M6 (M4 and M3 jogs); 0 spacing faults (pending after four attempts) | own check `check-manufacturing` |
 | Routing | no violation | pass (6 of 6) | sign-off `routing` |
 | DRC | kit deck, no class beyond a stock block's | pass (3 of 3, 101 windows) | sign-off `drc` |
 | LVS | every pin on its net | pass (7 of 7) | sign-off `lvs` |
@@ -89,10 +89,12 @@ and its SIGNOFF PASS; the project's checks with their planted bad cases; integra
 Open (each in `signoff/pending` or listed here):
 - Clock trunks: 189 trunk wire pieces off M5/M6 on the signed-off database (M4 83.6 um, M3
   22.3 um: short jogs of the detailed router next to pins and where it changes track), so
-  the manufacturability check fails. Three attempts: the global layer range with the trunk
+  the manufacturability check fails. Four attempts: the global layer range with the trunk
   spacing rule (101 pieces and 27 M7 shapes on the frozen RTL), a trunk pass ahead of the
-  signal pass (47 pieces on a test database, not in the flow, runs/trunk_pass.rst), and M7
-  closed to the block's routing (0 spacing faults, 189 pieces). The best figure is 47.
+  signal pass (47 pieces on a test database, not in the flow, runs/trunk_pass.rst), M7
+  closed to the block's routing (0 spacing faults, 189 pieces), and a repair on the routed
+  database that reroutes the stray trunks with the free M4 tracks blocked (196 pieces, not
+  in the flow, `make trunk-repair`, runs/trunk_repair.rst). The best figure is 47.
 - Setup margin is thin: +0.6 ps at SS on the signed-off database; the threshold and buffer
   patches repair setup at a margin of 0. Hold is +7.2 ps at FF after the buffer patch.
 - The static drop misses the 1.5% aim on VDD (1.83% at sign-off; VSS 1.20%), inside the 2%
