@@ -8,12 +8,56 @@ Huffman encoder in ASAP7 at 900 MHz, one flat level with nine SRAM macros. It is
 command. The integration notes describe each view and how to place, supply, clock and time
 the block.
 
+Release 1.1 contains the RTL of commit ``fd1e344``, the flow of ``bac075f`` (unchanged for
+``make final`` up to ``bfdcbc8``) and the views of ``bac075f``. Its figures come from the
+database that flow built (runs/signoff_buffers.rst) and from the sign-off runs at
+``bac075f`` and ``bfdcbc8``. Release 1.0 (``v1.0`` on ``7819d17``) is described after it.
+
+Release 1.1
+-----------
+
+Changes from 1.0:
+
+- The buffer patch is a stage of ``make final``: after the threshold swaps on the routed
+  database it adds buffers for the last hold and slew misses and routes the changed nets
+  again (36 buffers, 72 nets). Hold at FF rose from +0.5 ps to +7.2 ps; setup stays +0.6 ps
+  at SS. The RTL, the outline, the pins, the grid and the clock tree are those of 1.0; the
+  clock figures of the timing model differ by 0.1 ps at most.
+- The threshold patch's extraction is the extraction check (``flow/extract_check.tcl``), whose
+  list of drivers without parasitics the buffer patch is held to.
+
+``signoff run signoff/herse_henc.toml --record`` at ``bac075f`` gives ``SIGNOFF PASS`` (29
+checks pass, five have nothing to judge), and ``signoff run signoff/herse_henc.toml
+--release`` at ``bfdcbc8`` on the same build gives ``SIGNOFF PASS`` (30 checks pass, ``record`` included, which compares
+17 figures with runs/signoff.csv). The tag ``v1.1`` is on
+``bfdcbc8``.
+
+=================================  ==========================  ===============  ===============
+target                             requirement                 release 1.1      release 1.0
+=================================  ==========================  ===============  ===============
+core clock, setup, every mode      1.11 ns at SS, slack >= 0   +0.6 ps (SS)     +0.6 ps (SS)
+hold, every mode                   slack >= 0                  +7.2 ps (FF)     +0.5 ps (FF)
+worst data slew                    at most 320 ps              287.8 ps (SS)    315.4 ps (SS)
+cells                              about 50,000 planned        85,186           85,150
+clock trunks on M5 and M6          0 pieces off M5 and M6      189 (open)       189 (open)
+=================================  ==========================  ===============  ===============
+
+Every other figure of the table below is the same in both releases. The manufacturability
+item stays open after a fourth attempt, a repair on the routed database with the free M4
+tracks blocked, which left 196 pieces (runs/trunk_repair.rst). The timing model check gives
+the same figures as 1.0's (418 arcs a corner, 0 of 21 groups outside). The rebuild from an
+empty build area was not repeated for 1.1's database; its build ran the leaf route stage
+again, which gave a database byte-identical to 1.0's, and did not run the stages before it.
+
+Release 1.0
+-----------
+
 Release 1.0 contains the RTL of commit ``fd1e344``, the flow of ``6d02c10`` and the views of
 ``7819d17``. Its figures come from the database that flow built (runs/signoff_pass.rst) and
 from the sign-off runs at ``7819d17``.
 
-Verdict
--------
+Verdict (1.0)
+~~~~~~~~~~~~~
 
 ``signoff run signoff/herse_henc.toml`` gives ``SIGNOFF PASS``: 29 checks pass, five have
 nothing to judge (``frozen``: the configuration freezes nothing; ``antenna``: the kit has no
@@ -29,8 +73,8 @@ runs judged; later commits change records and notes only.
 The project's manufacturability check fails on the clock trunks alone (189 wire pieces off
 M5/M6), which stays an open item below.
 
-Results against the targets
----------------------------
+Results against the targets (1.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =================================  ==========================  ==================================  ===============================
 target                             requirement                 release 1.0                         from
@@ -58,8 +102,8 @@ scan shift                         every chain                 16 of 16         
 four-state after reset             no control output unknown   pass                                ``make four-state``
 =================================  ==========================  ==================================  ===============================
 
-Timing model check
-------------------
+Timing model check (1.0)
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make model-check`` puts each corner's model in place of the block and compares every port
 arc with flat timing of the routed netlist and its parasitics under the functional
@@ -76,8 +120,8 @@ TT      418           0 of 21              5.0 ps at ``scan_out[1]`` (limit 8.1)
 FF      418           0 of 21              3.5 ps at ``scan_out[1]`` (limit 6.5)
 ======  ============  ===================  ==============================================
 
-Open items
-----------
+Open items (1.0)
+~~~~~~~~~~~~~~~~
 
 - Clock trunks: 189 trunk wire pieces off M5 and M6 (M4 83.6 um, M3 22.3 um), short jogs of
   the detailed router; trunk spacing, reserved tracks and padding are clean. Three attempts

@@ -29,4 +29,5 @@ eco_leaf_release,6d02c10,threshold patch (extracted),0.6,0.0,0.5,,0,85150,11692.
 rebuild_empty,374750f,make signoff from an empty build area (database byte-identical; SIGNOFF PASS),0.6,0.0,0.5,,0,85150,11692.9,signoff_pass.rst
 eco_buffers_release,36a2908,buffer patch on the release threshold patch (extracted; not in the flow),0.6,0.0,7.2,,0,85186,11695.5,eco_buffers.rst
 signoff_buffers,bac075f,buffer patch in make final (sign-off PASS; extracted after the buffer patch),0.6,0.0,7.2,,0,85186,11695.5,signoff_buffers.rst
-trunk_repair_c,working tree of this commit,trunk repair on the leaf database (M4 free tracks blocked; stopped: 196 pieces after 189),,,,,0,,,trunk_repair.rst
+trunk_repair_c,bfdcbc8,trunk repair on the leaf database (M4 free tracks blocked; stopped: 196 trunk pieces after 189),,,,,0,,,trunk_repair.rst
+release_1_1,bfdcbc8,signoff run --release on the database of bac075f (SIGNOFF PASS 30),0.6,0.0,7.2,,0,85186,11695.5,signoff_buffers.rst

@@ -124,5 +124,18 @@ arcs at each of SS, TT and FF, 0 of 21 port groups outside 3 ps or 2%; the large
 clock-to-output difference is 7.6 ps at SS (limit 11.1), 5.0 ps at TT (limit 8.1) and 3.5 ps
 at FF (limit 6.5), each at ``scan_out[1]``.
 
-Not run on this database: the release run (``--release``) and a rebuild from an empty build
-area.
+Release run
+-----------
+
+``signoff run signoff/herse_henc.toml -j 7 --release --out build/signoff/release`` on the same
+build at ``bfdcbc8`` (whose ``make final`` stages equal ``bac075f``'s; 2,068 s, beside two
+other runs)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS herse_henc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every other check gave the same verdict and figures as the run above (setup +0.6 ps, hold
++7.2 ps, 2,480 cycles, 71.554 mW). The release is tagged ``v1.1`` on ``bfdcbc8``.
+
+The leaf route stage of this build gave a database byte-identical to the release 1.0 build's
+(compared with ``cmp``).

@@ -70,6 +70,12 @@ that it converged on leave the track open beside wires on the next tracks, and t
 there. The item stays pending; the best figure of the four attempts is still 47 (the trunk
 pass ahead of the signal pass, on a test database), and the release databases have 189.
 
+The scripts were then tidied (two procedures share the track arithmetic, and the end
+clearing moves both ends in one loop) and committed at ``bfdcbc8``; that form, run as ``make
+trunk-repair`` runs it (8 threads, the same input), placed the same 60,091 obstructions, went
+through the same router iterations (771 to 0) in 1,869 s and stopped on the same count: 196
+pieces on 91 nets, 189 before.
+
 Not run
 -------
 

@@ -18,15 +18,15 @@ manufacturability check, which fails on the clock trunks alone (189 trunk wire p
 M5/M6; trunk spacing, reserved tracks and padding at 0); that item stays pending
 (signoff/pending, runs/trunk_pass.rst, runs/clock_leaf_slew.rst, runs/trunk_repair.rst).
 
-Release 1.0 (tag `v1.0` on `7819d17`, doc/release.rst) is the earlier signed-off database
-without the buffer patch (flow of `6d02c10`): SIGNOFF PASS in the full run and in the release
-run (30 checks, `record` included), and a second build of it from an empty build area gave
-every stage's file byte for byte equal and printed `SIGNOFF PASS herse_henc: 30 passed`
-(runs/signoff_pass.rst). The release run and the rebuild from empty were not repeated on the
-database of `bac075f`. `make signoff` exits 1 on the open manufacturability check, as it must
-while that item is open.
+The release run (`signoff run --release`) on the same build at `bfdcbc8` also gives SIGNOFF
+PASS (30 checks, `record` included); release 1.1 is tagged `v1.1` on `bfdcbc8`
+(doc/release.rst). Release 1.0 (tag `v1.0` on `7819d17`) is the earlier signed-off database
+without the buffer patch (flow of `6d02c10`); a second build of it from an empty build area
+gave every stage's file byte for byte equal and printed `SIGNOFF PASS herse_henc: 30 passed`
+(runs/signoff_pass.rst). `make signoff` exits 1 on the open manufacturability check, as it
+must while that item is open.
 
-What changed since release 1.0 (`7819d17`):
+What changed in release 1.1 since release 1.0 (`7819d17`):
 - The buffer patch is a stage of `make final` (`make buffers`, `bac075f`): after the threshold
   swaps it adds buffers for the last hold and slew misses on the routed database and routes
   the changed nets again. Hold at FF rose from +0.5 ps to +7.2 ps (36 buffers, 72 nets);
