@@ -99,23 +99,31 @@ proc cell_setup_slack {inst} {
 
 # SETUP
 # Each pass takes the failing endpoints at the slow corner and speeds the
-# cells of each worst path by one flavour (R to L, L to SL).
+# cells of each worst path by one flavour (R to L, L to SL). The passes run
+# again after the hold swaps: the hold swaps judge each cell's setup slack
+# before any of the pass's swaps, so several slower cells on one path can
+# together take more than the guard. Hold misses that the second setup
+# passes leave go to the buffer patch.
 set faster {R L L SL}
 set setup_swaps 0
-for {set pass 0} {$pass < $eco_passes} {incr pass} {
-  lassign [failing_path_cells max $eco_setup_margin_ps -corner ss] endpoints cells
-  if {!$endpoints} break
-  set swaps {}
-  foreach {inst cell} $cells {
-    set current [lindex [flavour [[$inst getMaster] getName]] 1]
-    if {![dict exists $faster $current]} continue
-    dict set swaps $cell [dict get $faster $current]
+proc setup_passes {label} {
+  global eco_passes eco_setup_margin_ps faster setup_swaps
+  for {set pass 0} {$pass < $eco_passes} {incr pass} {
+    lassign [failing_path_cells max $eco_setup_margin_ps -corner ss] endpoints cells
+    if {!$endpoints} break
+    set swaps {}
+    foreach {inst cell} $cells {
+      set current [lindex [flavour [[$inst getMaster] getName]] 1]
+      if {![dict exists $faster $current]} continue
+      dict set swaps $cell [dict get $faster $current]
+    }
+    set swapped [swap_all $swaps]
+    incr setup_swaps $swapped
+    puts "ECO setup pass $pass $label: $endpoints endpoints, $swapped cells faster"
+    if {!$swapped} break
   }
-  set swapped [swap_all $swaps]
-  incr setup_swaps $swapped
-  puts "ECO setup pass $pass: $endpoints endpoints, $swapped cells faster"
-  if {!$swapped} break
 }
+setup_passes "before hold"
 
 # HOLD
 # Each pass takes the failing endpoints at either corner and slows one
@@ -138,6 +146,7 @@ for {set pass 0} {$pass < $eco_passes} {incr pass} {
   puts "ECO hold pass $pass: $endpoints endpoints, $swapped cells slower"
   if {!$swapped} break
 }
+setup_passes "after hold"
 puts "ECO $setup_swaps cells faster, $hold_swaps cells slower"
 
 report_stage eco

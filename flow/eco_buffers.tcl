@@ -77,7 +77,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $c
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct -max_utilization $eco_max_utilization
-repair_timing -setup -setup_margin $eco_setup_margin_ps -max_utilization $eco_max_utilization \
+repair_timing -setup -setup_margin $eco_buffer_setup_margin_ps -max_utilization $eco_max_utilization \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin $eco_buffer_hold_margin_ps -max_utilization $eco_max_utilization
 

@@ -232,16 +232,22 @@ set trunk_repair_retries 2
 
 # PATCH
 # Threshold swaps on the routed database (ps): setup and hold margins on the
-# extracted wires, and the setup slack a cell must keep to be slowed.
-set eco_setup_margin_ps 0
+# extracted wires, and the setup slack a cell must keep to be slowed. The
+# setup margin is the block's own: swaps keep every wire, and the extracted
+# slack equals sign-off's to 0.1 ps, so the margin left is for the chip's
+# flat timing and its variation.
+set eco_setup_margin_ps 10
 set eco_hold_margin_ps 3
 set eco_setup_guard_ps 15
 set eco_passes 8
 
 # BUFFER PATCH
 # Buffers after the swaps: the hold margin of the buffer repair (ps), the
-# slew and capacitance margins (percent) and the utilization it may reach
+# setup margin of its sizing (ps; kept at 0, since a resized cell's nets are
+# routed again, and the threshold swaps give the setup margin), the slew and
+# capacitance margins (percent) and the utilization it may reach
 set eco_buffer_hold_margin_ps 7
+set eco_buffer_setup_margin_ps 0
 set eco_slew_margin_pct 10
 set eco_cap_margin_pct 10
 set eco_max_utilization 80
