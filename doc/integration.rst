@@ -8,7 +8,8 @@ ports and their behaviour are specified in the interface note, and the design in
 specification; neither is repeated here beyond what integration depends on.
 
 Figures of the routed database come from the signed-off build of the flow of commit
-``bac075f``, with the buffer patch (runs/signoff_buffers.rst). Release 1.0 (``7819d17``, flow of
+``db2ee2a`` (runs/signoff_margin.rst); release 1.1 (``bfdcbc8``, runs/signoff_buffers.rst) has
+the same clock figures. Release 1.0 (``7819d17``, flow of
 ``6d02c10``, runs/signoff_pass.rst) has the same outline, pins, grid and clock tree; its clock
 figures differ from these by 0.1 ps at most.
 
@@ -142,7 +143,7 @@ hold 33 ps of setup uncertainty on ``clk``, 300 ps on ``ring_clk`` and 8 ps of h
 with 5% derates on cells and wires (10% on the SRAM macros).
 
 The clock figures that the timing model assumes, from flat timing of the signed-off database
-(``make model-check``, runs/signoff_buffers.rst); the port registers are those of the functional
+(``make model-check``, runs/signoff_margin.rst); the port registers are those of the functional
 ports, the scan chain ends left out:
 
 ======  ===============================  ===============================  ================================

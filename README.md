@@ -11,26 +11,29 @@ on clock gates and cells with five or more signal pins, every fourth M6/M7 track
 ![Routed layout](doc/images/routed.png)
 
 **Sign-off: SIGNOFF PASS** (29 checks pass, 5 not applicable) on the routed database built by
-`make final` with the flow of commit `bac075f`, which puts the buffer patch into the flow, and
-the RTL of `fd1e344`, in the full `signoff run --record` at `bac075f` (runs/signoff_buffers.rst,
-runs/signoff.csv). The project's own checks on the same database pass except the
+`make final` with the flow of commit `db2ee2a` and the RTL of `fd1e344`, in the full `signoff
+run --record` at `db2ee2a` (runs/signoff_margin.rst, runs/signoff.csv): setup +13.8 ps at SS,
+hold +7.2 ps at FF. The project's own checks on the same database pass except the
 manufacturability check, which fails on the clock trunks alone (189 trunk wire pieces off
 M5/M6; trunk spacing, reserved tracks and padding at 0); that item stays pending
 (signoff/pending, runs/trunk_pass.rst, runs/clock_leaf_slew.rst, runs/trunk_repair.rst).
 
-The release run (`signoff run --release`) on the same build at `bfdcbc8` also gives SIGNOFF
-PASS (30 checks, `record` included); release 1.1 is tagged `v1.1` on `bfdcbc8`
-(doc/release.rst). Release 1.0 (tag `v1.0` on `7819d17`) is the earlier signed-off database
-without the buffer patch (flow of `6d02c10`); a second build of it from an empty build area
-gave every stage's file byte for byte equal and printed `SIGNOFF PASS herse_henc: 30 passed`
-(runs/signoff_pass.rst). `make signoff` exits 1 on the open manufacturability check, as it
-must while that item is open.
+Release 1.1 (tag `v1.1` on `bfdcbc8`, doc/release.rst) is the database before the setup margin
+(flow of `bac075f`: setup +0.6 ps, hold +7.2 ps), signed off in the full run at `bac075f` and
+in the release run at `bfdcbc8` (30 checks, `record` included; runs/signoff_buffers.rst).
+Release 1.0 (tag `v1.0` on `7819d17`) is the earlier signed-off database without the buffer
+patch (flow of `6d02c10`); a second build of it from an empty build area gave every stage's
+file byte for byte equal and printed `SIGNOFF PASS herse_henc: 30 passed`
+(runs/signoff_pass.rst). `make signoff` exits 1 on the open manufacturability check, as it must
+while that item is open.
 
-What changed in release 1.1 since release 1.0 (`7819d17`):
+What changed since release 1.0 (`7819d17`):
+- The threshold patch gives a setup margin of 10 ps at SS and runs its setup passes again
+  after its hold swaps (`db2ee2a`, after release 1.1): setup +13.8 ps at sign-off, was +0.6 ps.
 - The buffer patch is a stage of `make final` (`make buffers`, `bac075f`): after the threshold
   swaps it adds buffers for the last hold and slew misses on the routed database and routes
   the changed nets again. Hold at FF rose from +0.5 ps to +7.2 ps (36 buffers, 72 nets);
-  setup stays +0.6 ps.
+  setup stayed +0.6 ps (release 1.1).
 
 What changed between the candidate of `d0239c6` (SIGNOFF FAIL with rtl failing and clocks
 open) and release 1.0:
@@ -45,15 +48,15 @@ open) and release 1.0:
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sign-off run | `signoff run signoff/herse_henc.toml` in full | SIGNOFF PASS: 29 checks pass, 5 not applicable | runs/signoff_buffers.rst, runs/signoff.csv |
-| Core clock, setup by mode and corner | 1.11 ns, slack >= 0 | met in every session; worst +0.6 ps (func, SS) | sign-off `slack` (39 of 39) |
+| Sign-off run | `signoff run signoff/herse_henc.toml` in full | SIGNOFF PASS: 29 checks pass, 5 not applicable | runs/signoff_margin.rst, runs/signoff.csv |
+| Core clock, setup by mode and corner | 1.11 ns, slack >= 0 | met in every session; worst +13.8 ps (func, SS) | sign-off `slack` (39 of 39) |
 | Hold by mode and corner | slack >= 0 | met; worst +7.2 ps (FF), +13.5 ps (TT) | sign-off `slack` |
 | Clocks | propagated, clock pin slew at most 60 ps at TT, port registers near the mean | 16 of 16; worst flop clock pin slew 33.8 ps at TT; port-register skew 44.0 ps against 55.5 ps (func, SS) | sign-off `clocks` |
 | Slew and load | Liberty and SDC limits | pass (13 of 13); worst data slew 287.8 ps against 320 ps (SS) | sign-off `electrical` |
 | Throughput | one group per 2,500 cycles | 2,480 cycles a group | sign-off `goals`, bench `test=workload` |
 | Cost lanes | 8 to 16 | 16 | specification, Cycle model |
-| Cells | about 50,000 planned | 71,261 synthesized, 75,516 placed before the clock tree, 85,186 routed (with taps); 80,564 in sign-off's count | runs/signoff_buffers.rst |
-| SLVT share | <= 35% of cells | 4.4% of 80,564 cells | own check `check-targets` |
+| Cells | about 50,000 planned | 71,261 synthesized, 75,516 placed before the clock tree, 85,187 routed (with taps); 80,565 in sign-off's count | runs/signoff_margin.rst |
+| SLVT share | <= 35% of cells | 4.4% of 80,565 cells | own check `check-targets` |
 | Outline (frozen) | height/width 1.0 to 1.25, 52% start at freeze | core 202.34 x 234.63 um, die 206.66 x 238.95 um = 49,381.4 um2; this netlist starts at 53.5%, routed 57.8% | sign-off `goals`, own check `check-targets` |
 | Reserved tracks | no shape on every fourth M6/M7 track | 0 of 274,551 shapes | own check `check-manufacturing` |
 | Padding | one site each side of listed cells | 0 of 22,779 unpadded | own check `check-manufacturing` |
@@ -71,7 +74,7 @@ open) and release 1.0:
 | Mutants | 26 of 30, 14 of 20 | pass: 26 of 30 and 18 of 20 caught, same six survivors as before | sign-off `mutants` |
 | Scan shift | every chain | 16 of 16 chains (809 or 810 flops on `clk`, 325 on `ring_clk`) | own check `scan-check` |
 | Four-state after reset | no control output unknown | pass (1,616 core cycles) | own check `four-state` |
-| Timing model | within 3 ps or 2% of flat timing | 418 arcs at SS, TT and FF, 0 of 21 groups outside; largest clock-to-output difference 7.6 ps at SS (limit 11.1) | own check `model-check` (runs/signoff_buffers.rst) |
+| Timing model | within 3 ps or 2% of flat timing | 418 arcs at SS, TT and FF, 0 of 21 groups outside; largest clock-to-output difference 7.6 ps at SS (limit 11.1) | own check `model-check` (runs/signoff_margin.rst) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; LEF and Liberty equal the committed ones | `make views`, `views/`, sign-off `rebuilt` |
 
 ## Closed and open
@@ -95,8 +98,8 @@ Open (each in `signoff/pending` or listed here):
   closed to the block's routing (0 spacing faults, 189 pieces), and a repair on the routed
   database that reroutes the stray trunks with the free M4 tracks blocked (196 pieces, not
   in the flow, `make trunk-repair`, runs/trunk_repair.rst). The best figure is 47.
-- Setup margin is thin: +0.6 ps at SS on the signed-off database; the threshold and buffer
-  patches repair setup at a margin of 0. Hold is +7.2 ps at FF after the buffer patch.
+- Margins: setup +13.8 ps at SS and hold +7.2 ps at FF on the signed-off database; the chip's
+  flat timing has not been run, so how much of the hold margin it uses is not known.
 - The static drop misses the 1.5% aim on VDD (1.83% at sign-off; VSS 1.20%), inside the 2%
   limit.
 
