@@ -8,13 +8,49 @@ Huffman encoder in ASAP7 at 900 MHz, one flat level with nine SRAM macros. It is
 command. The integration notes describe each view and how to place, supply, clock and time
 the block.
 
-Release 1.1 contains the RTL of commit ``fd1e344``, the flow of ``bac075f`` (unchanged for
-``make final`` up to ``bfdcbc8``) and the views of ``bac075f``. Its figures come from the
-database that flow built (runs/signoff_buffers.rst) and from the sign-off runs at
-``bac075f`` and ``bfdcbc8``. Release 1.0 (``v1.0`` on ``7819d17``) is described after it.
+Release 1.2 contains the RTL of commit ``fd1e344``, the flow and views of ``db2ee2a``. Its
+figures come from the database that flow built (runs/signoff_margin.rst) and from the
+sign-off runs at ``db2ee2a`` and ``621ff6c``. Releases 1.1 and 1.0 are described after it.
+
+Release 1.2
+-----------
+
+Changes from 1.1:
+
+- The threshold patch speeds paths to a setup margin of 10 ps at SS and runs its setup passes
+  again after its hold swaps, whose guard is checked cell by cell before any swap and so had
+  let several slowed cells on one path take the margin back. Setup rose from +0.6 ps to
+  +13.8 ps at SS (157 cells faster, 22 slower); hold stays +7.2 ps at FF after the buffer
+  patch (37 buffers, 74 nets). The RTL, outline, pins, grid and clock tree are those of 1.1,
+  and so are the clock figures of the timing model.
+- A fourth attempt at the clock trunk rule, a repair on the routed database with the free M4
+  tracks blocked, left 196 pieces (runs/trunk_repair.rst); it is not in the flow, and the
+  manufacturability item stays open with 189 pieces.
+
+``signoff run signoff/herse_henc.toml --record`` at ``db2ee2a`` gives ``SIGNOFF PASS`` (29
+checks pass, five have nothing to judge), and ``signoff run signoff/herse_henc.toml
+--release`` at ``621ff6c`` on the same build gives ``SIGNOFF PASS`` (30 checks pass, ``record`` included, which compares
+17 figures with runs/signoff.csv). The tag ``v1.2`` is on
+``621ff6c``.
+
+=================================  ==========================  ===============  ===============
+target                             requirement                 release 1.2      release 1.1
+=================================  ==========================  ===============  ===============
+core clock, setup, every mode      1.11 ns at SS, slack >= 0   +13.8 ps (SS)    +0.6 ps (SS)
+hold, every mode                   slack >= 0                  +7.2 ps (FF)     +7.2 ps (FF)
+cells                              about 50,000 planned        85,187           85,186
+clock trunks on M5 and M6          0 pieces off M5 and M6      189 (open)       189 (open)
+=================================  ==========================  ===============  ===============
+
+Every other figure is that of 1.1. The rebuild from an empty build area was not repeated.
 
 Release 1.1
 -----------
+
+Release 1.1 contains the RTL of commit ``fd1e344``, the flow of ``bac075f`` (unchanged for
+``make final`` up to ``bfdcbc8``) and the views of ``bac075f``. Its figures come from the
+database that flow built (runs/signoff_buffers.rst) and from the sign-off runs at
+``bac075f`` and ``bfdcbc8``.
 
 Changes from 1.0:
 

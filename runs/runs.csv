@@ -32,3 +32,4 @@ signoff_buffers,bac075f,buffer patch in make final (sign-off PASS; extracted aft
 trunk_repair_c,bfdcbc8,trunk repair on the leaf database (M4 free tracks blocked; stopped: 196 trunk pieces after 189),,,,,0,,,trunk_repair.rst
 release_1_1,bfdcbc8,signoff run --release on the database of bac075f (SIGNOFF PASS 30),0.6,0.0,7.2,,0,85186,11695.5,signoff_buffers.rst
 signoff_margin,db2ee2a,threshold patch setup margin 10 ps and buffer patch (sign-off PASS; extracted after the buffer patch),13.8,0.0,7.2,,0,85187,11695.6,signoff_margin.rst
+release_1_2,621ff6c,signoff run --release on the database of db2ee2a (SIGNOFF PASS 30),13.8,0.0,7.2,,0,85187,11695.6,signoff_margin.rst

@@ -96,3 +96,16 @@ Timing model check (``make model-check`` on this database and the views of ``db2
 418 arcs at each of SS, TT and FF, 0 of 21 port groups outside 3 ps or 2%; the largest
 clock-to-output difference is 7.6 ps at SS (limit 11.1), 5.0 ps at TT (limit 8.1) and 3.5 ps
 at FF (limit 6.5), each at ``scan_out[1]``.
+
+Release run
+-----------
+
+``signoff run signoff/herse_henc.toml -j 12 --release --out build/signoff/release`` on the same
+build at ``621ff6c`` (whose flow and views equal ``db2ee2a``'s; 1,166 s, beside a CI run)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS herse_henc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every other check gave the same verdict and figures as the run above (setup +13.8 ps, hold
++7.2 ps). The release is tagged ``v1.2`` on ``621ff6c``. Not repeated for this database: a
+rebuild from an empty build area.

@@ -13,7 +13,9 @@ on clock gates and cells with five or more signal pins, every fourth M6/M7 track
 **Sign-off: SIGNOFF PASS** (29 checks pass, 5 not applicable) on the routed database built by
 `make final` with the flow of commit `db2ee2a` and the RTL of `fd1e344`, in the full `signoff
 run --record` at `db2ee2a` (runs/signoff_margin.rst, runs/signoff.csv): setup +13.8 ps at SS,
-hold +7.2 ps at FF. The project's own checks on the same database pass except the
+hold +7.2 ps at FF. The release run (`signoff run --release`) on the same build at `621ff6c`
+also gives SIGNOFF PASS (30 checks, `record` included); release 1.2 is tagged `v1.2` on
+`621ff6c` (doc/release.rst). The project's own checks on the same database pass except the
 manufacturability check, which fails on the clock trunks alone (189 trunk wire pieces off
 M5/M6; trunk spacing, reserved tracks and padding at 0); that item stays pending
 (signoff/pending, runs/trunk_pass.rst, runs/clock_leaf_slew.rst, runs/trunk_repair.rst).
