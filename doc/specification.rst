@@ -642,7 +642,7 @@ come after the freeze. With them synthesis gives 71,261 standard cells (9,660 um
 flops), and the frozen outline starts at 53.5% utilization instead of 52%. Placement and
 repair bring the design to 75,516 cells (10,761 um2) before the clock tree, 84,418 after it
 and 85,150 (11,693 um2, taps included) after routing and the threshold patch; the buffer
-patch adds 36 (85,186 cells, 11,696 um2), 57.8% of the core.
+patch adds 37 (85,187 cells, 11,696 um2), 57.8% of the core.
 
 Area
 ~~~~
