@@ -363,15 +363,20 @@ $(FLOW)/reports/manufacturing.txt: $(FLOW)/6_final.odb scripts/check_manufacturi
 
 check-manufacturing: $(FLOW)/reports/manufacturing.txt
 
-# A damaged copy must fail, with each of the four counts above the clean
-# database's.
+# A damaged copy must fail, with each of the five counts above the clean
+# database's, and the short M4 jog beside a pin must be listed among the
+# stray pieces of its net.
 check-manufacturing-bad: $(FLOW)/6_final.odb | $(LOGS)
 	mkdir -p $(FLOW)/tests
 	-$(OPENROAD_PYTHON) scripts/check_manufacturing.py $< --report $(FLOW)/tests/manufacturing_clean.txt > /dev/null 2>&1
-	$(OPENROAD_PYTHON) tests/cases/damage_manufacturing.py $< $(FLOW)/tests/damaged.odb
-	! $(OPENROAD_PYTHON) scripts/check_manufacturing.py $(FLOW)/tests/damaged.odb \
-		--report $(FLOW)/tests/manufacturing_damaged.txt > $(LOGS)/check_manufacturing_bad.log 2>&1
-	for count in TRUNK TRUNK_SPACING RESERVED PADDING; do \
+	$(OPENROAD_PYTHON) tests/cases/damage_manufacturing.py $< $(FLOW)/tests/damaged.odb | tee $(FLOW)/tests/damage.txt
+	jog="$$(sed -n 's/^DAMAGE trunk jog: //p' $(FLOW)/tests/damage.txt)"; \
+	[ -n "$$jog" ] || { echo "no jog in the damaged copy"; exit 1; }; \
+	! $(OPENROAD_PYTHON) scripts/check_manufacturing.py $(FLOW)/tests/damaged.odb --net "$${jog%%:*}" \
+		--report $(FLOW)/tests/manufacturing_damaged.txt > $(LOGS)/check_manufacturing_bad.log 2>&1 \
+		|| { echo "the damaged copy passed"; exit 1; }; \
+	grep -F "  $$jog" $(FLOW)/tests/manufacturing_damaged.txt || { echo "not detected: $$jog"; exit 1; }
+	for count in TRUNK TRUNK_SPACING TRUNK_NEIGHBOUR RESERVED PADDING; do \
 		clean=$$(awk -v name=$$count '$$1 == name {print $$2}' $(FLOW)/tests/manufacturing_clean.txt); \
 		damaged=$$(awk -v name=$$count '$$1 == name {print $$2}' $(FLOW)/tests/manufacturing_damaged.txt); \
 		[ -n "$$clean" ] && [ -n "$$damaged" ] && [ "$$damaged" -gt "$$clean" ] || { echo "not detected: $$count ($$clean clean, $$damaged damaged)"; exit 1; }; \

@@ -4,7 +4,8 @@ import sys
 import odb
 
 sys.path.insert(0, "scripts")
-from check_manufacturing import read_settings, trunk_nets  # noqa: E402
+from check_floorplan import touches  # noqa: E402
+from check_manufacturing import clock_nets, layer_names, net_routing, read_settings, trunk_nets  # noqa: E402
 
 parser = argparse.ArgumentParser(description="Write a copy of the routed database with one break of each manufacturability rule.")
 parser.add_argument("database")
@@ -91,5 +92,63 @@ encoder.addPoint(x, beside)
 encoder.addPoint(x + 2 * micron, beside)
 encoder.end()
 print(f"DAMAGE trunk spacing: {neighbour.getName()} on M6 at y {beside}")
+
+# TRUNK JOG
+# A third trunk net gains a 0.2 um M4 jog between two vias up to M5, on the
+# nearest free M4 track above one of its cell pins, so within the 0.5 um
+# that the pin allowance once excused.
+m4 = tech.findLayer("M4")
+via = tech.findVia("VIA45")
+half = m4.getWidth() // 2
+tracks = block.findTrackGrid(m4).getGridY()
+names = layer_names(tech)
+jog_net = None
+for net in trunk_nets(block)[2:]:
+    sinks = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and not iterm.getInst().getMaster().isBlock()]
+    if sinks:
+        jog_net, pin = net, sinks[0].getBBox()
+        break
+taken = [box for layer, box in net_routing(jog_net, names)[0] if layer == "M4"]
+taken += [box for _, _, boxes in net_routing(jog_net, names)[1] for layer, box in boxes if layer == "M4"]
+left = pin.xMin()
+right = left + micron // 5 - 2 * half
+for track in tracks:
+    jog = (left - half, track - half, right + half, track + half)
+    if track - half > pin.yMax() and not any(touches(jog, box) for box in taken):
+        break
+if jog[1] - pin.yMax() > micron // 2:
+    sys.exit(f"no free M4 track within 0.5 um above {jog_net.getName()}'s pin")
+encoder = odb.dbWireEncoder()
+encoder.append(jog_net.getWire())
+encoder.newPath(m4, "ROUTED")
+encoder.addPoint(left, track)
+encoder.addTechVia(via)
+encoder.newPath(m4, "ROUTED")
+encoder.addPoint(left, track)
+encoder.addPoint(right, track)
+encoder.addTechVia(via)
+encoder.end()
+print(f"DAMAGE trunk jog: {jog_net.getName()}: M4 wire {jog[0] / micron:.3f},{jog[1] / micron:.3f} {jog[2] / micron:.3f},{jog[3] / micron:.3f}")
+
+# TRUNK NEIGHBOUR
+# A signal net gains a 1 um M5 wire at minimum spacing beside a trunk's M5
+# wire.
+m5 = tech.findLayer("M5")
+clocks = clock_nets(block)
+signal = next(net for net in block.getNets()
+              if net.getSigType() == "SIGNAL" and net.getName() not in clocks and net.getWire() is not None)
+for net in trunk_nets(block):
+    beside = [box for layer, box in net_routing(net, names)[0] if layer == "M5" and box[3] - box[1] > 2 * micron]
+    if beside:
+        break
+x = beside[0][2] + m5.getSpacing() + m5.getWidth() // 2
+y = (beside[0][1] + beside[0][3]) // 2
+encoder = odb.dbWireEncoder()
+encoder.append(signal.getWire())
+encoder.newPath(m5, "ROUTED")
+encoder.addPoint(x, y)
+encoder.addPoint(x, y + micron)
+encoder.end()
+print(f"DAMAGE trunk neighbour: {signal.getName()} on M5 at x {x}, {m5.getSpacing()} from {net.getName()}")
 
 odb.write_db(database, arguments.damaged)
