@@ -29,7 +29,7 @@ CONSTRAINTS := constraints/herse_henc_clocks.tcl constraints/herse_henc_common.t
 
 .PHONY: publish-views
 .PHONY: all synth floorplan scan pdn place stitch repair cts global_route trunk_route route leaf eco buffers final gds lef lib netlist spef sdc views \
-	check-manufacturing check-manufacturing-bad check-targets signoff image check-floorplan \
+	check-manufacturing check-manufacturing-bad clock-inventory check-targets signoff image check-floorplan \
 	check-floorplan-bad early ci-flow ci-model ci-bench ci clean FORCE
 
 all: repair
@@ -382,6 +382,14 @@ check-manufacturing-bad: $(FLOW)/6_final.odb | $(LOGS)
 		[ -n "$$clean" ] && [ -n "$$damaged" ] && [ "$$damaged" -gt "$$clean" ] || { echo "not detected: $$count ($$clean clean, $$damaged damaged)"; exit 1; }; \
 		echo "$$count $$clean clean, $$damaged damaged"; \
 	done
+
+# CLOCK INVENTORY
+# Trunk nets, their pins and stray pieces, clock buffers and utilization by
+# 10 um bin. Any stage's database may be given, the placed one included.
+INVENTORY_DATABASE ?= $(FLOW)/6_final.odb
+clock-inventory: $(INVENTORY_DATABASE)
+	mkdir -p $(FLOW)/reports
+	$(OPENROAD_PYTHON) scripts/clock_inventory.py $< --out $(FLOW)/reports/clock_inventory_$(basename $(notdir $<)).csv
 
 check-targets: $(FLOW)/6_final.odb
 	$(OPENROAD_PYTHON) scripts/check_targets.py $<
