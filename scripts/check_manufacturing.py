@@ -385,17 +385,28 @@ def pin_stacks(net, routing, landings, trunk_bottom, size):
     return stacks
 
 
-# Wire pieces of the trunks below the trunk layers that no pin stack
-# excuses, as (net, layer, box, reasons)
+# Wire pieces of a trunk net off the trunk layers that no pin stack
+# excuses, as (layer, box, reasons), and the count of its pin stacks
+# The trunk layers are given from the lowest up.
+def net_strays(net, routing, landings, trunk_layers, size):
+    pieces = [(layer, box, [f"above {trunk_layers[-1]}"]) for layer, box in routing[0] if layer not in landings and layer not in trunk_layers]
+    stacks = 0
+    for stack in pin_stacks(net, routing, landings, trunk_layers[0], size):
+        if stack["reasons"]:
+            pieces += [(layer, box, stack["reasons"]) for layer, box in stack["wires"]]
+        else:
+            stacks += 1
+    return pieces, stacks
+
+
 def stray_pieces(block, tech, trunks, trunk_layers):
     names = layer_names(tech)
-    trunk_bottom = min(trunk_layers, key=lambda name: tech.findLayer(name).getRoutingLevel())
-    landings = landing_lengths(block, tech, trunk_bottom, [shape for net in trunks for shape in pin_shapes(net)])
+    trunk_order = sorted(trunk_layers, key=lambda name: tech.findLayer(name).getRoutingLevel())
+    landings = landing_lengths(block, tech, trunk_order[0], [shape for net in trunks for shape in pin_shapes(net)])
     pieces = []
     for net in trunks:
-        for stack in pin_stacks(net, net_routing(net, names), landings, trunk_bottom, block.getDbUnitsPerMicron()):
-            if stack["reasons"]:
-                pieces += [(net, layer, box, stack["reasons"]) for layer, box in stack["wires"]]
+        strays, _ = net_strays(net, net_routing(net, names), landings, trunk_order, block.getDbUnitsPerMicron())
+        pieces += [(net, layer, box, reasons) for layer, box, reasons in strays]
     return pieces
 
 
@@ -433,7 +444,8 @@ def main():
 
     # LANDINGS
     trunk_layers = set(settings["clock_trunk_layers"].split())
-    trunk_bottom = min(trunk_layers, key=lambda name: tech.findLayer(name).getRoutingLevel())
+    trunk_order = sorted(trunk_layers, key=lambda name: tech.findLayer(name).getRoutingLevel())
+    trunk_bottom = trunk_order[0]
     trunks = trunk_nets(block)
     trunk_pins = [shape for net in trunks for shape in pin_shapes(net)]
     landings = landing_lengths(block, tech, trunk_bottom, trunk_pins)
@@ -451,7 +463,7 @@ def main():
 
     # TRUNKS
     # A trunk net needs the double-spacing rule on the trunk layers, and its
-    # wire below them is stray unless it is the landing of a pin stack. The
+    # wire off them is stray unless it is the landing of a pin stack. The
     # former allowance, any wire within 0.5 um of a pin, is counted beside
     # for comparison.
     spacing_factor = float(settings["clock_trunk_spacing"])
@@ -479,25 +491,23 @@ def main():
             if layer_name in trunk_layers:
                 trunk_length[layer_name] += long_side(box)
         pins = [term.getBBox() for term in list(net.getITerms()) + list(net.getBTerms())]
-        for stack in pin_stacks(net, routing, landings, trunk_bottom, micron):
-            if not stack["reasons"]:
-                stack_count += 1
-                continue
-            for layer_name, box in stack["wires"]:
-                stray_count[layer_name] += 1
-                stray_length[layer_name] += long_side(box)
-                fault = f"{net.getName()}: {layer_name} wire {corners(box)}, {', '.join(stack['reasons'])}"
-                trunk_faults.append(fault)
-                if net.getName() in arguments.net:
-                    listed.append(fault)
-                pin_gap = min((max(pin.xMin() - box[2], box[0] - pin.xMax(), 0) + max(pin.yMin() - box[3], box[1] - pin.yMax(), 0)
-                               for pin in pins), default=None)
-                if pin_gap is None or pin_gap > former_reach:
-                    former_count += 1
+        strays, stacks = net_strays(net, routing, landings, trunk_order, micron)
+        stack_count += stacks
+        for layer_name, box, reasons in strays:
+            stray_count[layer_name] += 1
+            stray_length[layer_name] += long_side(box)
+            fault = f"{net.getName()}: {layer_name} wire {corners(box)}, {', '.join(reasons)}"
+            trunk_faults.append(fault)
+            if net.getName() in arguments.net:
+                listed.append(fault)
+            pin_gap = min((max(pin.xMin() - box[2], box[0] - pin.xMax(), 0) + max(pin.yMin() - box[3], box[1] - pin.yMax(), 0)
+                           for pin in pins), default=None)
+            if pin_gap is None or pin_gap > former_reach:
+                former_count += 1
     stray_total = sum(stray_count.values())
     lines.append(f"TRUNK {len(trunk_faults)} faults: {len(trunks)} trunk nets, wire on "
                  + ", ".join(f"{name} {length / micron:.1f} um" for name, length in sorted(trunk_length.items()))
-                 + f"; {stray_total} stray pieces below {trunk_bottom} "
+                 + f"; {stray_total} stray pieces off {' and '.join(trunk_order)} "
                  + (", ".join(f"{name} {stray_count[name]} ({stray_length[name] / micron:.1f} um)" for name in sorted(stray_count)) or "none")
                  + f"; {stack_count} pin stacks within their landings; the former 0.5 um pin allowance would count {former_count} pieces")
     lines += [f"  {fault}" for fault in trunk_faults[:20]]
