@@ -115,6 +115,14 @@ can put a wire of any net on a reserved track. On the middle track the trunk is 
 from both reserved tracks, 96 nm edge to edge, while a trunk on a track beside a reserved
 track would be only 32 nm from the chip's wire.
 
+The clock trunk rule is not met by the delivered database. Under the exact check (trunk wire
+below M5 counted outside the via stacks to the pins, with landing lengths derived from the
+kit) the release 1.2 wiring has 7,129 trunk pieces on M2 to M4, read on its detailed-routing
+database rebuilt from a clean checkout (runs/trunk_exact.rst); the former check, which
+excused wire within 0.5 um of a pin, counted 189. These pieces lie below M5 inside the block
+and take no chip track. Trunk spacing to other nets and to the reserved tracks, measured on
+the routed shapes, is clean.
+
 Clocks and timing model
 -----------------------
 

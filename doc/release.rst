@@ -44,6 +44,14 @@ clock trunks on M5 and M6          0 pieces off M5 and M6      189 (open)       
 
 Every other figure is that of 1.1. The rebuild from an empty build area was not repeated.
 
+The 189 pieces above are the former check's count, which excused trunk wire within 0.5 um of
+a pin. The exact check of ``805b197`` derives the landing length of each via stack from the
+kit and counts every other trunk piece below M5. On the detailed-routing database of this
+release's flow rebuilt from a clean checkout, whose trunk wiring gives the same 189 pieces
+under the former count, it finds 7,129 pieces (M4 2,863, M3 2,110, M2 2,156); trunk spacing
+measured on the routed shapes, reserved tracks and padding are 0 (runs/trunk_exact.rst). The
+clock trunk rule is missed by that figure in every release so far.
+
 Release 1.1
 -----------
 

@@ -845,6 +845,43 @@ fourth M6 track reserved, the trunk to the west port flops is planned as a short
 its own ahead of the north branches. ``ring_clk`` drives only RING and chain 15 and is placed
 beside the south ring pins.
 
+Trunk landings and spacing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Below M5 a trunk net may only have the via stack down to each of its pins, so the
+manufacturability check allows on each layer a landing no longer than such a stack needs. The
+check derives that length from the kit and the block's track grids when it runs. The two vias
+of a landing sit on a track of the layer below and a track of the layer above, and the landing
+spans their metal across the largest offset between a track above and the nearest track below,
+taken over the common period of the two grids. On M2 the via down sits on the pin itself, and
+ASAP7 cell pins lie on the 54 nm site grid, so a pin can fall halfway between two M3 tracks. A
+wire segment ends half its width past its via's centre, inside that metal. Where the span is
+shorter than the minimum area allows, the router adds a patch. It sizes the patch as if both
+vias had the shorter metal, so a patched landing is longer than the minimum-area length (on
+the 1 nm manufacturing grid) by the difference of the two vias' reaches.
+
+=====  ========================  ===================  =========  ===================  =========
+layer  via metal below + above   offset (um)          span (um)  minimum area + via   landing
+       (um)                                                      difference (um)      (um)
+=====  ========================  ===================  =========  ===================  =========
+M2     0.014 + 0.014             0.018 (pins to M3)   0.046      0.037 + 0            0.046
+M3     0.014 + 0.017             0.021 (M2 to M4)     0.052      0.037 + 0.003        0.052
+M4     0.020 + 0.023             0.015 (M3 to M5)     0.058      0.084 + 0.003        0.087
+=====  ========================  ===================  =========  ===================  =========
+
+The check joins a trunk net's wires and patches on M1 to M4, its vias V1 to V3 and its pin
+shapes into connected groups. A group is a pin stack when it reaches exactly one pin, meets a
+V4, and has at most one landing on each layer, none longer than the table's. Every wire piece
+of any other group counts as stray. The router's landings at clean pin stacks are 0.084 or
+0.087 um on M4 and 0.037 or 0.046 um on M2.
+
+Double spacing is measured on the routed shapes as well as carried as a rule by each trunk
+net. Every trunk wire and via metal on M5 and M6 is compared with every shape of another net
+on its layer (signal and special wires, fill, and pin and obstruction shapes), edge to edge,
+or corner to corner when the boxes are apart in both axes. A gap under twice the layer's
+minimum spacing (0.048 um on M5, 0.064 um on M6) counts, and so does a touch. The gap of a
+trunk shape to the nearest reserved track is checked against the same double spacing.
+
 Verification
 ------------
 

@@ -162,7 +162,8 @@ set port_hold_inputs {
 # spacing; the clock tree stage applies them.
 set clock_trunk_layers {M5 M6}
 set clock_trunk_spacing 2
-# Landing metal of the via stacks at the M1 pins, not trunk wire
+# Pin windows of the trunk pass and the trunk repair (not in the flow); the
+# manufacturability check derives its landing lengths from the kit
 set clock_pin_access_um 0.5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

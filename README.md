@@ -16,9 +16,18 @@ run --record` at `db2ee2a` (runs/signoff_margin.rst, runs/signoff.csv): setup +1
 hold +7.2 ps at FF. The release run (`signoff run --release`) on the same build at `621ff6c`
 also gives SIGNOFF PASS (30 checks, `record` included); release 1.2 is tagged `v1.2` on
 `621ff6c` (doc/release.rst). The project's own checks on the same database pass except the
-manufacturability check, which fails on the clock trunks alone (189 trunk wire pieces off
-M5/M6; trunk spacing, reserved tracks and padding at 0); that item stays pending
-(signoff/pending, runs/trunk_pass.rst, runs/clock_leaf_slew.rst, runs/trunk_repair.rst).
+manufacturability check, which fails on the clock trunks alone. Under the exact check of
+`805b197` (via stack landings derived from the kit, double spacing measured on the routed
+shapes) the release 1.2 wiring has 7,129 trunk pieces below M5, read on its detailed-routing
+database rebuilt from a clean checkout at `a823dd6`; the former check, with a 0.5 um pin
+allowance, counted 189 on the same wiring. Trunk spacing, trunk neighbours, reserved tracks
+and padding are 0. That item stays pending (signoff/pending, runs/trunk_exact.rst).
+
+The flow at the head differs from release 1.2 in its clock tree stage: clock gates now drive
+their registers directly where one gate can, so the trunk nets fall from 429 to 268 and
+detailed routing leaves 5,907 trunk pieces instead of 7,129 (runs/clock_gates.rst). That
+database has been built through detailed routing only (flow of `eb3cc30`); it has not been
+through the patches, fill or sign-off, and the figures in the table below are release 1.2's.
 
 Release 1.1 (tag `v1.1` on `bfdcbc8`, doc/release.rst) is the database before the setup margin
 (flow of `bac075f`: setup +0.6 ps, hold +7.2 ps), signed off in the full run at `bac075f` and
@@ -62,7 +71,7 @@ open) and release 1.0:
 | Outline (frozen) | height/width 1.0 to 1.25, 52% start at freeze | core 202.34 x 234.63 um, die 206.66 x 238.95 um = 49,381.4 um2; this netlist starts at 53.5%, routed 57.8% | sign-off `goals`, own check `check-targets` |
 | Reserved tracks | no shape on every fourth M6/M7 track | 0 of 274,551 shapes | own check `check-manufacturing` |
 | Padding | one site each side of listed cells | 0 of 22,779 unpadded | own check `check-manufacturing` |
-| Clock trunks | M5/M6 only, double spacing | 189 pieces off M5/M6 (M4 and M3 jogs); 0 spacing faults (pending after four attempts) | own check `check-manufacturing` |
+| Clock trunks | M5/M6 only, double spacing | 7,129 pieces below M5 outside the pin stacks under the exact check (189 under the former 0.5 um allowance); 0 spacing faults to other nets and reserved tracks (pending) | own check `check-manufacturing`, runs/trunk_exact.rst (detailed-routing database of a rebuild) |
 | Routing | no violation | pass (6 of 6) | sign-off `routing` |
 | DRC | kit deck, no class beyond a stock block's | pass (3 of 3, 101 windows) | sign-off `drc` |
 | LVS | every pin on its net | pass (7 of 7) | sign-off `lvs` |
@@ -92,14 +101,16 @@ and its SIGNOFF PASS; the project's checks with their planted bad cases; integra
 (doc/integration.rst).
 
 Open (each in `signoff/pending` or listed here):
-- Clock trunks: 189 trunk wire pieces off M5/M6 on the signed-off database (M4 83.6 um, M3
-  22.3 um: short jogs of the detailed router next to pins and where it changes track), so
-  the manufacturability check fails. Four attempts: the global layer range with the trunk
-  spacing rule (101 pieces and 27 M7 shapes on the frozen RTL), a trunk pass ahead of the
-  signal pass (47 pieces on a test database, not in the flow, runs/trunk_pass.rst), M7
-  closed to the block's routing (0 spacing faults, 189 pieces), and a repair on the routed
-  database that reroutes the stray trunks with the free M4 tracks blocked (196 pieces, not
-  in the flow, `make trunk-repair`, runs/trunk_repair.rst). The best figure is 47.
+- Clock trunks: under the exact check the release 1.2 wiring has 7,129 trunk pieces below M5
+  outside the via stacks to the pins (M4 2,863, M3 2,110, M2 2,156), mostly pin access where
+  the router leaves M5, runs on M4 and drops to the pin; the former check's 0.5 um pin
+  allowance hid all but 189 (runs/trunk_exact.rst). Clock gates that drive their registers
+  (head flow) bring it to 5,907 at detailed routing (runs/clock_gates.rst); that database is
+  not signed off. The PACK distance tables are still above 70% bin utilization after timing
+  repair (worst bin 88%). Earlier attempts, under the former count: the global layer range
+  with the trunk spacing rule (101), a trunk pass ahead of the signal pass (47 on a test
+  database, runs/trunk_pass.rst), M7 closed (189), a repair with the free M4 tracks blocked
+  (196, runs/trunk_repair.rst).
 - Margins: setup +13.8 ps at SS and hold +7.2 ps at FF on the signed-off database; the chip's
   flat timing has not been run, so how much of the hold margin it uses is not known.
 - The static drop misses the 1.5% aim on VDD (1.83% at sign-off; VSS 1.20%), inside the 2%
