@@ -112,7 +112,7 @@ repair: $(FLOW)/5_3_place.odb
 
 # CLOCK TREE
 $(KEYS)/cts.key: $(FLOW)/5_3_place.odb FORCE
-	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,REPAIR,CLOCK TREE" flow/cts.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
+	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,REPAIR,CLOCK TREE,CLOCK GATES" flow/cts.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
 
 $(FLOW)/6_1_cts.odb: $(KEYS)/cts.key
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)

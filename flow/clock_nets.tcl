@@ -26,6 +26,16 @@ proc is_clock_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
 
+proc clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_clock_gate $inst]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
 proc is_register_clock {iterm} {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {

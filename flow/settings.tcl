@@ -174,6 +174,15 @@ set clock_slew_max_ps 60
 set port_skew_max_ps 30
 set port_budget_ports {tok_* out_* ring_in ring_out ring_shift ring_capture ring_update scan_in* scan_out*}
 
+# CLOCK GATES
+# Clock gate masters, smallest drive first. A gate drives its registers
+# directly when one of them gives at most the target slew (ps) at their clock
+# pins at SS on placement estimates, with the input slew of a leaf buffer.
+set clock_gate_masters {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
+  ICGx5_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
+set clock_gate_slew_target_ps 56
+set clock_gate_input_slew_ps 30
+
 # ROUTING
 set min_routing_layer M2
 # M7 is left out: signals used 0.03% of it, and the detailed router's M7
