@@ -119,7 +119,7 @@ trunk pieces below M5 (exact check)      7,129            5,907
   M4, M3, M2                             2,863, 2,110,    2,435, 1,761,
                                          2,156            1,711
 clean pin stacks                         459              396
-former count (0.5 um pin allowance)      189              (not run)
+former count (0.5 um pin allowance)      189              121
 trunk spacing, neighbours, reserved,     0                0
 padding
 trunk nets: root and branch buffers      305 (2,013 pins, 227 (1,764 pins,
