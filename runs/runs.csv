@@ -33,3 +33,7 @@ trunk_repair_c,bfdcbc8,trunk repair on the leaf database (M4 free tracks blocked
 release_1_1,bfdcbc8,signoff run --release on the database of bac075f (SIGNOFF PASS 30),0.6,0.0,7.2,,0,85186,11695.5,signoff_buffers.rst
 signoff_margin,db2ee2a,threshold patch setup margin 10 ps and buffer patch (sign-off PASS; extracted after the buffer patch),13.8,0.0,7.2,,0,85187,11695.6,signoff_margin.rst
 release_1_2,621ff6c,signoff run --release on the database of db2ee2a (SIGNOFF PASS 30),13.8,0.0,7.2,,0,85187,11695.6,signoff_margin.rst
+route_rebuild_1_2,a823dd6,detailed route of the release 1.2 flow rebuilt from a clean checkout (exact check 7129 trunk pieces; former count 189),,,,,0,85150,11692.9,trunk_exact.rst
+cts_gates,eb3cc30,clock tree and repair (clock gates drive their registers; 268 trunk nets),-3.3,-6.1,-19.9,,,84091,11599.1,clock_gates.rst
+grt_gates,eb3cc30,global route and repair (3 extra rounds),-2.5,-5.4,9.9,0,,84593,11641.2,clock_gates.rst
+route_gates,eb3cc30,detailed route (exact check 5907 trunk pieces; former count 121),,,,,0,84593,11641.2,clock_gates.rst
