@@ -845,6 +845,15 @@ fourth M6 track reserved, the trunk to the west port flops is planned as a short
 its own ahead of the north branches. ``ring_clk`` drives only RING and chain 15 and is placed
 beside the south ring pins.
 
+A clock gate drives its registers itself wherever one gate master (ICGx1 to ICGx8DC) gives
+at most 56 ps of clock pin slew at SS on placement estimates, so that its output is a leaf net
+and only its input a trunk. Where none does, the group is split over two gates, and where the
+halves still fail the gate keeps a buffer tree. On the current netlist that gives 81 groups
+driven directly (the 60 PACK distance-table entries, the COST accumulators, run totals and sum,
+and the HIST records, of which 9 are split) and 17 groups of 77 to 640 registers with a tree
+(runs/clock_gates.rst). The tree builder balances the rest, and each direct gate's clock pin
+is hung on the tree level whose arrival puts its registers nearest the clock's mean.
+
 Trunk landings and spacing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -151,7 +151,9 @@ with the ones just built. `make signoff` rebuilds every result from a clean chec
 the project's own checks (`check-manufacturing`, `check-targets`, `check-floorplan`,
 `scan-check`, `four-state`, each with a `-bad` target that shows it fails on a damaged input)
 and the sign-off command. `make model-check` compares the Liberty models with flat timing of
-the routed netlist, and `make grid-drop` estimates the static drop on the placed database.
+the routed netlist, `make grid-drop` estimates the static drop on the placed database, and
+`make clock-inventory INVENTORY_DATABASE=...` counts trunk nets, pins, stray trunk pieces,
+clock buffers and utilization by 10 um bin on any stage's database.
 
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with read_slang,
 OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the ORFS asap7 platform in
