@@ -28,6 +28,7 @@ their registers directly where one gate can, so the trunk nets fall from 429 to 
 detailed routing leaves 5,907 trunk pieces instead of 7,129 (runs/clock_gates.rst). That
 database has been built through detailed routing only (flow of `eb3cc30`); it has not been
 through the patches, fill or sign-off, and the figures in the table below are release 1.2's.
+The release 1.2 database is rebuilt from its tag (`git checkout v1.2`, then `make signoff`).
 
 Release 1.1 (tag `v1.1` on `bfdcbc8`, doc/release.rst) is the database before the setup margin
 (flow of `bac075f`: setup +0.6 ps, hold +7.2 ps), signed off in the full run at `bac075f` and
