@@ -21,8 +21,10 @@ Counts
 On the detailed-routing database of the release 1.2 flow (``db2ee2a``), rebuilt from a clean
 checkout of ``a823dd6``. The former check gives on it exactly the figures of the released
 database (189 pieces, M3 22.3 um, M4 83.6 um), so its trunk wiring is the released one; the
-released, filled database itself had not been rebuilt when this record was written, and its
-count under the exact check is still to be read.
+database of the next stage of the same rebuild, after the leaf route stage, gives the same
+counts under both checks (7,129 and 189). The threshold patch after it swaps cells without
+routing; the buffer patch and fill had not run again when this record was written, so the
+released, filled database's own count under the exact check is still to be read.
 
 =================  =======================================  =========================================
 count              former check                             exact check
