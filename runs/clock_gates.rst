@@ -141,6 +141,10 @@ the pin, and those buffers are as many as before. The bins with most strays afte
 are at x = 60 um, y = 80 um (123), x = 140 um, y = 120 um (121) and x = 160 um, y = 40 to
 60 um (113, 86, 86).
 
+The leaf route stage, started on the new database, found 31 of 1,384 leaf clock nets detoured
+(longer than twice their pins' half perimeter and 40 um), against 66 of 1,464 on the release
+1.2 rebuild; it had not finished at the time of this record.
+
 Density
 -------
 
