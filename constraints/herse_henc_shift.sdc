@@ -3,8 +3,10 @@ set ring_period 10000
 source [file join [file dirname [info script]] herse_henc_clocks.tcl]
 
 # TEST CONTROLS
-# Shift mode: every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: scan_en is not held, because OpenSTA passes no clock edge through
+# a clock gate whose test enable is held at 1. It is timed as an input instead
+# (common constraints), so the shift clocks reach every scan flop through the
+# gates and scan_en itself is checked.
 # Shift mode: the reset pins bypass the reset synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
 # Shift mode: the tester holds both resets released while the chains shift.

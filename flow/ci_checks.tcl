@@ -7,8 +7,9 @@ file mkdir $out_dir
 # CONSTRAINTS
 # func: the functional mode as sign-off reads it. flow: the same with the test
 # controls released, as the flow times it, which also covers the shift paths.
-# The shift mode itself is left to the early sign-off run, because OpenSTA
-# passes no clock edge through a clock gate whose test enable is held at 1.
+# The shift mode itself is left to the early sign-off run. Its SDC does not
+# hold scan_en at 1, because OpenSTA passes no clock edge through a clock gate
+# whose test enable is held at 1.
 if {$mode eq "func"} {
   read_sdc constraints/herse_henc_func.sdc
   set_parasitics

@@ -1,10 +1,9 @@
 # CONSTRAINTS
 # The flow's constraints, with the tree's latencies once it is built. The
-# freed scan enable keeps its hold checks; its setup is left to the shift
-# mode (10 ns), because the functional mode holds it low and its input
-# delay, counted from the tree's mean arrival, would otherwise fail the
-# latency-free bound into the ring clock. Repair stages add the port hold
-# margin; the routed database is judged as sign-off judges it.
+# freed scan enable keeps its hold checks against both clocks. Its setup is
+# timed in the shift mode (10 ns) only, where it is an input under the 4 ns
+# scan budget, because the functional mode holds it low. Repair stages add the
+# port hold margin; the routed database is judged as sign-off judges it.
 proc read_flow_constraints {tree_built {port_margin 1}} {
   global flow_free_ports clock_wire_layer clock_slew_max_ps port_hold_inputs port_hold_margin_ps
   set ::clock_tree_built $tree_built
@@ -12,7 +11,7 @@ proc read_flow_constraints {tree_built {port_margin 1}} {
   set_false_path -setup -from [get_ports $flow_free_ports]
   if {$port_margin} {
     foreach {clock patterns} $port_hold_inputs {
-      set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$port_hold_margin_ps}] [get_ports $patterns]
+      set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$port_hold_margin_ps}] -add_delay [get_ports $patterns]
     }
   }
   set_wire_rc -clock -layer $clock_wire_layer

@@ -150,11 +150,12 @@ set cap_margin_pct 10
 # Input ports are held this much below their budget's minimum delay in the
 # flow only (ps), by clock: the routed wires took 16 ps of hold from the scan
 # input path that the estimates had passed, and the delay belongs at the port.
+# scan_en has a budget against each clock.
 set port_hold_margin_ps 20
 set port_hold_inputs {
   clk {tok_valid tok_data[*] out_ready scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
     scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}
-  ring_clk {ring_in ring_shift ring_capture ring_update scan_in[15]}
+  ring_clk {ring_in ring_shift ring_capture ring_update scan_in[15] scan_en}
 }
 
 # CLOCK TREE

@@ -10,8 +10,7 @@ module henc_ing
   output logic           tok_ready,
   input  logic [35:0]    tok_data,
 
-  // SETTINGS
-  input  logic           cfg_update,
+  // SETTINGS (the core's held settings)
   input  logic           cfg_enable,
   input  logic           cfg_split_enable,
   input  logic [15:0]    cfg_hdr_base,
@@ -71,14 +70,43 @@ module henc_ing
   assign accepted = port_valid_q & port_ready_q;
 
   // SKID BUFFER
+  // Each entry keeps the settings that the core held when its token was accepted
+  // (bit 0 enable, bit 1 split enable, bits 17:2 hdr_base, bits 25:18
+  // hdr_per_symbol), because a group takes its copy at the handshake of its
+  // first well-formed token. A token accepted while enable is 0 opens no group
+  // until settings with enable 1 arrive, so its entry follows the core's
+  // settings until then. It also keeps whether the token can open a group.
   logic [1:0]  skid_count_q;
   logic [1:0]  skid_count_next;
   logic [35:0] skid_first_q;
   logic [35:0] skid_second_q;
+  logic [25:0] first_settings_q;
+  logic [25:0] second_settings_q;
+  logic        first_opener_q;
+  logic        second_opener_q;
   logic        skid_held;
   logic        skid_push;
   logic        skid_pop;
   logic        take;
+  logic [25:0] core_settings;
+  logic [25:0] first_settings;
+  logic [25:0] second_settings;
+  logic        port_malformed;
+  logic        port_opener;
+
+  assign core_settings = {cfg_hdr_per_symbol, cfg_hdr_base, cfg_split_enable, cfg_enable};
+  assign first_settings = first_settings_q[0] ? first_settings_q : core_settings;
+  assign second_settings = second_settings_q[0] ? second_settings_q : core_settings;
+
+  henc_ing_check u_port_check (
+    .token          (port_data_q[31:0]),
+    .reserved       (port_data_q[35:33]),
+    .malformed      (port_malformed),
+    .length_count   (),
+    .distance_count ()
+  );
+
+  assign port_opener = !port_malformed | port_data_q[32];
 
   assign skid_held = skid_count_q != 2'd0;
   assign skid_pop = skid_held & take;
@@ -105,11 +133,21 @@ module henc_ing
   always_ff @(posedge clk) begin
     if (skid_count_q == 2'd2 && skid_pop) begin
       skid_first_q <= skid_second_q;
+      first_settings_q <= second_settings;
+      first_opener_q <= second_opener_q;
     end else if (!skid_held || skid_pop) begin
       skid_first_q <= port_data_q;
+      first_settings_q <= core_settings;
+      first_opener_q <= port_opener;
+    end else begin
+      first_settings_q <= first_settings;
     end
     if (skid_count_q != 2'd2 || skid_pop) begin
       skid_second_q <= port_data_q;
+      second_settings_q <= core_settings;
+      second_opener_q <= port_opener;
+    end else begin
+      second_settings_q <= second_settings;
     end
   end
 
@@ -122,8 +160,11 @@ module henc_ing
   logic        well_formed;
   logic        last;
 
+  logic [25:0] head_settings;
+
   assign head_valid = skid_held | accepted;
   assign head = skid_held ? skid_first_q : port_data_q;
+  assign head_settings = skid_held ? first_settings : core_settings;
 
   henc_ing_check u_check (
     .token          (head[31:0]),
@@ -136,40 +177,14 @@ module henc_ing
   assign well_formed = !malformed;
   assign last = head[32];
 
-  // SETTINGS
-  logic        enable_q;
+  // GROUP SETTINGS
+  // The open group's copy, taken from its opening token's entry
   logic        split_enable_q;
   logic [15:0] hdr_base_q;
   logic [7:0]  hdr_per_symbol_q;
-  logic        settings_pending_q;
-  logic        settings_waiting;
-  logic        settings_apply;
   logic        group_open_q;
   logic        group_open_next;
-
-  // Settings apply in a cycle with no group open and no token taken. A token
-  // waits one cycle while older settings are still pending, so a group never
-  // opens on settings that should already have been applied.
-  assign settings_waiting = settings_pending_q | cfg_update;
-  assign settings_apply = settings_waiting & !group_open_q & !take;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      enable_q <= 1'b1;
-      split_enable_q <= 1'b1;
-      hdr_base_q <= DEFAULT_HDR_BASE;
-      hdr_per_symbol_q <= DEFAULT_HDR_PER_SYMBOL;
-      settings_pending_q <= 1'b0;
-    end else begin
-      settings_pending_q <= settings_waiting & !settings_apply;
-      if (settings_apply) begin
-        enable_q <= cfg_enable;
-        split_enable_q <= cfg_split_enable;
-        hdr_base_q <= cfg_hdr_base;
-        hdr_per_symbol_q <= cfg_hdr_per_symbol;
-      end
-    end
-  end
+  logic [25:0] group_settings;
 
   // GROUP AND WINDOW STATE
   logic [10:0] token_index_q;          // next token of the group, also its store address
@@ -188,13 +203,27 @@ module henc_ing
   // terms ignore the token check, so that take comes from flops alone; a dropped
   // token then merely waits where a well-formed one would.
   assign opens_group = !group_open_q & (well_formed | last);
-  assign open_blocked = !group_open_q & !(enable_q & bank_free_q[group_bank_q]);
+  assign open_blocked = !group_open_q & !(head_settings[0] & bank_free_q[group_bank_q]);
   assign window_blocked = window_start & !hist_next_free;
-  assign take = head_valid & !open_blocked & !window_blocked & !(settings_pending_q & !group_open_q);
+  assign take = head_valid & !open_blocked & !window_blocked;
 
   assign close_window = take & (last | (well_formed & token_index_q[7:0] == 8'hFF));
   assign close_group = take & (last | (well_formed & token_index_q == 11'h7FF));
   assign group_open_next = (group_open_q | (take & opens_group)) & !close_group;
+
+  assign group_settings = group_open_q ? {hdr_per_symbol_q, hdr_base_q, split_enable_q, 1'b1} : head_settings;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      split_enable_q <= 1'b1;
+      hdr_base_q <= DEFAULT_HDR_BASE;
+      hdr_per_symbol_q <= DEFAULT_HDR_PER_SYMBOL;
+    end else if (take && opens_group) begin
+      split_enable_q <= head_settings[1];
+      hdr_base_q <= head_settings[17:2];
+      hdr_per_symbol_q <= head_settings[25:18];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -249,9 +278,9 @@ module henc_ing
     hc_record.empty = malformed & window_start;
     hc_record.tokens = {1'b0, token_index_q[7:0]} + {8'd0, well_formed};
     hc_record.tbank = group_bank_q;
-    hc_record.split_enable = split_enable_q;
-    hc_record.hdr_base = hdr_base_q;
-    hc_record.hdr_per_symbol = hdr_per_symbol_q;
+    hc_record.split_enable = group_settings[1];
+    hc_record.hdr_base = group_settings[17:2];
+    hc_record.hdr_per_symbol = group_settings[25:18];
   end
 
   // READY
@@ -271,8 +300,15 @@ module henc_ing
     end
   end
 
+  // A group is open from the handshake of its first well-formed token, so an
+  // opening token that waits in the skid buffer under enable 1 keeps ready up
+  // (room permitting) like an open group does.
+  logic opener_held;
+
+  assign opener_held = (skid_count_q != 2'd0 & first_opener_q & first_settings_q[0])
+                     | (skid_count_q == 2'd2 & second_opener_q & second_settings_q[0]);
   assign room = skid_count_next == 2'd0 || (skid_count_next == 2'd1 && !ready_q);
-  assign running = group_open_next | (settings_waiting ? cfg_enable : enable_q);
+  assign running = group_open_next | opener_held | cfg_enable;
   assign ready_next = room & running & hist_cleared_q;
 
   // STATUS

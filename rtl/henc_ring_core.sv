@@ -17,7 +17,6 @@ module henc_ring_core
   output logic [129:0] status_word,
 
   // SETTINGS OUT
-  output logic         cfg_update,
   output logic         cfg_enable,
   output logic         cfg_split_enable,
   output logic [15:0]  cfg_hdr_base,
@@ -79,14 +78,6 @@ module henc_ring_core
       settings_acknowledge <= 1'b1;
     end else if (!request_sync) begin
       settings_acknowledge <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      cfg_update <= 1'b0;
-    end else begin
-      cfg_update <= accept;
     end
   end
 

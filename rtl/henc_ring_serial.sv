@@ -92,11 +92,25 @@ module henc_ring_serial
   end
 
   // STATUS COPY
+  // The core publishes only after the acknowledge of its last request has
+  // fallen, so a request that is up when the ring reset ends may carry a word
+  // taken before the end. The first handshake after the ring reset is therefore
+  // acknowledged without a copy, and the copy holds its reset value until the
+  // word of the next request, which the core takes after that handshake.
   logic         sample;
+  logic         status_fresh;
   logic         status_clk;
   logic [129:0] status_copy;
 
   assign sample = status_request_sync && !status_acknowledge;
+
+  always_ff @(posedge ring_clk) begin
+    if (!reset_n) begin
+      status_fresh <= 1'b0;
+    end else if (sample) begin
+      status_fresh <= 1'b1;
+    end
+  end
 
   always_ff @(posedge ring_clk) begin
     if (!reset_n) begin
@@ -108,7 +122,7 @@ module henc_ring_serial
 
   henc_clock_gate u_status_gate (
     .clk         (ring_clk),
-    .enable      (sample || !reset_n),
+    .enable      ((sample && status_fresh) || !reset_n),
     .test_enable (scan_en),
     .gated_clk   (status_clk)
   );

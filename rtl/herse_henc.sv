@@ -58,7 +58,6 @@ module herse_henc
   assign scan_out = '0;
 
   // SETTINGS AND STATUS
-  logic        cfg_update;
   logic        cfg_enable;
   logic        cfg_split_enable;
   logic [15:0] cfg_hdr_base;
@@ -198,7 +197,6 @@ module herse_henc
     .clk                (clk),
     .core_reset_n       (core_reset_n),
     .scan_en            (scan_en),
-    .cfg_update         (cfg_update),
     .cfg_enable         (cfg_enable),
     .cfg_split_enable   (cfg_split_enable),
     .cfg_hdr_base       (cfg_hdr_base),
@@ -219,7 +217,6 @@ module herse_henc
     .tok_valid          (tok_valid),
     .tok_ready          (tok_ready),
     .tok_data           (tok_data),
-    .cfg_update         (cfg_update),
     .cfg_enable         (cfg_enable),
     .cfg_split_enable   (cfg_split_enable),
     .cfg_hdr_base       (cfg_hdr_base),
