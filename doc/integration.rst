@@ -148,7 +148,10 @@ ring ports              4 ns, min 0     ``ring_clk``   flops at the south pins
 
 The budgets assume a BUFx4 (RVT) driving each input and 4 fF on each output. The constraints
 hold 33 ps of setup uncertainty on ``clk``, 300 ps on ``ring_clk`` and 8 ps of hold on both,
-with 5% derates on cells and wires (10% on the SRAM macros).
+with 5% derates on cells and wires (10% on the SRAM macros). The macro derate covers the
+macros' delays (``-cell_delay``), not their setup and hold check values, which the typical
+views give as a flat 50 ps and which are used unchanged at SS and FF. Slack at a macro pin is
+therefore an estimate (Estimates, below).
 
 The clock figures that the timing model assumes, from flat timing of the signed-off database
 (``make model-check``, runs/signoff_margin.rst); the port registers are those of the functional
@@ -279,7 +282,8 @@ Estimates
 The nine SRAM macros have a typical Liberty view only. The flow and sign-off use it at every
 corner with a 10% derate, so these figures are estimates:
 
-- setup and hold slack of every path that starts or ends at a macro, at SS and FF;
+- setup and hold slack of every path that starts or ends at a macro, at SS and FF, since the
+  10% derate changes the macros' delays and leaves their check values at the typical ones;
 - the clock tree's insertion delay and skew where it reaches the macro clock pins, and so the
   model's clock tree paths;
 - the block's power and its static drop, in which the macros draw the requirements' fixed

@@ -130,7 +130,9 @@ taken. ``tok_ready`` falls when the token buffer for the next group, the histogr
 the next window or the prefix store is not free in time, and while ``enable`` is 0 and no
 group is open. After a core reset it stays low until the histogram clear has ended (Resets).
 With ``enable`` 0 the group that is open when the setting arrives still takes its tokens up
-to its close.
+to its close. Up to two tokens can be taken after that group's last token, because
+``tok_ready`` is decided a cycle ahead. They wait inside, neither coded nor counted in
+``groups``, until settings with ``enable`` 1 arrive, and ``idle`` reads 0 meanwhile.
 
 Output stream
 -------------
@@ -168,17 +170,22 @@ bits        field                   part      reset     meaning
 26          ``pending``             status    0         settings transfer pending (ring domain)
 27          ``core_in_reset``       status    0         core reset seen in the ring domain (live)
 28          ``core_reset``          status    0         core has been reset (sticky, ring domain)
-29          ``malformed``           status    0         a malformed token was taken (sticky, core)
-30          ``idle``                status    0         every unit of the core is idle
+29          ``malformed``           status    0         a malformed token was dropped (sticky, core)
+30          ``idle``                status    0         every unit of the core is idle, no group is
+                                                        open and no token waits inside
 62:31       ``accepted``            status    0         tokens taken on the token port
-78:63       ``dropped``             status    0         malformed tokens
+78:63       ``dropped``             status    0         malformed tokens dropped
 102:79      ``groups``              status    0         groups closed
 126:103     ``blocks``              status    0         blocks sent
 158:127     ``bytes``               status    0         output bytes
 ==========  ======================  ========  ========  =============================================
 
 Fields are little-endian inside the chain: the lowest bit of a field is at the lowest bit
-position. Counters wrap. Bits 29 to 158 are one snapshot of the core taken at a single
+position. Counters wrap. ``accepted`` counts a token at its handshake. ``dropped`` and
+``malformed`` count a malformed token, and ``groups`` a group's last token, one cycle
+after ING takes the token from the two-entry buffer behind the port, which can be
+hundreds of cycles after the handshake while a group's first token waits for its token
+bank. A stream left without ``last`` keeps its group open, so ``idle`` stays 0. Bits 29 to 158 are one snapshot of the core taken at a single
 ``clk`` edge. Bits 26 to 28 are kept in the ring domain and are sampled at the capture edge.
 
 Operations
@@ -261,11 +268,12 @@ it, so a reset pulse of any width is seen.
 ==============================================  ==============================================
 event                                           timing
 ==============================================  ==============================================
-``rst_n`` falls                                 captures from the 4th ring edge after it read
-                                                ``core_in_reset``, ``core_reset`` and ``pending``
-                                                1, and from the 3rd unless ``rst_n`` fell less
-                                                than one ``clk`` period before the 1st; updates
-                                                from then on are dropped
+``rst_n`` falls                                 captures from the 3rd ring edge after it read
+                                                ``core_in_reset`` and ``pending`` 1, or from the
+                                                4th if ``rst_n`` fell less than one ``clk``
+                                                period before the 1st, and ``core_reset`` reads
+                                                1 one ring edge after them; updates from then
+                                                on are dropped
 core reset ends                                 the ring sends its current shadow again without
                                                 an update; captures from the 11th ring edge
                                                 after the end read ``pending`` 0 and
@@ -371,11 +379,13 @@ output always equals the reference model's.
 ==========================  ==================================  ===========================================
 resource                    requests that meet                  outcome
 ==========================  ==================================  ===========================================
-token buffers T0, T1        ING writes group g + 2 into the     ING opens a group only in a bank that PACK
-                            bank PACK reads group g from        has released after the group's last block;
-                                                                until then the opening token waits and
-                                                                ``tok_ready`` falls. The two sides never use
-                                                                one bank in the same cycle.
+token buffers T0, T1        ING writes group g + 2 into the     a group opens, with its settings copy, at
+                            bank PACK reads group g from        the handshake of its first well-formed
+                                                                token. ING writes it only into a bank that
+                                                                PACK has released after the group's last
+                                                                block; until then the opening token waits
+                                                                and ``tok_ready`` falls. The two sides
+                                                                never use one bank in the same cycle.
 histogram word (H0, H1)     two tokens of the same word on      the second token takes the incremented word
                             consecutive cycles; the read of a   from the forwarding register, since a read of
                             word in the cycle it is written     a word written in the same cycle returns the
