@@ -88,7 +88,8 @@
       "+test=resets +traffic=random +seed=5",
       "+test=ring +case=stream_ends",
       "+test=count_corners",
-      "+test=hist_clear +verilator+rand+reset+2"
+      "+test=hist_clear +verilator+rand+reset+2",
+      "+test=open_group"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1012,7 +1012,18 @@ run                                             traffic and purpose
 ``+test=ring +case=stream_ends``                ring accesses around resets and updates
 ``+test=count_corners``                         count and code-length corners
 ``+test=hist_clear +verilator+rand+reset+2``    histogram clear after power-up and resets
+``+test=open_group``                            settings and enable 0 written while the first
+                                                token of a group waits for its token bank
 ==============================================  ==============================================
+
+Settings while a group waits. In the ``open_group`` run two short streams fill both token
+banks, so the first token of the next group is taken and then waits for the first bank with
+``tok_ready`` low. The settings are shifted into the chain ahead and the update takes the
+first ring edge after that token's handshake. The bench checks from the ports that the
+settings reach the core (four ``clk`` edges after the update edge) while ``tok_ready`` is
+still low for the wait. The group must then be sent under the settings it took at its first
+token, and with ``enable`` 0 it must take all its tokens within 6,000 ``clk`` edges of the
+update, after which ``tok_ready`` stays low.
 
 Memories at power-up. The bench is built by Verilator with random initial values enabled
 (``--x-initial unique``), and a run draws them only with ``+verilator+rand+reset+2``;

@@ -38,6 +38,16 @@ in file order. The kinds:
                  before or after the first group of the new stream opens.
   04 RING_RESET  the bench pulses ring_rst_n. The ring's settings return to
                  their reset values; the core keeps its own. No output effect.
+  05 SETTINGS_WAITING
+                 settings as in 01, written while token t - 1, the first
+                 well-formed token of a group, waits inside the block for its
+                 token bank. The bench shifts the settings into the chain at an
+                 earlier pause and holds the ring, keeps offering tokens, and
+                 pulses ring_update at the first ring edge after the handshake
+                 of token t - 1. It fails unless the settings reach the core
+                 while tok_ready is still low for that wait, and unless the
+                 group takes all its tokens soon after. The model treats it as
+                 01, so the open group keeps its own copy.
 
 Enable. A SETTINGS event with enable = 0 stops the core at the end of the
 group that is open when the settings arrive, or at once when none is open
@@ -291,6 +301,9 @@ class Case:
 
     def ring_reset(self):
         self.event(henc.EVENT_RING_RESET)
+
+    def settings_waiting(self, settings):
+        self.event(henc.EVENT_SETTINGS_WAITING, settings.to_arg())
 
 
 # CASES
@@ -612,6 +625,55 @@ def case_settings():
     return case
 
 
+def case_open_group():
+    case = Case("open_group")
+    rng = Random(83)
+    source = Source(rng)
+
+    def literals(count):
+        shape = random_shape(rng, 256, 0, 0.0, skew=0.0)
+        tokens = source.tokens(shape, count)
+        tokens[-1] = with_last(tokens[-1])
+        return tokens
+
+    # Two short groups fill both token banks, so the third group's first token
+    # is taken and then waits for the first bank.
+    def two_short_streams():
+        for _ in range(2):
+            source.new_stream()
+            case.add(literals(256))
+        source.new_stream()
+
+    # new settings while a waiting group holds the old ones
+    fine_split = DEFAULT_SETTINGS._replace(hdr_base=0, hdr_per_symbol=0)
+    one_block = DEFAULT_SETTINGS._replace(split_enable=0)
+    case.settings(fine_split)
+    two_short_streams()
+    group = []
+    for window in range(8):
+        shape = random_shape(rng, 32, 0, 0.0, skew=0.0, literal_pool=range(32 * window, 32 * window + 32))
+        group += source.tokens(shape, 256)
+    group[-1] = with_last(group[-1])
+    case.add(group[:1])
+    case.settings_waiting(one_block)
+    case.add(group[1:])
+    case.expected += [((0, 0),), ((0, 0),), tuple((window, window) for window in range(8))]
+
+    # enable off while a waiting group is open; it still takes all its tokens
+    case.drain()
+    case.settings(DEFAULT_SETTINGS)
+    two_short_streams()
+    mixed = random_shape(rng, 120, 14, 0.3, skew=0.4)
+    group = source.tokens(mixed, 2048)
+    group[-1] = with_last(group[-1])
+    case.add(group[:1])
+    case.settings_waiting(DEFAULT_SETTINGS._replace(enable=0))
+    case.add(group[1:])
+    case.expected += [None, None, None]
+    case.settings(DEFAULT_SETTINGS)
+    return case
+
+
 def case_resets():
     case = Case("resets")
     rng = Random(79)
@@ -801,6 +863,7 @@ CASES = {
     "resets": case_resets,
     "count_corners": case_count_corners,
     "hist_clear": case_hist_clear,
+    "open_group": case_open_group,
 }
 
 
@@ -882,6 +945,12 @@ def check_case(case, encoder):
     elif case.name == "settings":
         require(any(group.settings.hdr_base != 70 for group in groups), "no hdr_base change")
         require(any(group.settings.hdr_per_symbol != 5 for group in groups), "no hdr_per_symbol change")
+    elif case.name == "open_group":
+        waiting = [index for index, kind, _ in case.events if kind == henc.EVENT_SETTINGS_WAITING]
+        openers = {group.first_token + 1 for group in groups}
+        require(len(waiting) == 2 and all(index in openers for index in waiting),
+                "settings not written right after a group's first token: %s" % waiting)
+        require(groups[2].settings.hdr_base == 0 and groups[5].settings.enable == 1, "group settings")
     elif case.name == "resets":
         kinds = [kind for _, kind, _ in case.events]
         require(kinds.count(henc.EVENT_CORE_RESET) >= 2 and kinds.count(henc.EVENT_RING_RESET) >= 2, "resets missing")

@@ -27,6 +27,7 @@ EVENT_SETTINGS = 0x01
 EVENT_DRAIN = 0x02
 EVENT_CORE_RESET = 0x03
 EVENT_RING_RESET = 0x04
+EVENT_SETTINGS_WAITING = 0x05
 
 
 class Settings(NamedTuple):
@@ -675,7 +676,7 @@ class Encoder:
         self.ring_settings = DEFAULT_SETTINGS
 
     def event(self, kind, argument):
-        if kind == EVENT_SETTINGS:
+        if kind in (EVENT_SETTINGS, EVENT_SETTINGS_WAITING):
             self.settings(Settings.from_arg(argument))
         elif kind == EVENT_DRAIN:
             self.drain()

@@ -18,6 +18,7 @@ module herse_henc_tb;
   localparam logic [7:0] EVENT_DRAIN = 8'h02;
   localparam logic [7:0] EVENT_CORE_RESET = 8'h03;
   localparam logic [7:0] EVENT_RING_RESET = 8'h04;
+  localparam logic [7:0] EVENT_SETTINGS_WAITING = 8'h05;
 
   // SETTINGS DEFAULTS
   localparam logic DEFAULT_ENABLE = 1'b1;
@@ -47,6 +48,7 @@ module herse_henc_tb;
   localparam int IN_RESET_EDGES = 3;       // core_in_reset rises within 3 edges
   localparam int RESEND_EDGES = 10;        // pending reads 0 from edge 11 after a core reset
   localparam int STATUS_AGE_HIGH = 9;      // oldest snapshot at a capture, ring periods
+  localparam int CORE_SETTINGS_EDGES = 4;  // the core holds an update from this clk edge
 
   // HISTOGRAM CLEAR
   // After a core reset HIST clears both banks, and tok_ready is 1 first at this edge.
@@ -55,6 +57,8 @@ module herse_henc_tb;
   // WAITS AND LIMITS
   localparam int PROGRESS_LIMIT = 30000;   // clk cycles with out_ready high and no transfer
   localparam int IDLE_POLLS = 40;
+  localparam int GROUP_CLOSE_LIMIT = 6000; // clk edges from a waiting update to the group's close
+  localparam int WAIT_MARGIN = 4;          // clk edges of the wait left after the update lands
 
   typedef struct {
     logic        enable;
@@ -1379,6 +1383,9 @@ module herse_henc_tb;
       EVENT_RING_RESET: begin
         ring_reset_pulse(where);
       end
+      EVENT_SETTINGS_WAITING: begin
+        fail($sformatf("%s: waiting settings outside the source", where));
+      end
       default: begin
         fail($sformatf("%s: unknown kind %h", where, event_kind(index)));
       end
@@ -1420,18 +1427,170 @@ module herse_henc_tb;
 
   bit skip_gap;
 
+  // SETTINGS WHILE AN OPENER WAITS
+  // The chain is loaded at a pause ahead, because a full shift outlasts the wait, and the
+  // ring stays held so that no capture overwrites it. The update then takes the first ring
+  // edge after the opener's handshake while tokens keep coming.
+  bit waiting_loaded;
+  int waiting_handshake_cycle;
+  int waiting_update_cycle;
+  int waiting_update_ring_cycle;
+  int waiting_arrival_cycle;
+  int waiting_close_index;
+  int last_handshake_cycle;
+  int handshakes_after_opener;
+  int ready_low_since;
+
+  always @(posedge clk) begin
+    if (tok_valid && tok_ready) begin
+      last_handshake_cycle = cycle;
+      handshakes_after_opener++;
+    end
+    if (tok_ready) begin
+      ready_low_since = -1;
+    end
+    else if (ready_low_since < 0) begin
+      ready_low_since = cycle;
+    end
+  end
+
+  function automatic logic [RING_LENGTH-1:0] argument_chain(logic [31:0] argument);
+    logic [RING_LENGTH-1:0] chain;
+    chain = '0;
+    chain[RING_ENABLE] = argument[25];
+    chain[RING_SPLIT_ENABLE] = argument[24];
+    chain[RING_HDR_BASE +: 16] = argument[15:0];
+    chain[RING_HDR_PER_SYMBOL +: 8] = argument[23:16];
+    return chain;
+  endfunction
+
+  task automatic waiting_settings_load(int index);
+    logic [RING_LENGTH-1:0] chain;
+    ring_acquire(1'b0);
+    ring_shift_chain(argument_chain(events[index][31:0]), chain);
+    waiting_loaded = 1'b1;
+  endtask
+
+  // Index of the token that closes the group opened by token opener.
+  function automatic int group_close_index(int opener);
+    int index;
+    index = opener;
+    while (index + 1 < token_count && token_stream[index + 1] == token_stream[opener] &&
+           !tokens[index][32] &&
+           (token_bad[index + 1] ||
+            token_well_formed_index[index + 1] / GROUP_TOKENS ==
+            token_well_formed_index[opener] / GROUP_TOKENS)) begin
+      index++;
+    end
+    return index;
+  endfunction
+
+  task automatic waiting_settings_update(int index, int token_index);
+    logic [31:0] argument;
+    string where;
+    ring_status_t status;
+    int opener;
+    argument = events[index][31:0];
+    opener = token_index - 1;
+    where = $sformatf("waiting settings, event %0d after token %0d", index, opener);
+    if (!waiting_loaded) begin
+      fail($sformatf("%s: chain not loaded ahead", where));
+    end
+    if (opener < 0 || token_bad[opener] ||
+        token_well_formed_index[opener] % GROUP_TOKENS != 0) begin
+      fail($sformatf("%s: token %0d does not open a group", where, opener));
+    end
+    waiting_handshake_cycle = last_handshake_cycle;
+    handshakes_after_opener = 0;
+    waiting_close_index = group_close_index(opener);
+
+    // update at the first ring edge after the handshake
+    ring_update = 1'b0;
+    @(negedge ring_clk);
+    ring_update = 1'b1;
+    @(posedge ring_clk);
+    waiting_update_cycle = cycle;
+    @(negedge ring_clk);
+    waiting_update_ring_cycle = ring_cycle;
+    ring_update = 1'b0;
+    waiting_loaded = 1'b0;
+    expected_enable = argument[25];
+    expected_split_enable = argument[24];
+    expected_hdr_base = argument[15:0];
+    expected_hdr_per_symbol = argument[23:16];
+    waiting_arrival_cycle = waiting_update_cycle + CORE_SETTINGS_EDGES;
+    core_enable = argument[25];
+
+    // the opener still waits when the settings land
+    while (cycle < waiting_arrival_cycle + WAIT_MARGIN) begin
+      @(negedge clk);
+    end
+    $display("INFO %s: handshake at clk edge %0d, update at %0d, settings in the core by %0d, tok_ready low since %0d, %0d handshakes since the opener",
+             where, waiting_handshake_cycle, waiting_update_cycle, waiting_arrival_cycle,
+             ready_low_since, handshakes_after_opener);
+    if (waiting_update_cycle <= waiting_handshake_cycle) begin
+      fail($sformatf("%s: update at clk edge %0d, not after the handshake at %0d", where,
+                     waiting_update_cycle, waiting_handshake_cycle));
+    end
+    if (ready_low_since < 0 || ready_low_since > waiting_arrival_cycle ||
+        handshakes_after_opener > 2) begin
+      fail($sformatf("%s: the opener no longer waits when the settings land (tok_ready low since %0d, %0d handshakes since the opener)",
+                     where, ready_low_since, handshakes_after_opener));
+    end
+
+    // pending low from edge 6 after the update
+    while (ring_cycle < waiting_update_ring_cycle + PENDING_EDGES) begin
+      @(negedge ring_clk);
+    end
+    ring_busy = 1'b0;
+    ring_read(status, 1'b1);
+    check_settings(where, status);
+    if (status.pending) begin
+      fail($sformatf("%s: transfer still pending", where));
+    end
+
+    // the open group takes all its tokens, whatever the new enable
+    while (accepted_total <= waiting_close_index) begin
+      if (cycle > waiting_update_cycle + GROUP_CLOSE_LIMIT) begin
+        fail($sformatf("%s: the open group has not closed %0d clk edges after the update, %0d of its tokens to %0d taken",
+                       where, GROUP_CLOSE_LIMIT, accepted_total, waiting_close_index));
+      end
+      @(negedge clk);
+    end
+    $display("INFO %s: group closed with token %0d at clk edge %0d", where,
+             waiting_close_index, last_handshake_cycle);
+  endtask
+
   task automatic run_source();
     int event_index;
     event_index = 0;
     skip_gap = 1'b0;
+    waiting_loaded = 1'b0;
     for (int index = 0; index <= token_count; index++) begin
       while (event_index < event_count && event_token(event_index) == index) begin
+        if (event_kind(event_index) == EVENT_SETTINGS_WAITING) begin
+          automatic int number = event_index;
+          automatic int position = index;
+          fork
+            waiting_settings_update(number, position);
+          join_none
+        end
+        else begin
+          tok_valid = 1'b0;
+          while (accepted_total < index) begin
+            @(negedge clk);
+          end
+          run_event(event_index, index);
+        end
+        event_index++;
+      end
+      if (event_index < event_count && event_kind(event_index) == EVENT_SETTINGS_WAITING &&
+          !waiting_loaded && event_token(event_index) > index) begin
         tok_valid = 1'b0;
         while (accepted_total < index) begin
           @(negedge clk);
         end
-        run_event(event_index, index);
-        event_index++;
+        waiting_settings_load(event_index);
       end
       if (index == token_count) begin
         break;
@@ -1694,6 +1853,9 @@ module herse_henc_tb;
     end
     verbose = $test$plusargs("verbose");
     ring_run = test_name == "ring";
+    last_handshake_cycle = 0;
+    handshakes_after_opener = 0;
+    ready_low_since = -1;
     if (traffic != "full" && traffic != "random" && traffic != "stall") begin
       fail($sformatf("unknown traffic %s", traffic));
     end
