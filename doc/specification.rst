@@ -1009,7 +1009,8 @@ run                                             traffic and purpose
 ``+test=prefix_release``                        prefix-slot release, no gaps
 ``+test=settings +traffic=random +seed=4``      settings through the ring
 ``+test=resets +traffic=random +seed=5``        core and ring resets in traffic
-``+test=ring +case=stream_ends``                ring accesses around resets and updates
+``+test=ring +case=stream_ends``                ring accesses around resets and updates, and
+                                                ring resets in token traffic
 ``+test=count_corners``                         count and code-length corners
 ``+test=hist_clear +verilator+rand+reset+2``    histogram clear after power-up and resets
 ``+test=open_group``                            settings and enable 0 written while the first
@@ -1024,6 +1025,15 @@ settings reach the core (four ``clk`` edges after the update edge) while ``tok_r
 still low for the wait. The group must then be sent under the settings it took at its first
 token, and with ``enable`` 0 it must take all its tokens within 6,000 ``clk`` edges of the
 update, after which ``tok_ready`` stays low.
+
+Status after a ring reset. At the end of the ``ring`` run the bench offers a malformed token
+on every ``clk`` edge, so ``accepted`` counts one per edge and opens no group. It then pulses
+``ring_rst_n`` for 1, 5 and 100 ring cycles and captures once after each end, at every edge
+from 1 to 12, three times each at varied ``clk`` phases. It dates each snapshot by its
+``accepted`` value against its own count of handshakes at each ``clk`` edge. A capture must
+read either the reset values or a snapshot taken after the end of the reset and between 3.5
+and 9 ring periods old, and from edge 10 on it must read the core. The bench prints, for
+each reset length, the first edge from which every capture read the core and the ages seen.
 
 Memories at power-up. The bench is built by Verilator with random initial values enabled
 (``--x-initial unique``), and a run draws them only with ``+verilator+rand+reset+2``;

@@ -202,6 +202,15 @@ module herse_henc_tb;
 
   // RESET TRACKING
   int core_edges_since_release;
+  realtime ring_reset_end_time;
+
+  // SNAPSHOT DATING
+  // The bench's accepted count and time after every clk edge, for the ring reset sweep.
+  localparam int DATING_EDGES = 8192;
+  localparam logic [35:0] FILLER_TOKEN = 36'h800000000;  // reserved bit set, no last
+  longint unsigned dating_count [DATING_EDGES];
+  realtime dating_time [DATING_EDGES];
+  bit filler_on;
 
   // FAILURE
   // A failure stops the run at once, also inside a loop at one time step.
@@ -827,6 +836,8 @@ module herse_henc_tb;
         receive_word();
         progress_cycles = 0;
       end
+      dating_count[cycle % DATING_EDGES] = expected_accepted;
+      dating_time[cycle % DATING_EDGES] = $realtime;
     end
     if (rst_n) begin
       core_edges_since_release++;
@@ -839,6 +850,15 @@ module herse_henc_tb;
   function automatic void accept_token();
     int index;
     logic [35:0] token;
+    if (filler_on) begin
+      if (tok_data !== FILLER_TOKEN) begin
+        fail($sformatf("filler token accepted with data %h", tok_data));
+      end
+      expected_accepted++;
+      expected_dropped++;
+      expected_malformed = 1'b1;
+      return;
+    end
     index = accepted_total;
     if (index >= token_count) begin
       fail("a token was accepted that was never offered");
@@ -1321,6 +1341,7 @@ module herse_henc_tb;
     ring_rst_n = 1'b1;
     @(posedge ring_clk);
     @(posedge ring_clk);
+    ring_reset_end_time = $realtime;
     @(negedge ring_clk);
     ring_busy = 1'b0;
   endtask
@@ -1754,6 +1775,201 @@ module herse_henc_tb;
     compare_status("after the ring reset", status);
   endtask
 
+  // RING RESET IN TRAFFIC
+  // Malformed tokens on every clk edge open no group, so accepted counts one per edge and
+  // dates each snapshot. Each capture follows its own ring reset, at edge 1 to
+  // SWEEP_EDGES after the end, and must read the reset values or a snapshot taken after
+  // the end and at most nine ring periods old.
+  localparam int SWEEP_EDGES = 12;
+  localparam int SWEEP_REPEATS = 3;
+  localparam int SWEEP_CYCLES = 250000;    // watchdog allowance of the sweep, clk cycles
+  localparam int FRESH_STATUS_EDGE = 10;   // captures from here on must read the core
+
+  task automatic filler_start();
+    @(negedge clk);
+    filler_on = 1'b1;
+    tok_data = FILLER_TOKEN;
+    tok_valid = 1'b1;
+  endtask
+
+  task automatic filler_stop();
+    @(negedge clk);
+    tok_valid = 1'b0;
+    @(negedge clk);
+    filler_on = 1'b0;
+  endtask
+
+  // Earliest edge, within the record, from which the bench's count was at least the value
+  function automatic int dating_edge(longint unsigned value);
+    int edge_number;
+    edge_number = cycle;
+    if (dating_count[edge_number % DATING_EDGES] < value) begin
+      return -1;
+    end
+    while (edge_number > cycle - DATING_EDGES + 2 &&
+           dating_count[(edge_number - 1) % DATING_EDGES] >= value) begin
+      edge_number--;
+    end
+    if (edge_number <= cycle - DATING_EDGES + 2) begin
+      return -2;
+    end
+    return edge_number;
+  endfunction
+
+  int sweep_zero [3][SWEEP_EDGES + 1];
+  int sweep_fresh [3][SWEEP_EDGES + 1];
+  real sweep_age_low [3][SWEEP_EDGES + 1];
+  real sweep_age_high [3][SWEEP_EDGES + 1];
+
+  task automatic ring_reset_capture(int length_index, int length, int capture_edge,
+                                    longint unsigned dropped_base, longint unsigned accepted_base);
+    logic [RING_LENGTH-1:0] chain;
+    ring_status_t status;
+    realtime capture_time;
+    int first_edge;
+    int next_edge;
+    real age_low;
+    real age_high;
+    string where;
+    where = $sformatf("ring reset of %0d ring cycles in traffic, capture at edge %0d after the end",
+                      length, capture_edge);
+    ring_reset_assert();
+    ring_cycles(length);
+    ring_reset_release();
+    ring_cycles(capture_edge - 1);
+    ring_acquire(1'b1);
+    ring_capture = 1'b1;
+    @(posedge ring_clk);
+    capture_time = $realtime;
+    @(negedge ring_clk);
+    ring_capture = 1'b0;
+    ring_shift_chain(settings_chain(), chain);
+    ring_busy = 1'b0;
+    status = unpack_chain(chain);
+    show_status(where, status);
+    check_settings(where, status);
+    if (status.pending || status.core_reset || status.core_in_reset) begin
+      fail($sformatf("%s: pending %b, core-reset flag %b, core in reset %b", where,
+                     status.pending, status.core_reset, status.core_in_reset));
+    end
+
+    // reset values
+    if (!status.malformed && !status.idle && status.accepted == 0 && status.dropped == 0 &&
+        status.groups == 0 && status.blocks == 0 && status.bytes == 0) begin
+      sweep_zero[length_index][capture_edge]++;
+      if (capture_edge >= FRESH_STATUS_EDGE) begin
+        fail($sformatf("%s: reset values, not the core's status", where));
+      end
+      return;
+    end
+
+    // a dated snapshot of the core
+    compare_field(where, "groups", longint'(status.groups), expected_groups, 24);
+    compare_field(where, "blocks", longint'(status.blocks), expected_blocks, 24);
+    compare_field(where, "output bytes", longint'(status.bytes), expected_bytes, 32);
+    // drops are counted one edge after the handshakes
+    if (status.dropped != 16'(dropped_base + longint'(status.accepted) - accepted_base) &&
+        status.dropped != 16'(dropped_base + longint'(status.accepted) - accepted_base - 1)) begin
+      fail($sformatf("%s: dropped %0d with accepted %0d", where, status.dropped,
+                     status.accepted));
+    end
+    if (!status.malformed || status.idle || longint'(status.accepted) < accepted_base) begin
+      fail($sformatf("%s: malformed %b idle %b accepted %0d in filler traffic", where,
+                     status.malformed, status.idle, status.accepted));
+    end
+
+    // The core counts a handshake one edge later, so a count of v stands from the edge
+    // after the bench reached v up to the edge after it reached v + 1.
+    first_edge = dating_edge(longint'(status.accepted));
+    next_edge = dating_edge(longint'(status.accepted) + 1);
+    if (first_edge < 0) begin
+      fail($sformatf("%s: accepted %0d cannot be dated (%0d)", where, status.accepted,
+                     first_edge));
+    end
+    age_high = (capture_time - dating_time[(first_edge + 1) % DATING_EDGES]) / RING_PERIOD_NS;
+    if (next_edge < 0 || next_edge + 1 > cycle) begin
+      age_low = 0.0;
+    end
+    else begin
+      age_low = (capture_time - dating_time[(next_edge + 1) % DATING_EDGES]) / RING_PERIOD_NS;
+    end
+    if (verbose) begin
+      $display("%s: accepted %0d, snapshot %0.2f to %0.2f ring periods old", where,
+               status.accepted, age_low, age_high);
+    end
+    if (next_edge >= 0 && next_edge + 1 <= cycle &&
+        dating_time[(next_edge + 1) % DATING_EDGES] <= ring_reset_end_time) begin
+      fail($sformatf("%s: snapshot taken before the ring reset ended (%0.2f ring periods old, the end %0.2f before the capture)",
+                     where, age_low, (capture_time - ring_reset_end_time) / RING_PERIOD_NS));
+    end
+    if (age_low > real'(STATUS_AGE_HIGH) || age_high < 3.5) begin
+      fail($sformatf("%s: snapshot %0.2f to %0.2f ring periods old", where, age_low,
+                     age_high));
+    end
+    sweep_fresh[length_index][capture_edge]++;
+    if (sweep_fresh[length_index][capture_edge] == 1 ||
+        age_low < sweep_age_low[length_index][capture_edge]) begin
+      sweep_age_low[length_index][capture_edge] = age_low;
+    end
+    if (sweep_fresh[length_index][capture_edge] == 1 ||
+        age_high > sweep_age_high[length_index][capture_edge]) begin
+      sweep_age_high[length_index][capture_edge] = age_high;
+    end
+  endtask
+
+  task automatic ring_reset_sweep();
+    int lengths [3] = '{1, 5, 100};
+    longint unsigned accepted_base;
+    longint unsigned dropped_base;
+    ring_status_t status;
+    accepted_base = expected_accepted;
+    dropped_base = expected_dropped;
+    cycle_limit = cycle + SWEEP_CYCLES;
+    filler_start();
+    core_cycles(100);
+    for (int length_index = 0; length_index < 3; length_index++) begin
+      for (int capture_edge = 1; capture_edge <= SWEEP_EDGES; capture_edge++) begin
+        sweep_zero[length_index][capture_edge] = 0;
+        sweep_fresh[length_index][capture_edge] = 0;
+        for (int repeat_index = 0; repeat_index < SWEEP_REPEATS; repeat_index++) begin
+          ring_cycles(random_range(0, 5));
+          core_cycles(random_range(0, 8));
+          ring_reset_capture(length_index, lengths[length_index], capture_edge, dropped_base,
+                             accepted_base);
+        end
+      end
+    end
+    filler_stop();
+
+    // first edge from which every capture read the core
+    for (int length_index = 0; length_index < 3; length_index++) begin
+      int first_fresh;
+      first_fresh = SWEEP_EDGES + 1;
+      for (int capture_edge = SWEEP_EDGES; capture_edge >= 1; capture_edge--) begin
+        if (sweep_zero[length_index][capture_edge] != 0) begin
+          break;
+        end
+        first_fresh = capture_edge;
+      end
+      $display("INFO ring reset of %0d ring cycles in traffic: captures read the core's status from edge %0d after the end",
+               lengths[length_index], first_fresh);
+      for (int capture_edge = 1; capture_edge <= SWEEP_EDGES; capture_edge++) begin
+        if (sweep_fresh[length_index][capture_edge] > 0) begin
+          $display("INFO   edge %0d: %0d reset values, %0d snapshots %0.2f to %0.2f ring periods old",
+                   capture_edge, sweep_zero[length_index][capture_edge],
+                   sweep_fresh[length_index][capture_edge],
+                   sweep_age_low[length_index][capture_edge],
+                   sweep_age_high[length_index][capture_edge]);
+        end
+        else begin
+          $display("INFO   edge %0d: %0d reset values", capture_edge,
+                   sweep_zero[length_index][capture_edge]);
+        end
+      end
+    end
+    wait_idle_and_check("after the ring reset sweep");
+  endtask
+
   // FIGURE
   // Periods alternate between the two token banks, so the figure is the largest mean of two
   // consecutive periods: half the cycles from the start of group g to that of g + 2, rounded
@@ -1854,6 +2070,8 @@ module herse_henc_tb;
     verbose = $test$plusargs("verbose");
     ring_run = test_name == "ring";
     last_handshake_cycle = 0;
+    filler_on = 1'b0;
+    ring_reset_end_time = 0;
     handshakes_after_opener = 0;
     ready_low_since = -1;
     if (traffic != "full" && traffic != "random" && traffic != "stall") begin
@@ -1917,6 +2135,7 @@ module herse_henc_tb;
     end
     if (ring_run) begin
       ring_closing_checks();
+      ring_reset_sweep();
     end
     if (traffic == "stall" && ready_low_offers == 0) begin
       fail("tok_ready never fell under output back-pressure");
