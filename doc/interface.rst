@@ -130,8 +130,9 @@ taken. ``tok_ready`` falls when the token buffer for the next group, the histogr
 the next window or the prefix store is not free in time, and while ``enable`` is 0 and no
 group is open. After a core reset it stays low until the histogram clear has ended (Resets).
 With ``enable`` 0 the group that is open when the setting arrives still takes its tokens up
-to its close. Up to two tokens can be taken after that group's last token, because
-``tok_ready`` is decided a cycle ahead. They wait inside, neither coded nor counted in
+to its close. Up to two tokens can be taken after that group's last token, or after
+``enable`` 0 reaches the core while no group is open, because ``tok_ready`` is decided a
+cycle ahead. They wait inside, neither coded nor counted in
 ``groups``, until settings with ``enable`` 1 arrive, and ``idle`` reads 0 meanwhile.
 
 Output stream
@@ -248,6 +249,9 @@ Ring reset alone. The chain, the shadow and the ring-domain status copy return t
 values, so ``pending`` and ``core_reset`` clear, and no transfer starts until the next update
 is taken. The core keeps its settings and keeps running. An update taken before the ring
 reset has already reached the core, because the core takes it within four ``clk`` edges.
+The core's status request that is up when the ring reset ends may carry a word taken
+before the end, so the ring acknowledges it without a copy and takes the word of the next
+request, which the core takes after that handshake.
 
 ================  ==========================================================================
 edge after end    ring behaviour
@@ -255,7 +259,8 @@ edge after end    ring behaviour
 1                 first access; a capture reads the default settings and all-zero status
 1 and 2           a capture reads ``core_in_reset`` 0 even if the core reset is asserted
 3                 ``core_in_reset`` is valid from here on
-4                 a capture reads the core's status from here on (the core republishes at once)
+1 to 9            a capture reads the all-zero status, never a snapshot from before the end
+10                a capture reads the core's status from here on
 1 onwards         an update is taken (``pending`` is 0)
 ================  ==========================================================================
 
