@@ -64,7 +64,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import henc
 import lz77
-from henc import DEFAULT_SETTINGS
+from henc import DEFAULT_SETTINGS, GROUP_TOKENS
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -248,6 +248,64 @@ def planned_group(source, shapes_for_window, spans, settings=DEFAULT_SETTINGS, u
     raise RuntimeError("no group with split %s after %d attempts (last %s, used %s)" % (spans, attempts, chosen, used))
 
 
+def covering_tokens(source, shape, count, cover_symbols=(), cover_codes=()):
+    """count tokens drawn from shape, with every symbol of cover_symbols and every distance code of
+    cover_codes at least once. A match whose distance code is beyond the history so far waits for
+    a later position; None when one is left over."""
+    rng = source.rng
+    lengths = [symbol for symbol in cover_symbols if symbol > 256]
+    required = [("literal", symbol) for symbol in cover_symbols if symbol < 256]
+    required += [("match", lengths[index % len(lengths)], code) for index, code in enumerate(cover_codes)]
+    required += [("match", symbol, code) for symbol, code in zip(lengths[len(cover_codes):], rng.sample(range(30), 30))]
+    places = dict(zip(rng.sample(range(count), len(required)), required))
+    waiting = []
+    tokens = []
+    for position in range(count):
+        reach = min(source.history, lz77.HISTORY_LIMIT)
+        ready = [item for item in waiting if lz77.DISTANCE_BASE[item[2]] <= reach]
+        item = places.get(position)
+        if ready:
+            if item is not None:
+                waiting.append(item)
+            item = ready[0]
+            waiting.remove(item)
+        if item is None:
+            tokens.append(source.draw(shape))
+        elif item[0] == "literal":
+            tokens.append(source.literal(item[1]))
+        elif source.history > 0 and lz77.DISTANCE_BASE[item[2]] <= reach:
+            tokens.append(source.match(item[1], item[2]))
+        else:
+            waiting.append(item)
+            tokens.append(source.draw(shape))
+    return None if waiting else tokens
+
+
+def covered_group(source, blocks, settings=DEFAULT_SETTINGS, attempts=40):
+    """Tokens of one group whose model split is the planned one.
+
+    blocks lists (first window, last window, shape, cover) with cover a pair of symbols and
+    distance codes that the block must use."""
+    spans = tuple((first, last) for first, last, _, _ in blocks)
+    chosen = used = None
+    for _ in range(attempts):
+        saved = source.history
+        tokens = []
+        for first, last, shape, (symbols, codes) in blocks:
+            part = covering_tokens(source, shape, 256 * (last - first + 1), symbols, codes)
+            if part is None:
+                break
+            tokens.extend(part)
+        if len(tokens) == GROUP_TOKENS:
+            windows = [tokens[start:start + 256] for start in range(0, GROUP_TOKENS, 256)]
+            chosen = group_spans(windows, settings)
+            used = span_used(windows, chosen)
+            if chosen == spans:
+                return tokens
+        source.history = saved
+    raise RuntimeError("no group with split %s after %d attempts (last %s, used %s)" % (spans, attempts, chosen, used))
+
+
 def split_shapes(first, second, cut):
     """Window-to-shape map: first up to window cut, second after it."""
     def shape_of(window):
@@ -295,25 +353,54 @@ class Case:
 
 # CASES
 
+# The workload charges 2 bits a used symbol for a header instead of 5. With the default charge the
+# estimator never splits a group into two blocks of 286 symbols, since the header of the second
+# block costs more than the split saves.
+WORKLOAD_SETTINGS = DEFAULT_SETTINGS._replace(hdr_per_symbol=2)
+ALL_SYMBOLS = tuple(range(256)) + tuple(range(257, 286))
+ALL_CODES = tuple(range(30))
+
+
 def case_workload():
     case = Case("workload")
     rng = Random(11)
     source = Source(rng)
-    plan = [None, 0, 3, 6, None, 1, 0, 5, 2, 4, 0, None]
+    settings = WORKLOAD_SETTINGS
+    case.settings(settings)
+    plan = [None, 0, "one", "halves", "window", 3, "one", "halves", "window", None, 5, None]
     for number, cut in enumerate(plan):
-        first = random_shape(rng, rng.between(150, 200), rng.between(8, 18), 0.12, skew=0.3)
-        second = random_shape(rng, rng.between(150, 200), rng.between(8, 18), 0.25, skew=0.3)
-        if cut is None:
-            spans = ((0, 7),)
-            shape_of = split_shapes(first, first, 7)
+        if cut == "one":
+            shape = random_shape(rng, 256, 29, 0.15, skew=0.8)
+            group = covered_group(source, [(0, 7, shape, (ALL_SYMBOLS, ALL_CODES))], settings)
+        elif cut == "halves":
+            # disjoint literal, length and distance sets, so that the halves price apart
+            order = rng.sample(range(256), 256)
+            first = random_shape(rng, 128, 14, 0.15, literal_pool=order[:128], length_pool=range(257, 271),
+                                 code_pool=range(0, 30, 2), skew=0.3)
+            second = random_shape(rng, 128, 15, 0.15, literal_pool=order[128:], length_pool=range(271, 286),
+                                  code_pool=range(1, 30, 2), skew=0.3)
+            group = covered_group(source, [(0, 3, first, (ALL_SYMBOLS, ALL_CODES)),
+                                           (4, 7, second, (ALL_SYMBOLS, ALL_CODES))], settings)
+        elif cut == "window":
+            # every literal once in window 0, and a skewed rest
+            first = random_shape(rng, 256, 0, 0.0, skew=0.0)
+            second = random_shape(rng, 256, 29, 0.15, skew=1.0)
+            group = covered_group(source, [(0, 0, first, (tuple(range(256)), ())),
+                                           (1, 7, second, (ALL_SYMBOLS, ALL_CODES))], settings)
         else:
-            spans = spans_after([cut])
-            shape_of = split_shapes(first, second, cut)
-        group = planned_group(source, shape_of, spans, used_range=(120, 220))
+            first = random_shape(rng, rng.between(150, 200), rng.between(8, 18), 0.12, skew=0.3)
+            second = random_shape(rng, rng.between(150, 200), rng.between(8, 18), 0.25, skew=0.3)
+            if cut is None:
+                spans = ((0, 7),)
+                shape_of = split_shapes(first, first, 7)
+            else:
+                spans = spans_after([cut])
+                shape_of = split_shapes(first, second, cut)
+            group = planned_group(source, shape_of, spans, settings, used_range=(120, 220))
         if number == len(plan) - 1:
             group[-1] = with_last(group[-1])
         case.add(group)
-    case.notes.append("plan: %s" % ["one block" if cut is None else "split after window %d" % cut for cut in plan])
+    case.notes.append("plan: %s" % plan)
     return case
 
 
@@ -851,9 +938,15 @@ def check_case(case, encoder):
     if case.name == "workload":
         require(len(groups) == 12, "workload has %d groups" % len(groups))
         require(all(len(group.blocks) <= 2 for group in groups), "a group has more than two blocks")
-        require(all(120 <= block.litlen_used <= 220 for block in blocks), "used symbols out of 120 to 220")
-        require(((0, 0), (1, 7)) in splits, "no one-window first block")
-        require(((0, 7),) in splits, "no one-block group")
+        require(all(group.settings == WORKLOAD_SETTINGS for group in groups), "a group without the workload settings")
+        require(all(120 <= block.litlen_used <= 286 for block in blocks), "used symbols out of 120 to 286")
+        full = [[block.litlen_used == 286 and block.dist_used == 30 for block in group.blocks] for group in groups]
+        require([True] in full, "no one-block group of 286 symbols and 30 distance codes")
+        require([True, True] in full, "no group of two blocks of 286 symbols and 30 distance codes")
+        require(any(group.split == ((0, 0), (1, 7)) and [block.litlen_used for block in group.blocks] == [257, 286]
+                    for group in groups), "no one-window first block of 257 symbols ahead of 286")
+        require(any(len(group.blocks) == 1 and group.blocks[0].litlen_used <= 220 for group in groups),
+                "no one-block group of 220 symbols or fewer")
     elif case.name == "stream_ends":
         kinds = {henc.malformed_reason(token) for token in case.tokens} - {None}
         require(kinds == {"reserved", "symbol", "length_extra", "distance_code", "distance_extra"},

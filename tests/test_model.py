@@ -455,6 +455,22 @@ class Cases(unittest.TestCase):
             self.assertEqual(words, files["expect"], name)
 
 
+    def test_workload_check_needs_the_largest_groups(self):
+        case = gen_cases.Case("workload")
+        rng = gen_cases.Random(5)
+        source = gen_cases.Source(rng)
+        case.settings(gen_cases.WORKLOAD_SETTINGS)
+        for cut in (None, 0, 3, 6, None, 1, 0, 5, 2, 4, 0, None):
+            shape = gen_cases.random_shape(rng, 180, 12, 0.2, skew=0.3)
+            other = gen_cases.random_shape(rng, 180, 12, 0.2, skew=0.3)
+            spans = ((0, 7),) if cut is None else gen_cases.spans_after([cut])
+            shape_of = gen_cases.split_shapes(shape, other, 7 if cut is None else cut)
+            case.add(gen_cases.planned_group(source, shape_of, spans, gen_cases.WORKLOAD_SETTINGS, (120, 220)))
+        case.tokens[-1] = gen_cases.with_last(case.tokens[-1])
+        encoder = henc.run_case(case.tokens, case.events)
+        with self.assertRaisesRegex(RuntimeError, "no one-block group of 286 symbols"):
+            gen_cases.check_case(case, encoder)
+
 class CycleModel(unittest.TestCase):
     def test_estimate_at_sixteen_lanes(self):
         self.assertEqual(cycles.estimate_overhead(220, 16), 455 + 2 * 220)
