@@ -31,12 +31,15 @@ or run has been done; a finding whose cover has not run is still open.
        run-length steps at one a cycle give O of at least 1,255 and a period of 2,676 cycles.
      - serious
      - Two-stage CB, depths and lengths two a cycle, run-length coding four lengths a cycle,
-       table write under HDR. Budget O = 455 + 2n. The RTL as built is slower (code builder
-       front end about 150 + n, back end 191); the specification's cycle model has its counts.
-     - cycle model in the specification; ``FIGURE group_cycles`` of bench run ``workload``
-       held to 2,500 by the sign-off goal
-     - missed: workload figure 2,529 cycles, the mean of two periods (largest single period
-       2,898); runs/throughput.rst; pending
+       table write under HDR. Budget O = 455 + 2n. The RTL as built is slower: CB front end
+       112 + n, emit 177 and HDR 130 after the last token, so O = 601 + n + H for one block and
+       615 + n1 + H1 + H2 + stall for two. No RTL change for it in this release.
+     - cycle model in the specification; ``FIGURE group_cycles`` of bench run ``workload``,
+       whose case holds one block of 286 symbols, 286 + 286 and a one-window first block of
+       257 ahead of 286, held to 2,500 by the sign-off goal
+     - missed: workload figure 2,553 cycles, the mean of two periods (largest single period
+       3,002), set by the one-window first block of 257 ahead of 286 (specification,
+       Throughput as built); pending
    * - DR-3
      - Every group split (0..0)(1..7): block 2 is ready about 250 cycles after block 1 is
        packed, against 60 budgeted. A mean over split points hid it.

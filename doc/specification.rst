@@ -547,25 +547,36 @@ group 0's bank.
 Throughput as built
 ~~~~~~~~~~~~~~~~~~~
 
-This RTL meets the 2,500-cycle goal on the workload: the bench reports
-``FIGURE group_cycles 2480`` and ``INFO group_period_max 2830``. The frozen RTL of commit
-``c638059`` reported 2,529 and 2,898. Four changes in CB and HDR shorten O:
+This RTL misses the 2,500-cycle goal for the largest groups of one or two blocks. After a
+group's last token the code builder's front end takes 112 + n cycles, its emit 177 and HDR
+130 before PACK has the block, so O = 601 + n + H for one block and
+O = 615 + n1 + H1 + H2 + stall for two (Schedule, Two blocks). No RTL change is made for it in
+this release, and the miss is listed as pending.
 
-- the tally takes eight counts a cycle instead of four, about 42 cycles instead of 83;
-- the distance walk runs under the literal/length beats into a bank of its own, so the emit
-  takes 177 cycles instead of 191 to 193;
-- the W port serves the emit ahead of the merge, walk and tally, and the emit fills its
-  pipeline while it waits for its K bank;
-- the small builder ranks four symbols a cycle, so HDR takes about 130 cycles from the last
-  beat to the hand-off instead of 144.
+The workload case holds the worst groups that the model gives: one block of 286 used symbols
+with all 30 distance codes, two blocks of 286 each, and a one-window first block of 257
+symbols (every literal once) ahead of a block of 286. It runs with ``hdr_per_symbol`` = 2,
+because at the default of 5 the split search never divides a group into two blocks of 286
+symbols. The bench reports ``FIGURE group_cycles 2553`` and ``INFO group_period_max 3002``,
+and the model gives 2,556. Each group's O below is read from the bench's group starts, and
+its mean of two periods is ceil((4,095 + O) / 2):
 
-Against the plan the front end is still 112 + n instead of 20 + 1.5n, and the emit streams all
-158 length beats. HDR builds the code-length code only after the last length and holds one
-block, so a one-window first block still stalls PACK by about 34 cycles before block 2. The
-plan's two header emissions of 60 cycles shrink to H + 1, about 18. In the model a group of
-two blocks of 220 symbols each has P = 2,505, and a one-block group of 286 symbols 2,503; the
-workload has neither. The workload's figures are kept in the throughput run record in
-``runs/``.
+=========  ==============  ==========  ============  ======  ===============
+groups     blocks          n           O measured    O       mean of two
+                                                     model   periods
+=========  ==============  ==========  ============  ======  ===============
+1          (0..0)(1..7)    130, 194    871           863     2,483
+2, 6       (0..7)          286         919, 926      906     2,507, 2,511
+3, 7       (0..3)(4..7)    286, 286    934, 936      933     2,515, 2,516
+4, 8       (0..0)(1..7)    257, 286    1,010, 1,006  1,016   2,553, 2,551
+5          (0..3)(4..7)    175, 201    960           955     2,528
+=========  ==============  ==========  ============  ======  ===============
+
+The figure is set by group 4. Block 2's front end ends 96 + 286 cycles after block 1's, so in
+the model its header is ready 119 cycles after PACK has sent the 256 tokens of block 1, and
+PACK stalls that long between the blocks. Group 5's O includes its wait for PACK to finish group 4. The
+model comes within 20 cycles of every measured O and is low by 13 to 20 cycles for the
+one-block groups of 286 symbols.
 
 Lanes
 ~~~~~

@@ -65,7 +65,7 @@ open) and release 1.0:
 | Hold by mode and corner | slack >= 0 | met; worst +7.2 ps (FF), +13.5 ps (TT) | sign-off `slack` |
 | Clocks | propagated, clock pin slew at most 60 ps at TT, port registers near the mean | 16 of 16; worst flop clock pin slew 33.8 ps at TT; port-register skew 44.0 ps against 55.5 ps (func, SS) | sign-off `clocks` |
 | Slew and load | Liberty and SDC limits | pass (13 of 13); worst data slew 287.8 ps against 320 ps (SS) | sign-off `electrical` |
-| Throughput | one group per 2,500 cycles | 2,480 cycles a group | sign-off `goals`, bench `test=workload` |
+| Throughput | one group per 2,500 cycles | 2,553 cycles a group (mean of two periods), set by a one-window first block of 257 symbols ahead of one of 286; missed (pending) | sign-off `goals`, bench `test=workload` |
 | Cost lanes | 8 to 16 | 16 | specification, Cycle model |
 | Cells | about 50,000 planned | 71,261 synthesized, 75,516 placed before the clock tree, 85,187 routed (with taps); 80,565 in sign-off's count | runs/signoff_margin.rst |
 | SLVT share | <= 35% of cells | 4.4% of 80,565 cells | own check `check-targets` |
