@@ -293,3 +293,43 @@ symbols), placement and routing, and the unit benches of CB and HDR, whose figur
 specification no longer quotes. A mutant that only reorders the W port (each client waits for
 its grant, so no data changes) can only be caught by a check on cycle counts, which the bench
 does not make.
+
+The workload with the largest groups
+------------------------------------
+
+The workload case had blocks of 120 to 220 used symbols only, so the goal held although the
+cycle model gives P above 2,500 for a one-block group of 282 to 286 symbols and for large
+groups of two blocks. The case now holds two one-block groups of 286 symbols with all 30
+distance codes, two groups (0..3)(4..7) of 286 + 286 and two groups (0..0)(1..7) of 257 + 286,
+beside six moderate groups. It runs with ``hdr_per_symbol`` = 2, set once before the first
+token: at the default of 5 the extra header of a second block of 286 symbols costs more than
+any split of 2,048 tokens saves, so the estimator never chooses 286 + 286.
+
+The bench with its own output folder (``--only lock,design,bench``), on this branch's RTL and
+on the RTL with the ingest unit's settings change copied in (not committed)::
+
+    branch RTL      FIGURE group_cycles 2553   INFO group_period_max 3002   FIGURE cycles 41260
+    ingest change   FIGURE group_cycles 2553   INFO group_period_max 3002   FIGURE cycles 41260
+
+Both give the same group starts cycle for cycle. The spans between the starts of groups g and
+g + 2, and the O of group g - 1 that sets each (4,095 + O):
+
+=====  =============  ==========  =====  =====  =======
+g      group g - 1    n           span   O      O model
+=====  =============  ==========  =====  =====  =======
+2      (0..0)(1..7)   130, 194    4,966  871    863
+3      (0..7)         286         5,014  919    906
+4      (0..3)(4..7)   286, 286    5,029  934    933
+5      (0..0)(1..7)   257, 286    5,105  1,010  1,016
+6      (0..3)(4..7)   175, 201    5,055  960    955
+7      (0..7)         286         5,021  926    906
+8      (0..3)(4..7)   286, 286    5,031  936    933
+9      (0..0)(1..7)   257, 286    5,101  1,006  1,016
+=====  =============  ==========  =====  =====  =======
+
+The figure, 2,553, comes from group 4, whose second block of 286 symbols leaves PACK idle after
+the 256 tokens of block 1. The model gives 2,556 for the run. No RTL change is made for this
+in the present release, so ``bench_group_cycles`` is pending again with 2,553.
+
+Not checked: the split disabled (every group one block), random mixtures at the default
+settings, and output back-pressure.
