@@ -181,7 +181,7 @@ check that was run on the design as it stands; the last column gives the outcome
      - The figure is half the largest interval between the starts of groups g and g + 2, the
        sustained rate; the largest single period is printed beside it. The limit is unchanged.
      - bench run ``workload``
-     - figure redefined; still missed at 2,529 (DR-2), pending
+     - figure redefined; still missed at 2,553, the mean of two periods (DR-2); pending
    * - SR-4
      - A literal with stale distance or length fields was dropped as malformed, so a byte was
        missing from a valid stream.

@@ -465,10 +465,28 @@ later. With fewer lanes window 6 can overrun its window, and window 7 inherits t
 
 CB and HDR. The front end and emit are those of the code builder above. The emit has the W
 port ahead of the next block's front end and took 177 cycles for every block of the workload.
-The HDR step is the workload's.
+From the last token to the first length beat the workload's first blocks took 293 + n cycles
+(305 + n ahead of a second block) within 10 cycles, except the two one-block groups of 286
+symbols, which took 15 and 22 cycles more. HDR took 112 to 137 cycles wherever its hand-off
+did not wait for PACK (112 for a header of five words), and the model takes 130.
 
-Header words. H = ceil((480 + 2n) / 48) fits the workload's headers, which take 16 to 19
-words for 125 to 214 symbols. The plan charged 60 cycles to each of two headers instead.
+Header words. H = ceil((480 + 2n) / 48) is a fit to moderate blocks. On the workload it gives
+the header words of eight of the nine blocks of 130 to 201 symbols, and one word too few for
+the block of 150 symbols. It does not hold for the largest blocks, whose header size depends
+on the spread of their code lengths more than on n:
+
+=================================================  ======  ========  =======
+block                                              n       H, RTL    formula
+=================================================  ======  ========  =======
+one block of a group, all 30 distance codes        286     19        22
+either half of a group split (0..3)(4..7)          286     16        22
+second block after a one-window first block        286     20        22
+one window, every literal once, no distance        257     5         21
+=================================================  ======  ========  =======
+
+The model's workload figures use each block's own header words. The tables below use the
+formula, so their rows at n = 286 are pessimistic by up to 6 words a block. The plan charged
+60 cycles to each of two headers instead.
 
 =====  ====  =====  ======  ==============  ========
 n      H     O      P       largest period  P, plan
@@ -501,48 +519,60 @@ two windows on. Block 2's own front end ends 96 + n2 cycles after block 1's, whi
 stall for n2 above about 212. Block 2's first beat also waits for its K bank, which PACK
 releases 4 cycles earlier at the end of the previous group when block 1 waited for PACK.
 
-=====  =====  =====  ======  ======
-n1     n2     stall  O       P
-=====  =====  =====  ======  ======
-120    220    43     813     2,455
-150    200    33     834     2,465
-220    220    38     913     2,505
-286    286    102    1,047   2,572
-=====  =====  =====  ======  ======
+A one-window first block holds at most 257 used symbols (256 literals and end-of-block).
+
+=====  =====  =====  =====  ======  ======
+t1     n1     n2     stall  O       P
+=====  =====  =====  =====  ======  ======
+256    120    220    43     813     2,455
+256    150    200    33     834     2,465
+256    220    220    38     913     2,505
+256    257    286    103    1,018   2,557
+1,024  286    286    0      945     2,521
+=====  =====  =====  =====  ======  ======
+
+The worst group of two blocks in the model is 257 + 286 with a one-window first block. Its
+stall absorbs H1, so O does not depend on the first header. With a first block of two to six
+windows, 286 + 286 gives O = 945 and no stall.
 
 Workload
 ~~~~~~~~
 
-The workload case sends 12 groups back to back. A traced run of the same case gives each
-group's O from its bank release. The period of a group runs from its first token to the next
-group's first token.
+The workload case sends 12 groups back to back (Throughput as built below gives its groups
+and settings). The measured periods are the group starts that the bench prints with
+``+verbose``. The measured O is read from a traced copy of the bench, which prints the cycle of
+each group's last token and of each token bank release, with the same group starts and
+figure. The model columns are those of ``model/cycles.py --workload``. The period of a group
+runs from its first token to the next group's first token.
 
 =====  ==============  ==========  =========  ======  =========  ======
 group  blocks          n           O          O       period     period
                                    measured   model   measured   model
 =====  ==============  ==========  =========  ======  =========  ======
-0      (0..7)          168         783        786     2,048
-1      (0..0)(1..7)    138, 199    859        861     2,048      2,048
-2      (0..3)(4..7)    162, 211    813        813     2,830      2,833
-3      (0..6)(7..7)    199, 125    853        849     2,124      2,123
-4      (0..7)          167         788        785     2,784      2,785
-5      (0..1)(2..7)    178, 207    825        830     2,164      2,159
-6      (0..0)(1..7)    141, 172    818        825     2,719      2,721
-7      (0..5)(6..7)    209, 164    864        861     2,201      2,204
-8      (0..2)(3..7)    166, 190    819        817     2,712      2,716
-9      (0..4)(5..7)    214, 172    868        866     2,247      2,240
-10     (0..0)(1..7)    132, 192    809        816     2,667      2,672
-11     (0..7)          177         794        795                2,289
+0      (0..7)          169         795        788     2,048
+1      (0..0)(1..7)    130, 194    871        863     2,048      2,048
+2      (0..7)          286         919        906     2,842      2,835
+3      (0..3)(4..7)    286, 286    934        933     2,124      2,123
+4      (0..0)(1..7)    257, 286    1,010      1,016   2,890      2,878
+5      (0..3)(4..7)    175, 201    960        955     2,139      2,150
+6      (0..7)          286         926        906     2,966      2,961
+7      (0..3)(4..7)    286, 286    936        933     2,089      2,089
+8      (0..0)(1..7)    257, 286    1,006      1,016   2,932      2,912
+9      (0..7)          186         975        968     2,099      2,116
+10     (0..5)(6..7)    196, 150    853        848     3,002      2,995
+11     (0..7)          173         853        848                2,068
 =====  ==============  ==========  =========  ======  =========  ======
 
-The model comes within 7 cycles of every group's O. Group 1's O includes about 42 cycles in
-which its first block waited for PACK to finish group 0. The groups' O lie between 783 and
-868, with a mean of 824, so the mean period is about 2,460 cycles. The largest mean of two
-consecutive periods, which the bench reports, is 2,480 (from group 8's start to group 10's,
-set by group 7's O), and the model gives 2,478. Group 9 has the largest O, 868, but the span
-it sets would end at a thirteenth group, which the case does not have. The largest single
-period, 2,830, is 2,047 + O of group 0: group 2 started right behind group 1 and waited for
-group 0's bank.
+The model comes within 20 cycles of every group's O. It is low by 13 and 20 cycles for the
+one-block groups of 286 symbols, whose front end is longer than 112 + n, and high by 6 and
+10 cycles for the groups of 257 + 286. The O of groups 1, 5, 9 and 11 includes a wait for
+PACK to finish the previous group, which the model gives as 49, 128, 163 and 56 cycles. The
+groups' O lie between 795 and 1,010, with a mean of 920, so the mean period is about 2,508
+cycles. The largest mean of two consecutive periods, which the bench reports, is 2,553 (from
+group 5's start to group 7's, set by group 4's O), and the model gives 2,556. The largest
+single period, 3,002, is group 10's, and the model gives 2,995. Groups 9 and 10 both waited
+for their token banks, so that period is the interval between the bank releases of groups 7
+and 8.
 
 Throughput as built
 ~~~~~~~~~~~~~~~~~~~

@@ -235,12 +235,15 @@ def main():
                                                  mean_period(one_block_overhead(220, lanes)),
                                                  largest_symbols(lanes), estimate_period(220, lanes)))
     print()
-    print("two blocks at 16 lanes, the first one window:  n1   n2   stall      O      P")
-    for first, second in ((120, 220), (150, 200), (220, 220), (286, 286)):
-        blocks = [Block(first, 256, header_words(first)), Block(second, 1792, header_words(second))]
+    # A one-window first block holds at most 257 used symbols.
+    print("two blocks at 16 lanes:     t1   n1   n2   stall      O      P")
+    pairs = ((256, 120, 220), (256, 150, 200), (256, 220, 220), (256, 257, 286), (1024, 286, 286))
+    for tokens, first, second in pairs:
+        blocks = [Block(first, tokens, header_words(first)),
+                  Block(second, GROUP_TOKENS - tokens, header_words(second))]
         times = schedule_group(blocks, 16, Units())
         overhead = times.release - GROUP_TOKENS
-        print("%49d  %3d  %6d  %5d  %5d" % (first, second, times.stall, overhead, mean_period(overhead)))
+        print("%27d  %3d  %3d  %6d  %5d  %5d" % (tokens, first, second, times.stall, overhead, mean_period(overhead)))
 
     if options.workload:
         groups = workload_groups()
