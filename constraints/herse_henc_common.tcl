@@ -44,14 +44,14 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 # scan_en drives the scan flops and clock gates of both clocks, so it has the
-# same budget against ring_clk, and each of its paths is timed only against the
-# clock of the flop or gate where it ends.
+# same budget against ring_clk.
 set_input_delay {*}$ring_outside -max $core_scan_delay -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
-# scan_en against clk: ring_clk endpoints are timed by its ring_clk budget.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-# scan_en against ring_clk: clk endpoints are timed by its clk budget.
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# scan_en against the other clock is a crossing like the ones below, but its
+# bound starts after the scan budget: one core cycle after it.
+set scan_crossing [expr {$core_scan_delay + 1110}]
+set_max_delay $scan_crossing -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_max_delay $scan_crossing -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # RESETS
 # Both resets assert asynchronously into two-flop reset synchronizers. The
