@@ -59,6 +59,7 @@ module herse_henc_tb;
   localparam int IDLE_POLLS = 40;
   localparam int GROUP_CLOSE_LIMIT = 6000; // clk edges from a waiting update to the group's close
   localparam int WAIT_MARGIN = 4;          // clk edges of the wait left after the update lands
+  localparam int STOP_LIMIT = 6000;        // clk edges from a stop under a waiting token to enable 1
 
   typedef struct {
     logic        enable;
@@ -1233,6 +1234,11 @@ module herse_henc_tb;
     expected_hdr_base = hdr_base;
     expected_hdr_per_symbol = hdr_per_symbol;
     ring_shift_chain(settings_chain(), chain);
+    if (enable && stop_watch) begin
+      $display("INFO %s: tok_ready low for %0d clk edges with enable 0 in the core and a malformed token waiting",
+               where, stop_watch_edges);
+      stop_watch = 1'b0;
+    end
     ring_pulse_update();
     ring_cycles(PENDING_EDGES);
     ring_busy = 1'b0;
@@ -1448,10 +1454,12 @@ module herse_henc_tb;
 
   bit skip_gap;
 
-  // SETTINGS WHILE AN OPENER WAITS
+  // SETTINGS WHILE A TOKEN WAITS
   // The chain is loaded at a pause ahead, because a full shift outlasts the wait, and the
   // ring stays held so that no capture overwrites it. The update then takes the first ring
-  // edge after the opener's handshake while tokens keep coming.
+  // edge after the waiting token's handshake while tokens keep coming. That token opens a
+  // group, or else it is a malformed token that waits alone with no group open, and the
+  // settings stop the core.
   bit waiting_loaded;
   int waiting_handshake_cycle;
   int waiting_update_cycle;
@@ -1461,6 +1469,7 @@ module herse_henc_tb;
   int last_handshake_cycle;
   int handshakes_after_opener;
   int ready_low_since;
+  int ready_low_last;
 
   always @(posedge clk) begin
     if (tok_valid && tok_ready) begin
@@ -1470,8 +1479,31 @@ module herse_henc_tb;
     if (tok_ready) begin
       ready_low_since = -1;
     end
-    else if (ready_low_since < 0) begin
-      ready_low_since = cycle;
+    else begin
+      ready_low_last = cycle;
+      if (ready_low_since < 0) begin
+        ready_low_since = cycle;
+      end
+    end
+  end
+
+  // STOP WITH A TOKEN WAITING
+  // A malformed token opens no group, so with enable 0 in the core tok_ready must stay low
+  // until settings with enable 1 are written.
+  bit stop_watch;
+  int stop_watch_from;
+  int stop_watch_edges;
+
+  always @(posedge clk) begin
+    if (stop_watch && cycle >= stop_watch_from) begin
+      stop_watch_edges++;
+      if (tok_ready !== 1'b0) begin
+        fail($sformatf("tok_ready high at clk edge %0d with enable 0 in the core and only a malformed token inside (watched from edge %0d)",
+                       cycle, stop_watch_from));
+      end
+      if (stop_watch_edges > STOP_LIMIT) begin
+        fail($sformatf("no settings with enable 1 within %0d clk edges of a stop", STOP_LIMIT));
+      end
     end
   end
 
@@ -1511,14 +1543,19 @@ module herse_henc_tb;
     string where;
     ring_status_t status;
     int opener;
+    bit lone;
     argument = events[index][31:0];
     opener = token_index - 1;
     where = $sformatf("waiting settings, event %0d after token %0d", index, opener);
     if (!waiting_loaded) begin
       fail($sformatf("%s: chain not loaded ahead", where));
     end
-    if (opener < 0 || token_bad[opener] ||
-        token_well_formed_index[opener] % GROUP_TOKENS != 0) begin
+    lone = opener >= 0 && token_bad[opener] && !tokens[opener][32];
+    if (lone && (group_fill != 0 || argument[25])) begin
+      fail($sformatf("%s: malformed token %0d with a group open or enable 1", where, opener));
+    end
+    if (!lone && (opener < 0 || token_bad[opener] ||
+                  token_well_formed_index[opener] % GROUP_TOKENS != 0)) begin
       fail($sformatf("%s: token %0d does not open a group", where, opener));
     end
     waiting_handshake_cycle = last_handshake_cycle;
@@ -1542,6 +1579,18 @@ module herse_henc_tb;
     waiting_arrival_cycle = waiting_update_cycle + CORE_SETTINGS_EDGES;
     core_enable = argument[25];
 
+    // While a lone entry waits under enable 1, tok_ready alternates, so a low level on
+    // one of the two edges before the update shows that the token still waits.
+    if (lone) begin
+      if (ready_low_last <= waiting_handshake_cycle || ready_low_last < waiting_update_cycle - 2) begin
+        fail($sformatf("%s: the malformed token no longer waits at the update (tok_ready last low at %0d)",
+                       where, ready_low_last));
+      end
+      stop_watch_edges = 0;
+      stop_watch_from = waiting_arrival_cycle + 2;
+      stop_watch = 1'b1;
+    end
+
     // the opener still waits when the settings land
     while (cycle < waiting_arrival_cycle + WAIT_MARGIN) begin
       @(negedge clk);
@@ -1553,8 +1602,12 @@ module herse_henc_tb;
       fail($sformatf("%s: update at clk edge %0d, not after the handshake at %0d", where,
                      waiting_update_cycle, waiting_handshake_cycle));
     end
-    if (ready_low_since < 0 || ready_low_since > waiting_arrival_cycle ||
-        handshakes_after_opener > 2) begin
+    if (lone && handshakes_after_opener != 0) begin
+      fail($sformatf("%s: %0d tokens taken behind the malformed token", where,
+                     handshakes_after_opener));
+    end
+    if (!lone && (ready_low_since < 0 || ready_low_since > waiting_arrival_cycle ||
+                  handshakes_after_opener > 2)) begin
       fail($sformatf("%s: the opener no longer waits when the settings land (tok_ready low since %0d, %0d handshakes since the opener)",
                      where, ready_low_since, handshakes_after_opener));
     end
@@ -1568,6 +1621,9 @@ module herse_henc_tb;
     check_settings(where, status);
     if (status.pending) begin
       fail($sformatf("%s: transfer still pending", where));
+    end
+    if (lone) begin
+      return;
     end
 
     // the open group takes all its tokens, whatever the new enable
@@ -2074,6 +2130,9 @@ module herse_henc_tb;
     ring_reset_end_time = 0;
     handshakes_after_opener = 0;
     ready_low_since = -1;
+    ready_low_last = -1;
+    stop_watch = 1'b0;
+    stop_watch_edges = 0;
     if (traffic != "full" && traffic != "random" && traffic != "stall") begin
       fail($sformatf("unknown traffic %s", traffic));
     end
