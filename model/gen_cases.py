@@ -47,7 +47,11 @@ in file order. The kinds:
                  of token t - 1. It fails unless the settings reach the core
                  while tok_ready is still low for that wait, and unless the
                  group takes all its tokens soon after. The model treats it as
-                 01, so the open group keeps its own copy.
+                 01, so the open group keeps its own copy. Token t - 1 may
+                 instead be a malformed token without last that waits alone
+                 with no group open. The settings then carry enable = 0, and
+                 tok_ready must stay low until the SETTINGS event with
+                 enable = 1 at the same index is written.
 
 Enable. A SETTINGS event with enable = 0 stops the core at the end of the
 group that is open when the settings arrive, or at once when none is open
@@ -758,7 +762,49 @@ def case_open_group():
     case.add(group[1:])
     case.expected += [None, None, None]
     case.settings(DEFAULT_SETTINGS)
+
+    # A malformed token waits ahead of the opener. The group keeps the defaults, and its
+    # split changes with hdr_base 6 (hdr_base bit 6 lost from the second entry's copy).
+    case.drain()
+    two_short_streams()
+    group = threshold_group(source, DEFAULT_SETTINGS, DEFAULT_SETTINGS._replace(hdr_base=6))
+    group[-1] = with_last(group[-1])
+    case.add([lz77.pack_token(286)])
+    case.add(group[:1])
+    case.settings_waiting(fine_split)
+    case.add(group[1:])
+    windows = [group[start:start + 256] for start in range(0, GROUP_TOKENS, 256)]
+    case.expected += [None, None, group_spans(windows)]
+
+    # enable off while a malformed token waits alone, caught by distance extra bit 0 of code 0
+    case.drain()
+    two_short_streams()
+    case.add([lz77.pack_token(257, code=0, distance_extra=1)])
+    case.settings_waiting(DEFAULT_SETTINGS._replace(enable=0))
+    case.settings(DEFAULT_SETTINGS)
+    case.add(literals(256))
+    case.expected += [None, None, ((0, 0),)]
     return case
+
+
+def threshold_group(source, settings, other, attempts=60):
+    """Tokens of one group whose split differs between two settings: two shapes, each
+    window mixing in some of the other."""
+    rng = source.rng
+    for _ in range(attempts):
+        saved = source.history
+        first = random_shape(rng, 60, 6, 0.2, skew=0.5)
+        second = random_shape(rng, 60, 6, 0.2, skew=0.5)
+        cut = rng.between(0, 6)
+        mix = rng.between(5, 25) / 100
+        windows = []
+        for window in range(8):
+            own, foreign = (first, second) if window <= cut else (second, first)
+            windows.append([source.draw(foreign if rng.uniform() < mix else own) for _ in range(256)])
+        if group_spans(windows, settings) != group_spans(windows, other):
+            return [token for window in windows for token in window]
+        source.history = saved
+    raise RuntimeError("no group whose split differs between %s and %s" % (settings, other))
 
 
 def case_resets():
@@ -1039,11 +1085,36 @@ def check_case(case, encoder):
         require(any(group.settings.hdr_base != 70 for group in groups), "no hdr_base change")
         require(any(group.settings.hdr_per_symbol != 5 for group in groups), "no hdr_per_symbol change")
     elif case.name == "open_group":
-        waiting = [index for index, kind, _ in case.events if kind == henc.EVENT_SETTINGS_WAITING]
+        waiting = [(index, henc.Settings.from_arg(argument)) for index, kind, argument in case.events
+                   if kind == henc.EVENT_SETTINGS_WAITING]
         openers = {group.first_token + 1 for group in groups}
-        require(len(waiting) == 2 and all(index in openers for index in waiting),
+        require(len(waiting) == 4 and all(index in openers for index, _ in waiting[:3]),
                 "settings not written right after a group's first token: %s" % waiting)
         require(groups[2].settings.hdr_base == 0 and groups[5].settings.enable == 1, "group settings")
+
+        # the opener behind a waiting malformed token
+        behind = groups[8]
+        ahead = case.tokens[behind.first_token - 1]
+        windows = group_windows(case, behind)
+        require(henc.is_malformed(ahead) and not ahead >> 32 & 1 and waiting[2][0] == behind.first_token + 1,
+                "no malformed token right ahead of the opener")
+        require(behind.settings == DEFAULT_SETTINGS, "group settings %s" % (behind.settings,))
+        require(group_spans(windows, DEFAULT_SETTINGS._replace(hdr_base=6)) != behind.split,
+                "the split does not change with hdr_base 6")
+        require(group_spans(windows, waiting[2][1]) != behind.split, "the split does not change with the new settings")
+
+        # a malformed token waiting alone under enable 0
+        index, settings = waiting[3]
+        lone = case.tokens[index - 1]
+        fields = henc.token_fields(lone)
+        following = [(kind, argument) for position, kind, argument in case.events if position == index][1:]
+        require(henc.is_malformed(lone) and not fields["last"] and fields["symbol"] > 256 and
+                fields["code"] == 0 and fields["distance_extra"] & 1,
+                "the lone token is not a match of distance code 0 with distance extra bit 0 set")
+        require(all(group.first_token != index - 1 for group in groups) and
+                case.tokens[index - 2] >> 32 & 1, "a group is open at the lone token")
+        require(settings.enable == 0 and following[:1] == [(henc.EVENT_SETTINGS, DEFAULT_SETTINGS.to_arg())],
+                "enable 0 not followed by enable 1 at the lone token")
     elif case.name == "resets":
         kinds = [kind for _, kind, _ in case.events]
         require(kinds.count(henc.EVENT_CORE_RESET) >= 2 and kinds.count(henc.EVENT_RING_RESET) >= 2, "resets missing")
@@ -1059,6 +1130,16 @@ def check_case(case, encoder):
         heavy = [symbol for symbol, count in enumerate(first.litlen) if count >= 256]
         require(len(heavy) == 7 and len({symbol >> 4 for symbol in heavy}) == 1, "heavy literals %s" % heavy)
         require(max(blocks[-1].litlen_lengths) == 15, "no 15-bit literal/length code")
+
+
+def group_windows(case, group):
+    """Well-formed tokens of a group, window by window."""
+    tokens = [token for token in case.tokens[group.first_token:] if not henc.is_malformed(token)]
+    windows = []
+    for size in group.window_tokens:
+        windows.append(tokens[:size])
+        tokens = tokens[size:]
+    return windows
 
 
 def build(case):
