@@ -1055,7 +1055,8 @@ run                                             traffic and purpose
 ``+test=count_corners``                         count and code-length corners
 ``+test=hist_clear +verilator+rand+reset+2``    histogram clear after power-up and resets
 ``+test=open_group``                            settings and enable 0 written while the first
-                                                token of a group waits for its token bank
+                                                token of a group, or a malformed token, waits
+                                                for its token bank
 ==============================================  ==============================================
 
 Settings while a group waits. In the ``open_group`` run two short streams fill both token
@@ -1065,7 +1066,13 @@ first ring edge after that token's handshake. The bench checks from the ports th
 settings reach the core (four ``clk`` edges after the update edge) while ``tok_ready`` is
 still low for the wait. The group must then be sent under the settings it took at its first
 token, and with ``enable`` 0 it must take all its tokens within 6,000 ``clk`` edges of the
-update, after which ``tok_ready`` stays low.
+update, after which ``tok_ready`` stays low. In a third pass a malformed token without
+``last`` waits ahead of the group's first well-formed token, and the group must keep the
+default settings that it took at that token's handshake, although its split would change
+with ``hdr_base`` 6. In the last pass a malformed match (distance code 0, distance extra
+value 1) waits alone with no group open while settings with ``enable`` 0 arrive, and
+``tok_ready`` must stay low until settings with ``enable`` 1 are written, at most 6,000
+``clk`` edges later.
 
 Status after a ring reset. At the end of the ``ring`` run the bench offers a malformed token
 on every ``clk`` edge, so ``accepted`` counts one per edge and opens no group. It then pulses
