@@ -110,10 +110,11 @@ The four mutants that no input can expose:
 - Mutant 11. The core changes its status word only in the cycle that raises its
   request, and it raises the request only after the ring's acknowledge has fallen,
   which follows the ring's synchronized request falling. Sampling again while the
-  synchronized request stays high therefore copies the same word. A ring reset drops
-  the acknowledge early, but it also holds the ring's synchronizers at zero for at
-  least one ring clock, so the core has settled on its next word before the ring
-  samples.
+  synchronized request stays high therefore copies the same word. That argument does
+  not hold across a ring reset: the request that is up when the reset ends can carry a
+  word taken before the end, and the ring copied it. The ring now acknowledges that
+  request without a copy, and the ring run catches the mutant (After the release
+  fixes, below).
 - Mutant 18. The comparison only differs at ``prefix_size = 42``, where both arms give
   an append count of zero. The size is 29 + 3 HCLEN and never equals 42 anyway.
 - Mutant 19. The sum registers load on every cycle instead of only after a valid
@@ -139,3 +140,50 @@ caught 26 of 30 over all modules and 18 of 20 in control logic, with the same si
 under new numbers (runs/scan_and_x.rst). The survivor in the cost unit's clock gate now sits
 one stage later, after the stage that the trim added; the argument above still holds for it,
 since the gated registers are read only under the valid that follows their load.
+
+After the release fixes
+-----------------------
+
+The ingest unit's settings snapshots, the ring's first handshake after a ring reset and the
+new bench cases moved the draw again. On the merged RTL and bench::
+
+    signoff run signoff/herse_henc.toml --only lock,design,bench,coverage,mutants --out build/signoff/mutants_new -j 3
+    PASS  mutants 2 of 2 (484 s): all 86.667 % (at least 85), 26 of 30 caught;
+          control 90 % (at least 70), 18 of 20 caught (2 proved equivalent)
+
+Before the two added passes of ``open_group`` the same check caught 25 of 30. Three
+survivors sat in the new logic of the ingest unit:
+
+=====================================  ===========================================  ==================
+mutant                                 change                                       outcome
+=====================================  ===========================================  ==================
+9 (all)                                ``second_settings_q[8]`` stuck at 0, so a    caught by
+                                       group whose first well-formed token waits    ``open_group``
+                                       behind a malformed token takes hdr_base 6    (output word 764)
+                                       for 70
+100 (control)                          ``!port_malformed`` inverted in the opener   caught by
+                                       flag, so a waiting malformed token keeps     ``open_group``
+                                       ``tok_ready`` running under enable 0         (``tok_ready``
+                                                                                    high with enable
+                                                                                    0 and only a
+                                                                                    malformed token
+                                                                                    inside)
+19 (all)                               bit 0 of ``~distance_allowed`` stuck at 1    survives
+                                       in the port-side token check
+=====================================  ===========================================  ==================
+
+The status mutant, ``status_acknowledge`` stuck at 0 in the ring's sample term (13 in this
+draw), is caught by the ring run's ring reset sweep.
+
+Mutant 19 makes the port-side check call a well-formed match with distance code 4 or more
+and distance extra bit 0 set malformed, so such a token does not count as opening a group
+for ``tok_ready``. Its only effect is the timing of ``tok_ready`` while such a token waits
+alone for its token bank under enable 0: the clean RTL lets one more token in, the mutant
+holds ``tok_ready`` low until the bank is released. The group still takes every token and
+the output is the same. The interface note lets ``tok_ready`` fall while the token buffer for
+the next group is not free, so no bench check can fail the mutant without going beyond it.
+The other survivors are those above (10, 21 and 22 in the all draw, 99 and 102 in the
+control draw, for 9, 18, 19, 98 and 100 before).
+
+Not checked: gate-level runs of the two added passes are part of the full sign-off run
+(runs/release_fixes.rst), not of this one.
