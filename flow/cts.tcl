@@ -377,6 +377,96 @@ puts "GATES in the tree: [llength $direct_gates], buffers left without loads rem
 detailed_placement
 estimate_parasitics -placement
 
+# SRAM FEEDS
+# Only gated registers sit along the top edge, so the nearest register leaf of
+# an SRAM's own clock can lie 90 um from its clock pin, and the long wire from
+# that leaf's parent net put the SRAM clock 115 ps after the mean at FF. Each
+# SRAM buffer takes its clock from a feed buffer beside the driver of the tree
+# level whose arrival at SS puts the SRAM clock pin nearest the clock's mean,
+# so the long wire hangs on the feed alone.
+proc beside_driver {buffer net} {
+  $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+proc buffer_driven {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    return 0
+  }
+  return [string match BUF* [[[$driver getInst] getMaster] getName]]
+}
+
+set feeds {}
+set index 0
+foreach buffer [$block getInsts] {
+  if {![string match sram_clock_buffer_* [$buffer getName]]} continue
+  set input [$buffer findITerm A]
+  set parent [$input getNet]
+  set feed [odb::dbInst_create $block $sram_buffer sram_clock_feed_$index]
+  set feed_net [odb::dbNet_create $block sram_feed_$index]
+  $feed_net setSigType CLOCK
+  $input disconnect
+  $input connect $feed_net
+  [$feed findITerm Y] connect $feed_net
+  [$feed findITerm A] connect $parent
+  beside_driver $feed $parent
+  lappend feeds $feed $buffer
+  incr index
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+set moves {}
+foreach {feed buffer} $feeds {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set sram_pin $iterm
+    }
+  }
+  set clock [lindex [dict keys [::clock_arrival::at_vertex [lindex [[sta::find_pin [$sram_pin getName]] vertices] 0] rise]] 0]
+  set target [dict get $targets $clock]
+  set feed_input [$feed findITerm A]
+  set start [ss_arrival $feed_input]
+  set mean [ss_arrival $sram_pin]
+  set net [$feed_input getNet]
+  set best [list [expr {abs($mean - $target)}] $net 0 $mean]
+  set level 0
+  while {[buffer_driven $net]} {
+    set input [[[$net getFirstOutput] getInst] findITerm A]
+    set net [$input getNet]
+    if {![buffer_driven $net]} break
+    set predicted [expr {$mean - $start + [ss_arrival $input]}]
+    incr level
+    if {abs($predicted - $target) < [lindex $best 0]} {
+      set best [list [expr {abs($predicted - $target)}] $net $level $predicted]
+    }
+  }
+  lassign $best error net level predicted
+  lappend moves $feed $net
+  puts [format "SRAM %s fed %d levels up: clock pin %.1f ps, predicted %.1f, clock mean %.1f" \
+    [[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName] $level [sta::time_sta_ui $mean] \
+    [sta::time_sta_ui $predicted] [sta::time_sta_ui $target]]
+}
+foreach {feed net} $moves {
+  set feed_input [$feed findITerm A]
+  if {[$feed_input getNet] eq $net} continue
+  $feed_input disconnect
+  $feed_input connect $net
+  beside_driver $feed $net
+}
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach {feed buffer} $feeds {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      puts [format "SRAM %s clock pin %.1f ps at SS" [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+        [sta::time_sta_ui [ss_arrival $iterm]]]
+    }
+  }
+}
+
 # GATE SIZES ON THE BUILT TREE
 # With the tree's own slew at the clock inputs, a direct gate over the
 # target steps up a master.
