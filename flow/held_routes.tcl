@@ -392,7 +392,9 @@ proc rule_faults {file routed added} {
     if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
     set nets {}
     set ours 0
-    foreach source $sources {
+    # Words, not a Tcl list: a list would drop the backslashes of escaped
+    # names, which then match no net of the database.
+    foreach source [regexp -all -inline {\S+} $sources] {
       if {[regexp {^net:(.+)$} $source -> name]} {
         lappend nets $name
         if {[dict exists $routed $name]} {

@@ -22,9 +22,11 @@ On the detailed-routing database of the release 1.2 flow (``db2ee2a``), rebuilt 
 checkout of ``a823dd6``. The former check gives on it exactly the figures of the released
 database (189 pieces, M3 22.3 um, M4 83.6 um), so its trunk wiring is the released one; the
 database of the next stage of the same rebuild, after the leaf route stage, gives the same
-counts under both checks (7,129 and 189). The threshold patch after it swaps cells without
-routing; the buffer patch and fill had not run again when this record was written, so the
-released, filled database's own count under the exact check is still to be read.
+counts under both checks (7,129 and 189). The filled database of the same rebuild
+(``6_final.odb``, after the threshold patch, the buffer patch and fill) gives the same figures
+under the exact check: 7,129 pieces (M4 2,863, M3 2,110, M2 2,156), and trunk neighbours,
+trunk spacing, reserved tracks and padding 0. A damaged copy of it fails with every count
+higher (7,131 trunk pieces, the others 1).
 
 =================  =======================================  =========================================
 count              former check                             exact check
