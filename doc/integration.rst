@@ -7,11 +7,13 @@ This note gives what the chip team needs to place, supply, clock, time and test 
 ports and their behaviour are specified in the interface note, and the design in the
 specification; neither is repeated here beyond what integration depends on.
 
-Figures of the routed database come from the signed-off build of the flow of commit
-``db2ee2a`` (runs/signoff_margin.rst); release 1.1 (``bfdcbc8``, runs/signoff_buffers.rst) has
-the same clock figures. Release 1.0 (``7819d17``, flow of
-``6d02c10``, runs/signoff_pass.rst) has the same outline, pins, grid and clock tree; its clock
-figures differ from these by 0.1 ps at most.
+Figures of the routed database come from the build of the flow of commit ``127cfa8`` (RTL of
+``08b8a2a``), which mends the faults of release 1.2 in group opening, status after a ring
+reset and shift-mode timing (runs/release_fixes.rst). It is not a release: its throughput
+misses the goal and sign-off is open on it. Release 1.2 (flow of ``db2ee2a``,
+runs/signoff_margin.rst) is the last signed-off database; its outline, pins and grid are the
+same, and its LEF abstract is identical. Where a figure below is release 1.2's, the text says
+so.
 
 Views
 -----
@@ -115,11 +117,10 @@ can put a wire of any net on a reserved track. On the middle track the trunk is 
 from both reserved tracks, 96 nm edge to edge, while a trunk on a track beside a reserved
 track would be only 32 nm from the chip's wire.
 
-The clock trunk rule is not met by the delivered database. Under the exact check (trunk wire
-below M5 counted outside the via stacks to the pins, with landing lengths derived from the
-kit) the release 1.2 wiring has 7,129 trunk pieces on M2 to M4, read on its detailed-routing
-database rebuilt from a clean checkout (runs/trunk_exact.rst); the former check, which
-excused wire within 0.5 um of a pin, counted 189. These pieces lie below M5 inside the block
+The clock trunk rule is not met. Under the exact check (trunk wire below M5 counted outside
+the via stacks to the pins, with landing lengths derived from the kit) this database has 5,712
+trunk pieces on M2 to M4, and release 1.2's wiring 7,129 (runs/trunk_exact.rst); the former
+check, which excused wire within 0.5 um of a pin, counted 136 and 189. These pieces lie below M5 inside the block
 and take no chip track. Trunk spacing to other nets and to the reserved tracks, measured on
 the routed shapes, is clean.
 
@@ -153,9 +154,11 @@ macros' delays (``-cell_delay``), not their setup and hold check values, which t
 views give as a flat 50 ps and which are used unchanged at SS and FF. Slack at a macro pin is
 therefore an estimate (Estimates, below).
 
-The clock figures that the timing model assumes, from flat timing of the signed-off database
-(``make model-check``, runs/signoff_margin.rst); the port registers are those of the functional
-ports, the scan chain ends left out:
+The clock figures that the timing model of release 1.2 assumes, from flat timing of its
+database (``make model-check``, runs/signoff_margin.rst); the port registers are those of the
+functional ports, the scan chain ends left out. The minimum and maximum clock tree paths of
+this database are in its Liberty views, and its clock at the port registers is in its model
+check (runs/release_fixes.rst):
 
 ======  ===============================  ===============================  ================================
 corner  ``clk`` insertion, min to max    ``clk`` at the port registers    ``ring_clk`` insertion, min to max
@@ -165,10 +168,11 @@ TT      191.5 to 341.9 ps                219.2 to 272.8 ps                100.6 
 FF      156.9 to 292.5 ps                178.5 to 223.1 ps                83.9 to 109.7 ps
 ======  ===============================  ===============================  ================================
 
-The skew of ``clk`` over all its registers is 177.7 ps (flat, SRAM clock pins included) at SS.
-The flow aims the port registers at 30 ps from the mean arrival; sign-off's limit is 55.5 ps,
-and the farthest port register of ``clk`` sits 44.0 ps from the mean at SS (30.8 ps at TT,
-23.5 ps at FF).
+In release 1.2 the skew of ``clk`` over all its registers is 177.7 ps (flat, SRAM clock pins
+included) at SS, and the farthest port register of ``clk`` sits 44.0 ps from the mean at SS.
+The flow aims the port registers at 30 ps from the mean arrival, and sign-off's limit is
+55.5 ps. In this database the clock at the ``clk`` port registers spans 271.0 to 327.6 ps at
+SS, 204.6 to 248.4 ps at TT and 166.7 to 203.8 ps at FF (model check, functional ports).
 
 The timing model of each corner is written by OpenSTA's model writer from the routed database
 and its parasitics, with the clock trees propagated. It carries setup and hold constraints for
@@ -191,8 +195,9 @@ Note these limits of the model:
 - The clock-to-output arcs agree with flat timing only when the chip derates them by the same
   5%.
 - A Liberty arc has one clock-to-output table, the late one. The early clock-to-output of each
-  output group is in the model check's report (at SS 409.4 ps on ``out_data``, 473.1 ps on ``tok_ready``, 318.4 ps on ``ring_out``),
-  and the chip's hold checks at its capture registers need it.
+  output group is in the model check's report (at SS 390.1 ps on ``out_data``, 441.4 ps on
+  ``tok_ready``, 329.7 ps on ``ring_out`` in this database), and the chip's hold checks at its
+  capture registers need it.
 - ``rst_n`` reaches ``tok_ready`` and ``out_valid`` through the asynchronous clear of the core
   reset synchronizer, so both fall as soon as the reset asserts. The model has no arc for
   this, and the chip treats the assertion as asynchronous.

@@ -12,6 +12,49 @@ Release 1.2 contains the RTL of commit ``fd1e344``, the flow and views of ``db2e
 figures come from the database that flow built (runs/signoff_margin.rst) and from the
 sign-off runs at ``db2ee2a`` and ``621ff6c``. Releases 1.1 and 1.0 are described after it.
 
+Candidate after release 1.2
+---------------------------
+
+The RTL of commit ``08b8a2a``, the constraints of ``5dc070d`` and the flow of ``127cfa8`` mend
+three faults of release 1.2, and the clock tree stage builds the clock gates that drive their
+registers. It is not a release, because the throughput goal is missed on the restored workload
+and is pending: ``signoff run signoff/herse_henc.toml --record`` at ``127cfa8`` gives
+``SIGNOFF OPEN`` (28 checks pass, 5 have nothing to judge; ``goals`` is open on the throughput miss).
+
+Changes from 1.2:
+
+- A group's settings copy and its open state date from the handshake of its first well-formed
+  token. In 1.2 a group whose first token waited in the skid buffer (for its token bank, for
+  the next histogram bank, or behind a malformed token) took settings that reached the core
+  after that handshake, and with enable 0 it stopped with its first tokens inside until enable
+  1 arrived.
+- After a ring reset, captures read the all-zero status up to ring edge 9 and the core's status
+  from edge 10. In 1.2 a capture from edge 4 could read a snapshot that the core took before the
+  reset ended.
+- The shift mode times every register behind a clock gate and ``scan_en``, which is now an
+  input under the 4 ns scan budget. In 1.2 it held ``scan_en`` at 1, and OpenSTA passed no
+  clock edge through the gates.
+- The bench's workload run holds the largest groups of one and two blocks, and its figure is
+  2,553 cycles a group against the goal of 2,500 (1.2 reported 2,480 on smaller groups).
+- Clock gates drive their registers directly where one gate can, and the SRAM clock buffers
+  take their clock from feed buffers on the tree level nearest the clock mean.
+
+=================================  ==========================  ===============  ===============
+target                             requirement                 candidate        release 1.2
+=================================  ==========================  ===============  ===============
+core clock, setup, every mode      1.11 ns at SS, slack >= 0   +10.8 ps (SS)    +13.8 ps (SS),
+                                                                                estimate
+hold, every mode                   slack >= 0                  +7.0 ps (FF)     +7.2 ps (FF),
+                                                                                estimate
+throughput                         2,500 cycles a group        2,553 (open)     2,480 on the
+                                                                                former workload
+cells                              about 50,000 planned        85,167           85,187
+clock trunks on M5 and M6          0 pieces off M5 and M6      5,712 (open)     7,129 (open)
+=================================  ==========================  ===============  ===============
+
+Every other figure of the candidate is in the README's target table and
+runs/release_fixes.rst.
+
 Release 1.2
 -----------
 

@@ -37,3 +37,13 @@ route_rebuild_1_2,a823dd6,detailed route of the release 1.2 flow rebuilt from a 
 cts_gates,eb3cc30,clock tree and repair (clock gates drive their registers; 268 trunk nets),-3.3,-6.1,-19.9,,,84091,11599.1,clock_gates.rst
 grt_gates,eb3cc30,global route and repair (3 extra rounds),-2.5,-5.4,9.9,0,,84593,11641.2,clock_gates.rst
 route_gates,eb3cc30,detailed route (exact check 5907 trunk pieces; former count 121),,,,,0,84593,11641.2,clock_gates.rst
+place_fixes,5dc070d,detailed placement and repair (RTL with the release fixes),0.1,,10.5,,,75457,10776.7,release_fixes.rst
+grt_sram_late,5dc070d,global route and repair (stopped: GRT-0116 after 1015 hold buffers; SRAM clocks 115 ps late at FF),,,,,,,,release_fixes.rst
+cts_sram_feeds,06dc82f,clock tree and repair (SRAM feed buffers),-3.2,,-56.7,,,83883,11601.3,release_fixes.rst
+grt_sram_feeds,06dc82f,global route and repair (4 extra rounds),-0.3,,9.2,0,,85033,11690.2,release_fixes.rst
+route_sram_feeds,06dc82f,detailed route (exact check 5712 trunk pieces),,,,,0,85033,11690.2,release_fixes.rst
+leaf_names,06dc82f,leaf route stage (stopped: fresh check Corner Spacing 8 to 9; fault names not matched),,,,,,85033,11690.2,release_fixes.rst
+leaf_words,127cfa8,leaf route stage (second pass routed 2 nets again; fresh check passes),,,,,0,85033,11690.2,release_fixes.rst
+eco_fixes,127cfa8,threshold patch (extracted),10.8,0.0,3.0,,0,85033,11690.2,release_fixes.rst
+buffers_fixes,127cfa8,buffer patch (extracted; 134 cells),10.8,0.0,7.0,,0,85167,11700.3,release_fixes.rst
+signoff_fixes,127cfa8,full signoff run --record (SIGNOFF OPEN: goals open on throughput 2553),10.8,0.0,7.0,,0,85167,11700.3,release_fixes.rst

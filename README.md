@@ -10,84 +10,72 @@ on clock gates and cells with five or more signal pins, every fourth M6/M7 track
 
 ![Routed layout](doc/images/routed.png)
 
-**Sign-off: SIGNOFF PASS** (29 checks pass, 5 not applicable) on the routed database built by
-`make final` with the flow of commit `db2ee2a` and the RTL of `fd1e344`, in the full `signoff
-run --record` at `db2ee2a` (runs/signoff_margin.rst, runs/signoff.csv): setup +13.8 ps at SS,
-hold +7.2 ps at FF. The release run (`signoff run --release`) on the same build at `621ff6c`
-also gives SIGNOFF PASS (30 checks, `record` included); release 1.2 is tagged `v1.2` on
-`621ff6c` (doc/release.rst). The project's own checks on the same database pass except the
-manufacturability check, which fails on the clock trunks alone. Under the exact check of
-`805b197` (via stack landings derived from the kit, double spacing measured on the routed
-shapes) the release 1.2 wiring has 7,129 trunk pieces below M5, read on its detailed-routing
-database rebuilt from a clean checkout at `a823dd6`; the former check, with a 0.5 um pin
-allowance, counted 189 on the same wiring. Trunk spacing, trunk neighbours, reserved tracks
-and padding are 0. That item stays pending (signoff/pending, runs/trunk_exact.rst).
+**Sign-off: SIGNOFF OPEN** (28 checks pass, 5 not applicable; `goals` is open on the throughput miss) on
+the routed database built by `make final` at `127cfa8`, in the full `signoff run --record` at
+`127cfa8` (runs/release_fixes.rst, runs/signoff.csv): setup +10.8 ps at SS, hold +7.0 ps
+at FF, both between flops. Slack at an SRAM macro pin rests on the macros' typical views and
+is an estimate (worst setup there +14.4 ps at SS; integration notes, Estimates). The
+throughput goal is missed: the restored workload gives 2,553 cycles a group against 2,500,
+and that item is pending. This database is therefore not a release. Release 1.2 (tag `v1.2` on `621ff6c`, SIGNOFF PASS in
+its full and release runs) is the last release; it has the first two faults mended below and
+no shift-mode timing behind the clock gates (doc/release.rst).
 
-The flow at the head differs from release 1.2 in its clock tree stage: clock gates now drive
-their registers directly where one gate can, so the trunk nets fall from 429 to 268 and
-detailed routing leaves 5,907 trunk pieces instead of 7,129 (runs/clock_gates.rst). That
-database has been built through detailed routing only (flow of `eb3cc30`); it has not been
-through the patches, fill or sign-off, and the figures in the table below are release 1.2's.
-The release 1.2 database is rebuilt from its tag (`git checkout v1.2`, then `make signoff`).
+What changed since release 1.2:
+- RTL (`08b8a2a`): a group's settings copy and open state date from the handshake of its first
+  well-formed token, so settings or enable 0 that reach the core while that token waits in the
+  skid buffer no longer change or stop the group. After a ring reset the ring copies no status
+  word that the core took before the reset ended, so captures read the all-zero status up to
+  ring edge 9 and the core's from edge 10 (interface note, Register ring).
+- Constraints (`08b8a2a`, `5dc070d`): the shift mode no longer holds `scan_en` at 1, which let
+  no clock edge through the clock gates, so every register behind a gate and `scan_en` itself
+  are now timed in shift mode (runs/release_fixes.rst).
+- Bench: the run `open_group` and the ring run's reset sweep catch both RTL faults, and the
+  workload run holds one-block groups of 286 used symbols and two-block groups up to the worst
+  of the cycle model (runs/throughput.rst). The mutant draw catches 26 of 30 and 18 of 20
+  (runs/mutants.rst).
+- Clock tree stage: clock gates drive their registers directly where one gate can
+  (runs/clock_gates.rst), and each SRAM clock buffer takes its clock from a feed buffer on the
+  tree level nearest the clock mean (runs/release_fixes.rst).
 
-Release 1.1 (tag `v1.1` on `bfdcbc8`, doc/release.rst) is the database before the setup margin
-(flow of `bac075f`: setup +0.6 ps, hold +7.2 ps), signed off in the full run at `bac075f` and
-in the release run at `bfdcbc8` (30 checks, `record` included; runs/signoff_buffers.rst).
-Release 1.0 (tag `v1.0` on `7819d17`) is the earlier signed-off database without the buffer
-patch (flow of `6d02c10`); a second build of it from an empty build area gave every stage's
-file byte for byte equal and printed `SIGNOFF PASS herse_henc: 30 passed`
-(runs/signoff_pass.rst). `make signoff` exits 1 on the open manufacturability check, as it must
-while that item is open.
-
-What changed since release 1.0 (`7819d17`):
-- The threshold patch gives a setup margin of 10 ps at SS and runs its setup passes again
-  after its hold swaps (`db2ee2a`, after release 1.1): setup +13.8 ps at sign-off, was +0.6 ps.
-- The buffer patch is a stage of `make final` (`make buffers`, `bac075f`): after the threshold
-  swaps it adds buffers for the last hold and slew misses on the routed database and routes
-  the changed nets again. Hold at FF rose from +0.5 ps to +7.2 ps (36 buffers, 72 nets);
-  setup stayed +0.6 ps (release 1.1).
-
-What changed between the candidate of `d0239c6` (SIGNOFF FAIL with rtl failing and clocks
-open) and release 1.0:
-- RTL (`fd1e344`): the header builder stores one rank step instead of four `key_symbol`
-  indices, so no register holds a constant or a copy that synthesis drops; `rtl` passes.
-- Leaf route stage (`dd4a6ad`, `6d02c10`): leaf clock nets that the router took round the
-  crowded PACK distance tables (66 nets, 5,323 um of wire) are routed again inside the box of
-  their pins on M2 to M5 (2,834 um); the worst flop clock pin slew at TT fell from 133.3 ps
-  to 33.8 ps (runs/clock_leaf_slew.rst). A fresh rule check of the leaves' area guards it.
-- Placement with the routability target 0.75, and signals on M2 to M6 (M7 left to the chip):
-  global routing clears in 11 rounds, and the trunk spacing faults on M7 are gone.
+Release 1.2 (tag `v1.2` on `621ff6c`) is the database of the flow of `db2ee2a` with the RTL of
+`fd1e344`: SIGNOFF PASS in the full `signoff run --record` at `db2ee2a` and in the release
+run at `621ff6c` (30 checks, `record` included), setup +13.8 ps at SS and hold +7.2 ps at FF,
+both estimates since the hold path ends at the code table K1's write data and the macros have
+typical views only. It is rebuilt from its tag (`git checkout v1.2`, then `make signoff`).
+Releases 1.1 (`v1.1` on `bfdcbc8`) and 1.0 (`v1.0` on `7819d17`) are described in
+doc/release.rst. `make signoff` exits 1 while the manufacturability check and the throughput
+goal are open, as it must.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sign-off run | `signoff run signoff/herse_henc.toml` in full | SIGNOFF PASS: 29 checks pass, 5 not applicable | runs/signoff_margin.rst, runs/signoff.csv |
-| Core clock, setup by mode and corner | 1.11 ns, slack >= 0 | met in every session; worst +13.8 ps (func, SS) | sign-off `slack` (39 of 39) |
-| Hold by mode and corner | slack >= 0 | met; worst +7.2 ps (FF), +13.5 ps (TT) | sign-off `slack` |
-| Clocks | propagated, clock pin slew at most 60 ps at TT, port registers near the mean | 16 of 16; worst flop clock pin slew 33.8 ps at TT; port-register skew 44.0 ps against 55.5 ps (func, SS) | sign-off `clocks` |
-| Slew and load | Liberty and SDC limits | pass (13 of 13); worst data slew 287.8 ps against 320 ps (SS) | sign-off `electrical` |
+| Sign-off run | `signoff run signoff/herse_henc.toml` in full | SIGNOFF OPEN: 28 checks pass, `goals` open on throughput (pending), 5 not applicable | runs/release_fixes.rst, runs/signoff.csv |
+| Core clock, setup by mode and corner | 1.11 ns, slack >= 0 | met in every session; worst +10.8 ps (func, SS, between flops); worst at an SRAM pin +14.4 ps (estimate, typical-only SRAM views) | sign-off `slack` (39 of 39) |
+| Hold by mode and corner | slack >= 0 | met; worst +7.0 ps (FF), +13.3 ps (TT), both between flops; paths at SRAM pins are estimates | sign-off `slack` |
+| Clocks | propagated, clock pin slew at most 60 ps at TT, port registers near the mean | 16 of 16; worst flop clock pin slew 54.2 ps at TT (a PACK distance table flop); port-register skew 16.2 ps against 55.5 ps (func, SS) | sign-off `clocks` |
+| Slew and load | Liberty and SDC limits | pass (13 of 13); worst data slew 281.4 ps against 320 ps (SS) | sign-off `electrical` |
 | Throughput | one group per 2,500 cycles | 2,553 cycles a group (mean of two periods), set by a one-window first block of 257 symbols ahead of one of 286; missed (pending) | sign-off `goals`, bench `test=workload` |
 | Cost lanes | 8 to 16 | 16 | specification, Cycle model |
-| Cells | about 50,000 planned | 71,261 synthesized, 75,516 placed before the clock tree, 85,187 routed (with taps); 80,565 in sign-off's count | runs/signoff_margin.rst |
-| SLVT share | <= 35% of cells | 4.4% of 80,565 cells | own check `check-targets` |
-| Outline (frozen) | height/width 1.0 to 1.25, 52% start at freeze | core 202.34 x 234.63 um, die 206.66 x 238.95 um = 49,381.4 um2; this netlist starts at 53.5%, routed 57.8% | sign-off `goals`, own check `check-targets` |
-| Reserved tracks | no shape on every fourth M6/M7 track | 0 of 274,551 shapes | own check `check-manufacturing` |
-| Padding | one site each side of listed cells | 0 of 22,779 unpadded | own check `check-manufacturing` |
-| Clock trunks | M5/M6 only, double spacing | 7,129 pieces below M5 outside the pin stacks under the exact check (189 under the former 0.5 um allowance); 0 spacing faults to other nets and reserved tracks (pending) | own check `check-manufacturing`, runs/trunk_exact.rst (detailed-routing database of a rebuild) |
+| Cells | about 50,000 planned | 71,703 synthesized, 75,457 placed before the clock tree, 85,167 routed (with taps); 80,545 in sign-off's count | runs/release_fixes.rst |
+| SLVT share | <= 35% of cells | 4.2% of 80,545 cells | own check `check-targets` |
+| Outline (frozen) | height/width 1.0 to 1.25, 52% start at freeze | core 202.34 x 234.63 um, die 206.66 x 238.95 um = 49,381.4 um2; this netlist starts at 53.6%, routed 57.8% | sign-off `goals`, own check `check-targets` |
+| Reserved tracks | no shape on every fourth M6/M7 track | 0 of 273,698 shapes | own check `check-manufacturing` |
+| Padding | one site each side of listed cells | 0 of 22,990 unpadded | own check `check-manufacturing` |
+| Clock trunks | M5/M6 only, double spacing | 5,712 pieces below M5 outside the pin stacks under the exact check (release 1.2: 7,129); 0 spacing faults to other nets and reserved tracks (pending) | own check `check-manufacturing`, runs/release_fixes.rst |
 | Routing | no violation | pass (6 of 6) | sign-off `routing` |
 | DRC | kit deck, no class beyond a stock block's | pass (3 of 3, 101 windows) | sign-off `drc` |
 | LVS | every pin on its net | pass (7 of 7) | sign-off `lvs` |
-| Static IR drop | <= 2% per rail | VDD 1.83%, VSS 1.20% | sign-off `ir`; own estimate `make grid-drop` on the candidate of `d0239c6` VDD 1.84%, VSS 1.69% |
-| Power | reported | 71.6 mW at the workload (TT), 54.9 mW of it in the macros | sign-off `power` |
+| Static IR drop | <= 2% per rail | VDD 1.83%, VSS 1.22% | sign-off `ir`; own estimate `make grid-drop` on the candidate of `d0239c6` VDD 1.84%, VSS 1.69% |
+| Power | reported | 71.4 mW at the workload (TT) | sign-off `power` |
 | Grid, placement, macros, structure, crossings, equivalence, parasitics, corners, SDC | pass | pass | sign-off |
 | RTL against the final netlist | match | pass (7 of 7) | sign-off `rtl` |
-| Gate-level simulation | bench passes on both netlists | pass (22 of 22) | sign-off `gatesim` |
-| Bench | every run passes | 15 of 15 | sign-off `bench` |
-| Coverage | >= 90% lines and branches | pass | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 | pass: 26 of 30 and 18 of 20 caught, same six survivors as before | sign-off `mutants` |
-| Scan shift | every chain | 16 of 16 chains (809 or 810 flops on `clk`, 325 on `ring_clk`) | own check `scan-check` |
+| Gate-level simulation | bench passes on both netlists | pass (24 of 24) | sign-off `gatesim` |
+| Bench | every run passes | 16 of 16 | sign-off `bench` |
+| Coverage | >= 90% lines and branches | 99.6% lines, 98.8% branches | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 | pass: 26 of 30 and 18 of 20 caught (runs/mutants.rst) | sign-off `mutants` |
+| Scan shift | every chain | 16 of 16 chains (326 to 813 flops, 12,519 scan flops) | own check `scan-check` |
 | Four-state after reset | no control output unknown | pass (1,616 core cycles) | own check `four-state` |
-| Timing model | within 3 ps or 2% of flat timing | 418 arcs at SS, TT and FF, 0 of 21 groups outside; largest clock-to-output difference 7.6 ps at SS (limit 11.1) | own check `model-check` (runs/signoff_margin.rst) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; LEF and Liberty equal the committed ones | `make views`, `views/`, sign-off `rebuilt` |
+| Timing model | within 3 ps or 2% of flat timing | 418 arcs at SS, TT and FF, 0 of 21 groups outside; largest clock-to-output difference 7.6 ps at SS (limit 11.0) | own check `model-check` (runs/release_fixes.rst) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written; LEF, Liberty and SDC equal the committed ones (LEF unchanged from release 1.2) | `make views`, `views/`, sign-off `rebuilt` |
 
 ## Closed and open
 
@@ -98,28 +86,41 @@ mode; the flow from synthesis to GDS with the frozen outline, scan chains stitch
 placement, a power grid with via stacks on every rail and macro pin shape, clock trees,
 routing, the leaf route stage with its fresh rule check, a threshold patch and a buffer patch
 on the routed database, fill, GDS; hand-off views with a checked timing model; `make signoff`
-and its SIGNOFF PASS; the project's checks with their planted bad cases; integration notes
-(doc/integration.rst).
+(SIGNOFF PASS for release 1.2, OPEN on throughput for this database); the project's checks
+with their planted bad cases; integration notes (doc/integration.rst). The faults of release
+1.2 in group opening, status after a ring reset and shift-mode timing are mended and tested
+(runs/release_fixes.rst).
 
 Open (each in `signoff/pending` or listed here):
-- Clock trunks: under the exact check the release 1.2 wiring has 7,129 trunk pieces below M5
-  outside the via stacks to the pins (M4 2,863, M3 2,110, M2 2,156), mostly pin access where
-  the router leaves M5, runs on M4 and drops to the pin; the former check's 0.5 um pin
-  allowance hid all but 189 (runs/trunk_exact.rst). Clock gates that drive their registers
-  (head flow) bring it to 5,907 at detailed routing (runs/clock_gates.rst); that database is
-  not signed off. The PACK distance tables are still above 70% bin utilization after timing
-  repair (worst bin 88%). Earlier attempts, under the former count: the global layer range
-  with the trunk spacing rule (101), a trunk pass ahead of the signal pass (47 on a test
-  database, runs/trunk_pass.rst), M7 closed (189), a repair with the free M4 tracks blocked
-  (196, runs/trunk_repair.rst).
-- Margins: setup +13.8 ps at SS and hold +7.2 ps at FF on the signed-off database; the chip's
-  flat timing has not been run, so how much of the hold margin it uses is not known.
-- The static drop misses the 1.5% aim on VDD (1.83% at sign-off; VSS 1.20%), inside the 2%
+- Throughput: the restored workload gives 2,553 cycles a group against the goal of 2,500, set
+  by a group split (0..0)(1..7) with 257 and 286 used symbols; one-block groups of 286 symbols
+  measure 2,511 and two blocks of 286 each 2,516 (specification, Throughput as built;
+  runs/throughput.rst). No RTL change was made for it, and sign-off's `goals` is open on it.
+- Clock trunks: under the exact check this database has 5,712 trunk pieces below M5 outside
+  the via stacks to the pins (M4 2,316, M3 1,750, M2 1,646), mostly pin access where the
+  router leaves M5, runs on M4 and drops to the pin; release 1.2's wiring has 7,129
+  (runs/trunk_exact.rst). In the earlier clock-gate run the PACK distance tables were above
+  70% bin utilization after timing repair (worst bin 88%, runs/clock_gates.rst); the bins of
+  this database were not measured. Earlier
+  attempts, under the former count: the global layer range with the trunk spacing rule (101),
+  a trunk pass ahead of the signal pass (47 on a test database, runs/trunk_pass.rst), M7 closed
+  (189), a repair with the free M4 tracks blocked (196, runs/trunk_repair.rst).
+- Clock tree stage: on this placement 25 PACK clock gates land on one delay buffer's net and 24
+  COST and HIST gates on another, so their clock inputs see 150 to 250 ps of slew at SS and the
+  stage's hold repair adds about 1,100 buffers (runs/release_fixes.rst).
+- Mutant 19 of the all-modules draw survives: it changes only when `tok_ready` falls while a
+  group's first token waits alone under enable 0, which the interface note leaves free
+  (runs/mutants.rst).
+- Margins: setup +10.8 ps at SS and hold +7.0 ps at FF; the chip's flat timing has not been
+  run, so how much of the hold margin it uses is not known.
+- Clock pin slew: the worst flop clock pin slew at TT is 54.2 ps against the 60 ps limit, in
+  the PACK distance tables (33.8 ps in release 1.2), so little room is left there.
+- The static drop misses the 1.5% aim on VDD (1.83% at sign-off; VSS 1.22%), inside the 2%
   limit.
 
 ## Hand-off views
 
-Built from the signed-off database into `build/flow/views/` (the LEF, Liberty and SDC are
+Built from the routed database into `build/flow/views/` (the LEF, Liberty and SDC are
 also committed in `views/` and compared by sign-off's `rebuilt`):
 
 | View | File | Make target |
