@@ -10,15 +10,16 @@ on clock gates and cells with five or more signal pins, every fourth M6/M7 track
 
 ![Routed layout](doc/images/routed.png)
 
-**Sign-off: SIGNOFF OPEN** (28 checks pass, 5 not applicable; `goals` is open on the throughput miss) on
-the routed database built by `make final` at `127cfa8`, in the full `signoff run --record` at
-`127cfa8` (runs/release_fixes.rst, runs/signoff.csv): setup +10.8 ps at SS, hold +7.0 ps
-at FF, both between flops. Slack at an SRAM macro pin rests on the macros' typical views and
-is an estimate (worst setup there +14.4 ps at SS; integration notes, Estimates). The
-throughput goal is missed: the restored workload gives 2,553 cycles a group against 2,500,
-and that item is pending. This database is therefore not a release. Release 1.2 (tag `v1.2` on `621ff6c`, SIGNOFF PASS in
-its full and release runs) is the last release; it has the first two faults mended below and
-no shift-mode timing behind the clock gates (doc/release.rst).
+**Sign-off: SIGNOFF OPEN** (28 checks pass, 5 not applicable, `goals` open on the throughput
+miss) on the routed database built by `make final` at `127cfa8`, in the full `signoff run
+--record` on the same checkout (runs/release_fixes.rst, runs/signoff.csv, committed in
+`181839d`): setup +10.8 ps at SS, hold +7.0 ps at FF, both between flops. Slack at an SRAM
+macro pin rests on the macros' typical views and is an estimate (worst setup there +14.4 ps
+at SS; integration notes, Estimates). The throughput goal is missed: the restored workload
+gives 2,553 cycles a group against 2,500, and that item is pending. This database is
+therefore not a release. Release 1.2 (tag `v1.2` on `621ff6c`, SIGNOFF PASS in its full and
+release runs) is the last release; it has the first two faults mended below and no
+shift-mode timing behind the clock gates (doc/release.rst).
 
 What changed since release 1.2:
 - RTL (`08b8a2a`): a group's settings copy and open state date from the handshake of its first
@@ -36,6 +37,9 @@ What changed since release 1.2:
 - Clock tree stage: clock gates drive their registers directly where one gate can
   (runs/clock_gates.rst), and each SRAM clock buffer takes its clock from a feed buffer on the
   tree level nearest the clock mean (runs/release_fixes.rst).
+- Patch routing (`127cfa8`): a rule fault on a net with an escaped name is matched to the nets
+  the patch routed, so the leaf route stage routes such nets again instead of stopping on its
+  fresh check.
 
 Release 1.2 (tag `v1.2` on `621ff6c`) is the database of the flow of `db2ee2a` with the RTL of
 `fd1e344`: SIGNOFF PASS in the full `signoff run --record` at `db2ee2a` and in the release
