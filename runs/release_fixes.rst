@@ -210,5 +210,8 @@ frozen outline), ``check-floorplan``, ``scan-check`` (16 of 16 chains), ``four-s
 clock-to-output difference 7.6 ps at SS) pass, each ``-bad`` target fails on its damaged
 input as it must, and ``check-manufacturing`` fails on the trunk count alone.
 
-Not checked: the bins of the PACK distance tables were not measured on this build, and the
-chip's flat timing was not run.
+``make clock-inventory`` on the filled database: 249 trunk nets (213 branch, 19 into gate
+inputs, 17 gate outputs), 1,525 clock buffers, and 22 bins of 10 um above 70% utilization,
+the worst 89.7% at (142.2, 122.2) um in the PACK distance tables.
+
+Not checked: the chip's flat timing was not run.

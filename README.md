@@ -103,9 +103,9 @@ Open (each in `signoff/pending` or listed here):
 - Clock trunks: under the exact check this database has 5,712 trunk pieces below M5 outside
   the via stacks to the pins (M4 2,316, M3 1,750, M2 1,646), mostly pin access where the
   router leaves M5, runs on M4 and drops to the pin; release 1.2's wiring has 7,129
-  (runs/trunk_exact.rst). In the earlier clock-gate run the PACK distance tables were above
-  70% bin utilization after timing repair (worst bin 88%, runs/clock_gates.rst); the bins of
-  this database were not measured. Earlier
+  (runs/trunk_exact.rst). The PACK distance tables are still crowded: 22 bins of 10 um are
+  above 70% utilization, the worst 89.7% (`make clock-inventory` on the filled database).
+  Earlier
   attempts, under the former count: the global layer range with the trunk spacing rule (101),
   a trunk pass ahead of the signal pass (47 on a test database, runs/trunk_pass.rst), M7 closed
   (189), a repair with the free M4 tracks blocked (196, runs/trunk_repair.rst).
