@@ -249,8 +249,9 @@ the other domain                    keeps running; the ring sets     keeps runni
 ==================================  ===============================  ===============================
 
 After ``rst_n`` the first word of the new stream is the next ``out_valid``. After
-``ring_rst_n`` a capture reads the default settings and all-zero status at edges 1 to 3 and the
-core's status from edge 4. The interface note (Resets, and Register ring) gives every edge.
+``ring_rst_n`` a capture reads the default settings, and the all-zero status at edges 1 to 9
+and the core's status from edge 10. The interface note (Resets, and Register ring) gives every
+edge.
 
 In scan mode both reset pins act directly, and the tester holds them released while the
 chains shift.
