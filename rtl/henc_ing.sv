@@ -75,15 +75,15 @@ module henc_ing
   // hdr_per_symbol), because a group takes its copy at the handshake of its
   // first well-formed token. A token accepted while enable is 0 opens no group
   // until settings with enable 1 arrive, so its entry follows the core's
-  // settings until then. It also keeps whether the token can open a group.
+  // settings until then. It also keeps whether the token is well formed.
   logic [1:0]  skid_count_q;
   logic [1:0]  skid_count_next;
   logic [35:0] skid_first_q;
   logic [35:0] skid_second_q;
   logic [25:0] first_settings_q;
   logic [25:0] second_settings_q;
-  logic        first_opener_q;
-  logic        second_opener_q;
+  logic        first_well_formed_q;
+  logic        second_well_formed_q;
   logic        skid_held;
   logic        skid_push;
   logic        skid_pop;
@@ -92,7 +92,6 @@ module henc_ing
   logic [25:0] first_settings;
   logic [25:0] second_settings;
   logic        port_malformed;
-  logic        port_opener;
 
   assign core_settings = {cfg_hdr_per_symbol, cfg_hdr_base, cfg_split_enable, cfg_enable};
   assign first_settings = first_settings_q[0] ? first_settings_q : core_settings;
@@ -105,8 +104,6 @@ module henc_ing
     .length_count   (),
     .distance_count ()
   );
-
-  assign port_opener = !port_malformed | port_data_q[32];
 
   assign skid_held = skid_count_q != 2'd0;
   assign skid_pop = skid_held & take;
@@ -134,18 +131,18 @@ module henc_ing
     if (skid_count_q == 2'd2 && skid_pop) begin
       skid_first_q <= skid_second_q;
       first_settings_q <= second_settings;
-      first_opener_q <= second_opener_q;
+      first_well_formed_q <= second_well_formed_q;
     end else if (!skid_held || skid_pop) begin
       skid_first_q <= port_data_q;
       first_settings_q <= core_settings;
-      first_opener_q <= port_opener;
+      first_well_formed_q <= !port_malformed;
     end else begin
       first_settings_q <= first_settings;
     end
     if (skid_count_q != 2'd2 || skid_pop) begin
       skid_second_q <= port_data_q;
       second_settings_q <= core_settings;
-      second_opener_q <= port_opener;
+      second_well_formed_q <= !port_malformed;
     end else begin
       second_settings_q <= second_settings;
     end
@@ -300,15 +297,54 @@ module henc_ing
     end
   end
 
-  // A group is open from the handshake of its first well-formed token, so an
-  // opening token that waits in the skid buffer under enable 1 keeps ready up
-  // (room permitting) like an open group does.
-  logic opener_held;
+  // Ready follows the group state at the port: the state that the tokens
+  // accepted so far leave, dated from their handshakes. It is the take side's
+  // state stepped through the waiting tokens, oldest first (the skid entries,
+  // then the token accepted this cycle). A token opens a group when none is
+  // open, it is well formed or ends the stream, and its entry holds enable 1;
+  // it closes the group when it ends the stream or is the group's 2,048th
+  // well-formed token. Stepping needs only whether the group's next token
+  // index is 2,047, 2,046 or 2,045.
+  typedef struct packed {
+    logic open;
+    logic [2:0] near_end;             // bit k: k well-formed tokens before the 2,048th
+  } port_state_t;
 
-  assign opener_held = (skid_count_q != 2'd0 & first_opener_q & first_settings_q[0])
-                     | (skid_count_q == 2'd2 & second_opener_q & second_settings_q[0]);
+  function automatic port_state_t step(port_state_t state, logic well_formed_token,
+                                       logic last_token, logic enable_token);
+    port_state_t next;
+    next = state;
+    if (!state.open) begin
+      next.open = enable_token & well_formed_token & !last_token;
+      next.near_end = 3'b000;
+    end else if (last_token | (well_formed_token & state.near_end[0])) begin
+      next.open = 1'b0;
+    end else if (well_formed_token) begin
+      next.near_end = {1'b0, state.near_end[2:1]};
+    end
+    return next;
+  endfunction
+
+  port_state_t taken_state;
+  port_state_t first_state;
+  port_state_t second_state;
+  port_state_t port_state;
+
+  assign taken_state.open = group_open_q;
+  assign taken_state.near_end = {token_index_q == 11'd2045, token_index_q == 11'd2046,
+                                 token_index_q == 11'd2047};
+  assign first_state = skid_held
+                     ? step(taken_state, first_well_formed_q, skid_first_q[32], first_settings_q[0])
+                     : taken_state;
+  assign second_state = skid_count_q == 2'd2
+                      ? step(first_state, second_well_formed_q, skid_second_q[32], second_settings_q[0])
+                      : first_state;
+  assign port_state = accepted
+                    ? step(second_state, !port_malformed, port_data_q[32], cfg_enable)
+                    : second_state;
+
   assign room = skid_count_next == 2'd0 || (skid_count_next == 2'd1 && !ready_q);
-  assign running = group_open_next | opener_held | cfg_enable;
+  assign running = port_state.open | cfg_enable;
   assign ready_next = room & running & hist_cleared_q;
 
   // STATUS
