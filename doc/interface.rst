@@ -229,7 +229,8 @@ age of a captured snapshot             bits 29 to 158 were taken in the core bet
                                        ``ring_clk`` periods before the capture edge
 status refresh                         the ring-domain copy is renewed every 6 ``ring_clk`` periods
 update to the core                     the core holds the new settings from the 3rd or 4th ``clk``
-                                       edge after edge 0
+                                       edge after edge 0, and a token accepted at that edge takes
+                                       them
 update to ``pending`` low              captures at edges 1 to 5 read ``pending`` 1 and from edge 6
                                        read 0; the next update is taken from edge 6
 =====================================  =================================================================
