@@ -23,7 +23,12 @@ in file order. The kinds:
                  ring (ring_update) and waits until the status bit "settings
                  transfer pending" is low. The model applies them to every
                  group whose first well-formed token comes later; a group that
-                 is already open keeps its own copy.
+                 is already open keeps its own copy. When they set enable = 1
+                 in a core stopped with no group open at the port, the bench
+                 offers the tokens from t up to the next event through the
+                 write. It fails if tok_ready is high from the 2nd clk edge
+                 after enable = 0 reached the core, or from the 3rd after the
+                 handshake that closed the last group, until the write.
   02 DRAIN       the bench waits until every expected word up to this point
                  has arrived and the status reports idle.
   03 CORE_RESET  the bench pulses rst_n once every earlier token is accepted.
@@ -48,10 +53,12 @@ in file order. The kinds:
                  while tok_ready is still low for that wait, and unless the
                  group takes all its tokens soon after. The model treats it as
                  01, so the open group keeps its own copy. Token t - 1 may
-                 instead be a malformed token without last that waits alone
-                 with no group open. The settings then carry enable = 0, and
-                 tok_ready must stay low until the SETTINGS event with
-                 enable = 1 at the same index is written.
+                 instead leave no group open at the port: a malformed token
+                 without last that waits alone, a last token whose group
+                 waits for its bank, or a group's 2,048th well-formed token.
+                 The settings then carry enable = 0, and tok_ready must stay
+                 low until the SETTINGS event with enable = 1 at the same
+                 index is written.
 
 Enable. A SETTINGS event with enable = 0 stops the core at the end of the
 group that is open when the settings arrive, or at once when none is open
@@ -784,6 +791,44 @@ def case_open_group():
     case.settings(DEFAULT_SETTINGS)
     case.add(literals(256))
     case.expected += [None, None, ((0, 0),)]
+
+    # enable 0 after a short stream whose group opened and closed at the port while it
+    # waits for its bank, one token and then two; the next stream is offered through the stop
+    stopped = DEFAULT_SETTINGS._replace(enable=0)
+    for count in (1, 2):
+        case.drain()
+        two_short_streams()
+        case.add(literals(count))
+        case.settings_waiting(stopped)
+        case.settings(DEFAULT_SETTINGS)
+        source.new_stream()
+        case.add(literals(256))
+        case.expected += [None, None, ((0, 0),), ((0, 0),)]
+
+    # enable 0 right after a group closed by its 2,048th well-formed token, without last
+    case.drain()
+    two_short_streams()
+    mixed = random_shape(rng, 120, 14, 0.3, skew=0.4)
+    group = source.tokens(mixed, GROUP_TOKENS + 256)
+    group[-1] = with_last(group[-1])
+    case.add(group[:GROUP_TOKENS])
+    case.settings_waiting(stopped)
+    case.settings(DEFAULT_SETTINGS)
+    case.add(group[GROUP_TOKENS:])
+    case.expected += [None, None, None, ((0, 0),)]
+
+    # enable 0 while a waiting group is open; it closes with its 2,048th well-formed token,
+    # and the stream's next token is offered through the stop
+    case.drain()
+    two_short_streams()
+    group = source.tokens(mixed, GROUP_TOKENS + 256)
+    group[-1] = with_last(group[-1])
+    case.add(group[:1])
+    case.settings_waiting(stopped)
+    case.add(group[1:GROUP_TOKENS])
+    case.settings(DEFAULT_SETTINGS)
+    case.add(group[GROUP_TOKENS:])
+    case.expected += [None, None, None, ((0, 0),)]
     return case
 
 
@@ -1088,7 +1133,7 @@ def check_case(case, encoder):
         waiting = [(index, henc.Settings.from_arg(argument)) for index, kind, argument in case.events
                    if kind == henc.EVENT_SETTINGS_WAITING]
         openers = {group.first_token + 1 for group in groups}
-        require(len(waiting) == 4 and all(index in openers for index, _ in waiting[:3]),
+        require(len(waiting) == 8 and all(index in openers for index, _ in waiting[:3] + waiting[7:]),
                 "settings not written right after a group's first token: %s" % waiting)
         require(groups[2].settings.hdr_base == 0 and groups[5].settings.enable == 1, "group settings")
 
@@ -1115,6 +1160,32 @@ def check_case(case, encoder):
                 case.tokens[index - 2] >> 32 & 1, "a group is open at the lone token")
         require(settings.enable == 0 and following[:1] == [(henc.EVENT_SETTINGS, DEFAULT_SETTINGS.to_arg())],
                 "enable 0 not followed by enable 1 at the lone token")
+
+        # enable 0 with no group open at the port: after a stream of one token, of two, and
+        # after a group's 2,048th well-formed token
+        def events_at(index):
+            return [(kind, argument) for position, kind, argument in case.events if position == index]
+
+        def last_bits(first, count):
+            return [token >> 32 & 1 for token in case.tokens[first:first + count]]
+
+        restart = [(henc.EVENT_SETTINGS, DEFAULT_SETTINGS.to_arg())]
+        for count, (index, settings) in zip((1, 2, GROUP_TOKENS), waiting[4:7]):
+            ahead = case.tokens[index - count:index]
+            require(settings.enable == 0 and events_at(index)[1:] == restart and index < len(case.tokens),
+                    "enable 0 at token %d not followed by enable 1 alone" % index)
+            require(last_bits(index - count - 1, count + 1) == [1] + [0] * (count - 1) + [int(count < GROUP_TOKENS)] and
+                    not any(henc.is_malformed(token) for token in ahead),
+                    "token %d does not follow %d well-formed tokens of one group" % (index, count))
+
+        # enable 0 while a waiting group is open; it closes with its 2,048th token
+        index, settings = waiting[7]
+        close = index - 2 + GROUP_TOKENS
+        full = case.tokens[index - 1:close + 1]
+        require(settings.enable == 0 and events_at(close + 1) == restart and close + 1 < len(case.tokens) and
+                last_bits(index - 1, GROUP_TOKENS) == [0] * GROUP_TOKENS and
+                not any(henc.is_malformed(token) for token in full),
+                "no group closed by its 2,048th token under enable 0")
     elif case.name == "resets":
         kinds = [kind for _, kind, _ in case.events]
         require(kinds.count(henc.EVENT_CORE_RESET) >= 2 and kinds.count(henc.EVENT_RING_RESET) >= 2, "resets missing")

@@ -1132,8 +1132,13 @@ module herse_henc_tb;
     ring_busy = 1'b0;
   endtask
 
+  // The clk edge count at the update edge dates the settings' arrival in the core.
+  int update_cycle;
+
   task automatic ring_pulse_update();
     ring_update = 1'b1;
+    @(posedge ring_clk);
+    update_cycle = cycle;
     @(negedge ring_clk);
     ring_update = 1'b0;
   endtask
@@ -1235,11 +1240,14 @@ module herse_henc_tb;
     expected_hdr_per_symbol = hdr_per_symbol;
     ring_shift_chain(settings_chain(), chain);
     if (enable && stop_watch) begin
-      $display("INFO %s: tok_ready low for %0d clk edges with enable 0 in the core and a malformed token waiting",
+      $display("INFO %s: tok_ready low for %0d clk edges with enable 0 in the core and no group open at the port",
                where, stop_watch_edges);
       stop_watch = 1'b0;
     end
     ring_pulse_update();
+    if (!enable) begin
+      stop_arrival_cycle = update_cycle + CORE_SETTINGS_EDGES;
+    end
     ring_cycles(PENDING_EDGES);
     ring_busy = 1'b0;
     ring_read(status, 1'b1);
@@ -1369,10 +1377,14 @@ module herse_henc_tb;
     where = $sformatf("event %0d before token %0d", index, token_index);
     case (event_kind(index))
       EVENT_SETTINGS: begin
+        if (!core_enable && argument[25] && group_fill == 0) begin
+          stop_offer_start(index, token_index);
+        end
         if (!core_enable) begin
           check_ready_stays_low(where);
         end
         write_settings(argument[25], argument[24], argument[15:0], argument[23:16], where);
+        stop_offer = 1'b0;
       end
       EVENT_DRAIN: begin
         wait_words(words_due(token_index));
@@ -1458,8 +1470,8 @@ module herse_henc_tb;
   // The chain is loaded at a pause ahead, because a full shift outlasts the wait, and the
   // ring stays held so that no capture overwrites it. The update then takes the first ring
   // edge after the waiting token's handshake while tokens keep coming. That token opens a
-  // group, or else it is a malformed token that waits alone with no group open, and the
-  // settings stop the core.
+  // group, or else it leaves no group open at the port (a malformed token waiting alone, or
+  // the token that closes a group), and the settings stop the core.
   bit waiting_loaded;
   int waiting_handshake_cycle;
   int waiting_update_cycle;
@@ -1470,6 +1482,7 @@ module herse_henc_tb;
   int handshakes_after_opener;
   int ready_low_since;
   int ready_low_last;
+  bit waiting_in_flight;                   // until the waiting settings are in the core
 
   always @(posedge clk) begin
     if (tok_valid && tok_ready) begin
@@ -1487,22 +1500,82 @@ module herse_henc_tb;
     end
   end
 
-  // STOP WITH A TOKEN WAITING
-  // A malformed token opens no group, so with enable 0 in the core tok_ready must stay low
-  // until settings with enable 1 are written.
+  // STOP WITH NO GROUP OPEN
+  // With enable 0 in the core and no group open at the port, tok_ready must stay low until
+  // settings with enable 1 are written. Because it is decided a cycle ahead, it may still be
+  // high on the edge after enable 0 reaches the core, and on the two edges after the
+  // handshake that closed the last group.
   bit stop_watch;
   int stop_watch_from;
   int stop_watch_edges;
+  int stop_arrival_cycle;
 
   always @(posedge clk) begin
     if (stop_watch && cycle >= stop_watch_from) begin
       stop_watch_edges++;
+      if (tok_ready !== 1'b0 && tok_valid) begin
+        fail($sformatf("token taken at clk edge %0d with enable 0 in the core and no group open at the port (tok_ready must be low from edge %0d)",
+                       cycle, stop_watch_from));
+      end
       if (tok_ready !== 1'b0) begin
-        fail($sformatf("tok_ready high at clk edge %0d with enable 0 in the core and only a malformed token inside (watched from edge %0d)",
+        fail($sformatf("tok_ready high at clk edge %0d with enable 0 in the core and no group open at the port (low from edge %0d)",
                        cycle, stop_watch_from));
       end
       if (stop_watch_edges > STOP_LIMIT) begin
         fail($sformatf("no settings with enable 1 within %0d clk edges of a stop", STOP_LIMIT));
+      end
+    end
+  end
+
+  function automatic void stop_watch_start(int from);
+    if (!stop_watch) begin
+      stop_watch_edges = 0;
+      stop_watch_from = from;
+      stop_watch = 1'b1;
+    end
+  endfunction
+
+  // TOKENS OFFERED THROUGH A STOP
+  // While settings with enable 1 are written into a stopped core, the tokens up to the next
+  // event are offered, so that a tok_ready that rises too early takes one.
+  bit stop_offer;
+  int stop_offer_end;
+
+  task automatic stop_offer_start(int index, int token_index);
+    int from;
+    if (token_index >= token_count ||
+        (index + 1 < event_count && event_token(index + 1) == token_index)) begin
+      return;
+    end
+    stop_offer_end = token_count;
+    if (index + 1 < event_count) begin
+      stop_offer_end = event_token(index + 1);
+      // a waiting update needs its chain loaded before the token ahead of it is offered
+      if (event_kind(index + 1) == EVENT_SETTINGS_WAITING) begin
+        stop_offer_end--;
+      end
+    end
+    if (stop_offer_end <= token_index) begin
+      return;
+    end
+    from = stop_arrival_cycle + 2;
+    if (last_handshake_cycle + 3 > from) begin
+      from = last_handshake_cycle + 3;
+    end
+    stop_watch_start(from);
+    tok_data = tokens[token_index];
+    tok_valid = 1'b1;
+    stop_offer = 1'b1;
+  endtask
+
+  always @(negedge clk) begin
+    if (stop_offer) begin
+      if (accepted_total < stop_offer_end) begin
+        tok_data = tokens[accepted_total];
+        tok_valid = 1'b1;
+      end
+      else begin
+        tok_valid = 1'b0;
       end
     end
   end
@@ -1538,26 +1611,41 @@ module herse_henc_tb;
     return index;
   endfunction
 
+  // A group is open at the port after a token unless the token ends its stream or is its
+  // group's 2,048th well-formed token; a malformed token opens none.
+  function automatic bit group_open_after(int index);
+    if (tokens[index][32]) begin
+      return 1'b0;
+    end
+    return (token_well_formed_index[index] + int'(!token_bad[index])) % GROUP_TOKENS != 0;
+  endfunction
+
   task automatic waiting_settings_update(int index, int token_index);
     logic [31:0] argument;
     string where;
     ring_status_t status;
     int opener;
-    bit lone;
+    bit closed;
+    bit waits;
     argument = events[index][31:0];
     opener = token_index - 1;
     where = $sformatf("waiting settings, event %0d after token %0d", index, opener);
     if (!waiting_loaded) begin
       fail($sformatf("%s: chain not loaded ahead", where));
     end
-    lone = opener >= 0 && token_bad[opener] && !tokens[opener][32];
-    if (lone && (group_fill != 0 || argument[25])) begin
-      fail($sformatf("%s: malformed token %0d with a group open or enable 1", where, opener));
+    closed = opener >= 0 && !group_open_after(opener);
+    if (closed && (group_fill != 0 || argument[25])) begin
+      fail($sformatf("%s: token %0d leaves no group open, yet the bench has one open or enable is 1",
+                     where, opener));
     end
-    if (!lone && (opener < 0 || token_bad[opener] ||
-                  token_well_formed_index[opener] % GROUP_TOKENS != 0)) begin
+    if (!closed && (opener < 0 || token_bad[opener] ||
+                    token_well_formed_index[opener] % GROUP_TOKENS != 0)) begin
       fail($sformatf("%s: token %0d does not open a group", where, opener));
     end
+
+    // The token still waits for its bank when it is malformed or ends its stream, as the
+    // case puts it behind two streams. A group's 2,048th token flows on.
+    waits = closed && (token_bad[opener] || tokens[opener][32]);
     waiting_handshake_cycle = last_handshake_cycle;
     handshakes_after_opener = 0;
     waiting_close_index = group_close_index(opener);
@@ -1578,17 +1666,20 @@ module herse_henc_tb;
     expected_hdr_per_symbol = argument[23:16];
     waiting_arrival_cycle = waiting_update_cycle + CORE_SETTINGS_EDGES;
     core_enable = argument[25];
+    if (!argument[25]) begin
+      stop_arrival_cycle = waiting_arrival_cycle;
+    end
 
-    // While a lone entry waits under enable 1, tok_ready alternates, so a low level on
-    // one of the two edges before the update shows that the token still waits.
-    if (lone) begin
-      if (ready_low_last <= waiting_handshake_cycle || ready_low_last < waiting_update_cycle - 2) begin
-        fail($sformatf("%s: the malformed token no longer waits at the update (tok_ready last low at %0d)",
-                       where, ready_low_last));
-      end
-      stop_watch_edges = 0;
-      stop_watch_from = waiting_arrival_cycle + 2;
-      stop_watch = 1'b1;
+    // While one entry waits under enable 1, tok_ready alternates, and with two it stays
+    // low, so a low level on one of the two edges before the update shows that the
+    // token still waits.
+    if (waits && (ready_low_last <= waiting_handshake_cycle ||
+                  ready_low_last < waiting_update_cycle - 2)) begin
+      fail($sformatf("%s: token %0d no longer waits at the update (tok_ready last low at %0d)",
+                     where, opener, ready_low_last));
+    end
+    if (closed) begin
+      stop_watch_start(waiting_arrival_cycle + 2);
     end
 
     // the opener still waits when the settings land
@@ -1602,15 +1693,16 @@ module herse_henc_tb;
       fail($sformatf("%s: update at clk edge %0d, not after the handshake at %0d", where,
                      waiting_update_cycle, waiting_handshake_cycle));
     end
-    if (lone && handshakes_after_opener != 0) begin
-      fail($sformatf("%s: %0d tokens taken behind the malformed token", where,
-                     handshakes_after_opener));
+    if (closed && handshakes_after_opener != 0) begin
+      fail($sformatf("%s: %0d tokens taken behind token %0d", where, handshakes_after_opener,
+                     opener));
     end
-    if (!lone && (ready_low_since < 0 || ready_low_since > waiting_arrival_cycle ||
-                  handshakes_after_opener > 2)) begin
+    if (!closed && (ready_low_since < 0 || ready_low_since > waiting_arrival_cycle ||
+                    handshakes_after_opener > 2)) begin
       fail($sformatf("%s: the opener no longer waits when the settings land (tok_ready low since %0d, %0d handshakes since the opener)",
                      where, ready_low_since, handshakes_after_opener));
     end
+    waiting_in_flight = 1'b0;
 
     // pending low from edge 6 after the update
     while (ring_cycle < waiting_update_ring_cycle + PENDING_EDGES) begin
@@ -1622,7 +1714,7 @@ module herse_henc_tb;
     if (status.pending) begin
       fail($sformatf("%s: transfer still pending", where));
     end
-    if (lone) begin
+    if (closed) begin
       return;
     end
 
@@ -1648,13 +1740,14 @@ module herse_henc_tb;
         if (event_kind(event_index) == EVENT_SETTINGS_WAITING) begin
           automatic int number = event_index;
           automatic int position = index;
+          waiting_in_flight = 1'b1;
           fork
             waiting_settings_update(number, position);
           join_none
         end
         else begin
           tok_valid = 1'b0;
-          while (accepted_total < index) begin
+          while (accepted_total < index || waiting_in_flight) begin
             @(negedge clk);
           end
           run_event(event_index, index);
@@ -2133,6 +2226,10 @@ module herse_henc_tb;
     ready_low_last = -1;
     stop_watch = 1'b0;
     stop_watch_edges = 0;
+    stop_arrival_cycle = 0;
+    stop_offer = 1'b0;
+    waiting_in_flight = 1'b0;
+    update_cycle = 0;
     if (traffic != "full" && traffic != "random" && traffic != "stall") begin
       fail($sformatf("unknown traffic %s", traffic));
     end
