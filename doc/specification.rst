@@ -212,11 +212,13 @@ split enable              1       1        search block boundaries; else one blo
 
 A group takes a copy of the settings when its first well-formed token is accepted and keeps
 it through pricing, split and header. New settings are applied at a group boundary, or at
-once when no group is open. A group is open from its first well-formed token until it
-closes; malformed tokens open no group. With enable = 0 the open group still finishes and
-``tok_ready`` then stays low until settings with enable = 1 arrive. After a core reset the
-core runs on the reset values until the ring's current settings arrive, and a group opened
-before that keeps the reset values (interface note, Resets).
+once when no group is open. A group is open from the handshake of its first well-formed
+token to the handshake of the token that closes it (the one with ``last``, or the group's
+2,048th well-formed token), whether or not its tokens still wait inside. Malformed tokens
+open no group. With enable = 0 the open group still finishes and ``tok_ready`` then stays
+low until settings with enable = 1 arrive. After a core reset the core runs on the reset
+values until the ring's current settings arrive, and a group opened before that keeps the
+reset values (interface note, Resets).
 
 Status: accepted tokens (32 bits, every handshake), dropped tokens (16), groups closed (24),
 blocks sent (24), output bytes (32), sticky malformed flag, sticky core-reset flag, core in
@@ -1069,10 +1071,18 @@ token, and with ``enable`` 0 it must take all its tokens within 6,000 ``clk`` ed
 update, after which ``tok_ready`` stays low. In a third pass a malformed token without
 ``last`` waits ahead of the group's first well-formed token, and the group must keep the
 default settings that it took at that token's handshake, although its split would change
-with ``hdr_base`` 6. In the last pass a malformed match (distance code 0, distance extra
+with ``hdr_base`` 6. In the next pass a malformed match (distance code 0, distance extra
 value 1) waits alone with no group open while settings with ``enable`` 0 arrive, and
 ``tok_ready`` must stay low until settings with ``enable`` 1 are written, at most 6,000
-``clk`` edges later.
+``clk`` edges later. Two more passes put a stream of one token with ``last``, and then one of
+two tokens, behind the two short streams, so the group opens and closes at the port while
+its tokens wait for the first bank, and write ``enable`` 0 at the first ring edge after the
+last handshake. A third writes ``enable`` 0 just after a group closed by its 2,048th
+well-formed token, and a fourth while a waiting group is open, which must then take all its
+tokens. Whenever settings with ``enable`` 1 are written into a core stopped with no group
+open, the bench offers the next tokens through the write, and ``tok_ready`` must be low from
+the 2nd ``clk`` edge after ``enable`` 0 reached the core and from the 3rd after the
+handshake that closed the last group.
 
 Status after a ring reset. At the end of the ``ring`` run the bench offers a malformed token
 on every ``clk`` edge, so ``accepted`` counts one per edge and opens no group. It then pulses
