@@ -20,6 +20,9 @@ three faults of release 1.2, and the clock tree stage builds the clock gates tha
 registers. It is not a release, because the throughput goal is missed on the restored workload
 and is pending: ``signoff run signoff/herse_henc.toml --record`` at ``127cfa8`` gives
 ``SIGNOFF OPEN`` (28 checks pass, 5 have nothing to judge; ``goals`` is open on the throughput miss).
+Its RTL keeps ``tok_ready`` running under enable 0 while a group that has already closed at
+the port waits for its token bank. The RTL of ``3e4f2b0`` mends that and has not yet been laid
+out to the end (runs/ready_port.rst).
 
 Changes from 1.2:
 

@@ -427,8 +427,9 @@ proc rule_faults {file routed added} {
 # must then have wires and show no violation, and every trunk must be as it
 # was (trunk_signatures, taken before the patch; an empty dictionary leaves
 # that check to the caller); reports and a failed database carry the prefix.
+# An end_iter above 0 caps the router's iterations in each pass.
 # Returns the routing time in seconds.
-proc route_patch {rerouted_var added trunks trunk_signatures prefix trunk_reach_um retries} {
+proc route_patch {rerouted_var added trunks trunk_signatures prefix trunk_reach_um retries {end_iter 0}} {
   upvar 1 $rerouted_var rerouted
   global build_dir
   set block [ord::get_db_block]
@@ -448,9 +449,13 @@ proc route_patch {rerouted_var added trunks trunk_signatures prefix trunk_reach_
     }
     hold_nets $held {} 1
     puts "TRUNKS HELD [llength $held] of [llength $trunks] nets"
+    set limit {}
+    if {$end_iter > 0} {
+      set limit [list -droute_end_iter $end_iter]
+    }
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc $build_dir/reports/${prefix}_drc.rpt -drc_report_iter_step 5 -verbose 1
+      detailed_route -output_drc $build_dir/reports/${prefix}_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$limit
     } message]
     set output [utl::teeStringEnd]
     release_nets

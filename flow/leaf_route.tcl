@@ -73,10 +73,18 @@ puts "LEAF [dict size $detoured] of $leaves leaf clock nets detoured"
 
 set margin [expr {round($leaf_guide_margin_um * $dbu)}]
 set rerouted {}
+set saved_guides {}
 dict for {name item} $detoured {
   lassign $item net
   lassign [pin_box $net] x1 y1 x2 y2
   odb::dbWire_destroy [$net getWire]
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested]]
+  }
+  dict set saved_guides $name $guides
   $net clearGuides
   foreach layer_name $leaf_guide_layers {
     set layer [$tech findLayer $layer_name]
@@ -107,10 +115,50 @@ close $channel
 
 # DETAILED ROUTE
 # With the flow's layer range; see route_patch in flow/held_routes.tcl.
+# Where the boxes of several leaves overlap in a full area, the router can
+# leave shorts that no further iteration removes. Those leaves get their
+# global route guides back and, with the other nets of the violations, are
+# routed again in a second patch, so they keep a detour rather than a fault.
 set route_seconds 0
+set fallback {}
 if {[llength $rerouted]} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_trunk_layers -]
-  set route_seconds [route_patch rerouted {} $trunks {} leaf $leaf_trunk_reach_um $leaf_route_retries]
+  if {[catch {route_patch rerouted {} $trunks {} leaf $leaf_trunk_reach_um $leaf_route_retries \
+                 $leaf_route_end_iter} route_seconds]} {
+    if {![string match "*routing violations after the patch*" $route_seconds]} {
+      error $route_seconds
+    }
+    puts "LEAF box pass: $route_seconds"
+    set leaf_names {}
+    foreach net $rerouted {
+      dict set leaf_names [$net getName] 1
+    }
+    set again {}
+    foreach nets [rule_faults $build_dir/reports/leaf_drc.rpt $leaf_names {}] {
+      foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || $net in $trunks || $net in $again} continue
+        lappend again $net
+      }
+    }
+    foreach net $again {
+      set name [$net getName]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {[dict exists $saved_guides $name]} {
+        $net clearGuides
+        foreach guide [dict get $saved_guides $name] {
+          lassign $guide layer via_layer x1 y1 x2 y2 congested
+          odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+        }
+        lappend fallback $name
+      }
+    }
+    puts "LEAF fallback: [llength $fallback] leaves back on their global route guides, [expr {[llength $again] - [llength $fallback]}] other nets routed again"
+    set rerouted $again
+    set route_seconds [route_patch rerouted {} $trunks {} leaf_fallback $leaf_trunk_reach_um $leaf_route_retries]
+  }
 }
 set changed {}
 foreach net $trunks {
@@ -144,7 +192,7 @@ dict for {name item} $detoured {
   puts $channel [format "%-90s %9.1f %9.1f %9.1f" $name $span $length $now]
 }
 close $channel
-puts [format "LEAF %d nets routed again in %d s: wire %.1f um before, %.1f um after; %d still over the detour limit" \
-  [dict size $detoured] $route_seconds $before $after $still]
+puts [format "LEAF %d nets routed again in %d s (%d on their global route guides): wire %.1f um before, %.1f um after; %d still over the detour limit" \
+  [dict size $detoured] $route_seconds [llength $fallback] $before $after $still]
 puts "LEAF stage [expr {[clock seconds] - $started}] s"
 write_db $build_dir/6_2_leaf.odb

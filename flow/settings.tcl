@@ -218,6 +218,7 @@ set leaf_guide_layers {M2 M3 M4 M5}
 set leaf_guide_margin_um 2
 set leaf_trunk_reach_um 0
 set leaf_route_retries 2
+set leaf_route_end_iter 20                ;# the box pass, before the fallback
 
 # TRUNK PASS
 # M2 to M4 stay open this far around the trunk pins (um), room for the via

@@ -187,3 +187,17 @@ control draw, for 9, 18, 19, 98 and 100 before).
 
 Not checked: gate-level runs of the two added passes are part of the full sign-off run
 (runs/release_fixes.rst), not of this one.
+
+After the ready mend
+--------------------
+
+The ready decision's new terms in the ingest unit and the added ``open_group`` passes moved
+the draw again (``signoff run signoff/herse_henc.toml --only design,bench,coverage,mutants``
+on the merged RTL and bench): 26 of 30 caught over all modules and 18 of 20 in control logic.
+The survivors are the same six under the numbers 9 (HIST idle), 19 (port-side token check),
+21 (HDR constant), 22 (COST clock gate latch), 99 (PREFIX state) and 101 (PACK read enable).
+Mutant 19 now reaches ``tok_ready`` through the port state: a well-formed match that the
+mutant calls malformed opens no group at the port, so under enable 0 ``tok_ready`` falls
+until the take side opens the group when the token bank is released. The group still takes
+every token and the output is the same, and the interface note lets ``tok_ready`` fall while
+the token buffer for the next group is not free, so the argument above still holds.

@@ -47,3 +47,9 @@ leaf_words,127cfa8,leaf route stage (second pass routed 2 nets again; fresh chec
 eco_fixes,127cfa8,threshold patch (extracted),10.8,0.0,3.0,,0,85033,11690.2,release_fixes.rst
 buffers_fixes,127cfa8,buffer patch (extracted; 134 cells),10.8,0.0,7.0,,0,85167,11700.3,release_fixes.rst
 signoff_fixes,127cfa8,full signoff run --record (SIGNOFF OPEN: goals open on throughput 2553),10.8,0.0,7.0,,0,85167,11700.3,release_fixes.rst
+synth_ready,74c0ba4,synthesis (RTL with the ready mend),,,,,,71943,,ready_port.rst
+place_ready,74c0ba4,detailed placement and repair,-1.7,-1.7,10.2,,,75970,10806.3,ready_port.rst
+cts_ready,74c0ba4,clock tree and repair,-2.5,-3.1,-43.2,,,83961,11599.2,ready_port.rst
+grt_ready,74c0ba4,global route and repair,-17.5,-170.0,9.8,0,,84885,11673.2,ready_port.rst
+route_ready,74c0ba4,detailed route,,,,,0,84885,11673.2,ready_port.rst
+leaf_ready,74c0ba4,leaf route stage (stopped: 162 violations in the boxes of 22 leaves),,,,,162,84885,11673.2,ready_port.rst

@@ -41,6 +41,15 @@ What changed since release 1.2:
   the patch routed, so the leaf route stage routes such nets again instead of stopping on its
   fresh check.
 
+The RTL at the head of main differs from that database: `tok_ready` now follows the group
+state at the port, so it falls under `enable` 0 once the last group has closed at its closing
+token's handshake, also while that group's tokens still wait for their token bank (`3e4f2b0`,
+bench `open_group`). The database of `127cfa8` has the former RTL, in which such a short
+group kept `tok_ready` running. The layout run of the mended RTL (`make final` at `74c0ba4`)
+routed with no violation and stopped in the leaf route stage, and the stage's fallback for
+that stop has not yet completed a run (runs/ready_port.rst), so no figure in the table below
+comes from the mended RTL except those of the bench, coverage and mutants.
+
 Release 1.2 (tag `v1.2` on `621ff6c`) is the database of the flow of `db2ee2a` with the RTL of
 `fd1e344`: SIGNOFF PASS in the full `signoff run --record` at `db2ee2a` and in the release
 run at `621ff6c` (30 checks, `record` included), setup +13.8 ps at SS and hold +7.2 ps at FF,
@@ -96,6 +105,11 @@ with their planted bad cases; integration notes (doc/integration.rst). The fault
 (runs/release_fixes.rst).
 
 Open (each in `signoff/pending` or listed here):
+- Layout of the ready mend: the RTL of `3e4f2b0` has not been laid out to the end. Its run
+  stopped in the leaf route stage with 162 violations where the boxes of several leaf clock
+  nets overlap; the stage now caps that pass and routes such leaves on their global route
+  guides, which has not yet been run (runs/ready_port.rst). Sign-off, views and the project's
+  checks of the mended RTL are therefore not run.
 - Throughput: the restored workload gives 2,553 cycles a group against the goal of 2,500, set
   by a group split (0..0)(1..7) with 257 and 286 used symbols; one-block groups of 286 symbols
   measure 2,511 and two blocks of 286 each 2,516 (specification, Throughput as built;
@@ -113,8 +127,10 @@ Open (each in `signoff/pending` or listed here):
   COST and HIST gates on another, so their clock inputs see 150 to 250 ps of slew at SS and the
   stage's hold repair adds about 1,100 buffers (runs/release_fixes.rst).
 - Mutant 19 of the all-modules draw survives: it changes only when `tok_ready` falls while a
-  group's first token waits alone under enable 0, which the interface note leaves free
-  (runs/mutants.rst).
+  group's first token waits for its token bank under enable 0, which the interface note leaves
+  free (runs/mutants.rst).
+- The bench passes around a group closed by its 2,048th token cannot fail the former RTL,
+  since no token waits at a group's last tokens; they cover the new count term only.
 - Margins: setup +10.8 ps at SS and hold +7.0 ps at FF; the chip's flat timing has not been
   run, so how much of the hold margin it uses is not known.
 - Clock pin slew: the worst flop clock pin slew at TT is 54.2 ps against the 60 ps limit, in
