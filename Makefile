@@ -165,8 +165,13 @@ $(KEYS)/leaf.key: $(FLOW)/6_2_route.odb FORCE
 	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,CLOCK TREE,ROUTING,LEAF ROUTE" flow/leaf_route.tcl flow/leaf_check.tcl flow/held_routes.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
 
 $(FLOW)/6_2_leaf.odb: $(KEYS)/leaf.key
-	rm -f $(FLOW)/6_2_leaf_unchecked.odb
-	$(OPENROAD) flow/leaf_route.tcl > $(LOGS)/leaf_route.log 2>&1 || (tail -20 $(LOGS)/leaf_route.log; exit 1)
+	rm -f $(FLOW)/6_2_leaf_unchecked.odb $(FLOW)/reports/leaf_plan.txt $(LOGS)/leaf_route_*.log
+	for attempt in 1 2 3 4 5; do \
+		if $(OPENROAD) flow/leaf_route.tcl > $(LOGS)/leaf_route_$$attempt.log 2>&1; then \
+			cp $(LOGS)/leaf_route_$$attempt.log $(LOGS)/leaf_route.log; break; fi; \
+		grep -h "^LEAF" $(LOGS)/leaf_route_$$attempt.log || true; \
+		grep -q "LEAF RETRY" $(LOGS)/leaf_route_$$attempt.log || { tail -20 $(LOGS)/leaf_route_$$attempt.log; exit 1; }; \
+	done
 	grep -h "^LEAF" $(LOGS)/leaf_route.log
 	LEAF_CHECK_STAGE=6_2_route $(OPENROAD) flow/leaf_check.tcl > $(LOGS)/leaf_check_route.log 2>&1 \
 		|| (mv $@ $(FLOW)/6_2_leaf_unchecked.odb; tail -20 $(LOGS)/leaf_check_route.log; exit 1)

@@ -427,7 +427,10 @@ proc rule_faults {file routed added} {
 # must then have wires and show no violation, and every trunk must be as it
 # was (trunk_signatures, taken before the patch; an empty dictionary leaves
 # that check to the caller); reports and a failed database carry the prefix.
-# An end_iter above 0 caps the router's iterations in each pass.
+# An end_iter above 0 caps the router's iterations in each pass. When the
+# patch fails on pins without access or on violations, ::route_patch_failure
+# holds the kind (access, violations or rules), the rule report and the names
+# of the nets involved, for a caller that tries again in a new session.
 # Returns the routing time in seconds.
 proc route_patch {rerouted_var added trunks trunk_signatures prefix trunk_reach_um retries {end_iter 0}} {
   upvar 1 $rerouted_var rerouted
@@ -469,6 +472,15 @@ proc route_patch {rerouted_var added trunks trunk_signatures prefix trunk_reach_
     } else {
       set violations [drt::detailed_route_num_drvs]
       if {$violations > 0} {
+        set names {}
+        foreach nets [rule_faults $build_dir/reports/${prefix}_drc.rpt $routed $added] {
+          foreach name $nets {
+            if {$name ni $names} {
+              lappend names $name
+            }
+          }
+        }
+        set ::route_patch_failure [list violations $build_dir/reports/${prefix}_drc.rpt $names]
         write_db $build_dir/6_2_${prefix}_failed.odb
         error "$violations routing violations after the patch, see reports/${prefix}_drc.rpt"
       }
@@ -486,6 +498,8 @@ proc route_patch {rerouted_var added trunks trunk_signatures prefix trunk_reach_
       set cause "[llength $faults] rule violations"
     }
     if {$attempt >= $retries} {
+      set ::route_patch_failure [list [expr {$failed ? "access" : "rules"}] \
+        $build_dir/reports/${prefix}_check_drc.rpt [lmap net $again {$net getName}]]
       write_db $build_dir/6_2_${prefix}_failed.odb
       error "detailed routing left $cause after [expr {$attempt + 1}] passes, see reports/${prefix}_check_drc.rpt"
     }

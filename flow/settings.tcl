@@ -206,19 +206,21 @@ foreach tag $vt_tags {
 
 # LEAF ROUTE
 # A leaf clock net is routed again inside the box of its pins when its wire
-# is longer than this many times their half perimeter and longer than the
-# minimum (um); its guides then cover the box, widened by the margin (um), on
-# these layers. No trunk is held while it routes (reach 0 um): held as
-# special nets, the trunks near the leaves got corner and end-of-line spacing
-# faults that the router did not see. The leaves' area is checked afresh
-# after the stage.
+# is longer than this many times the rectilinear spanning tree of its pins
+# and longer than the minimum (um); its guides then cover the box, widened by
+# the margin (um), on these layers. No trunk is held while it routes (reach
+# 0 um): held as special nets, the trunks near the leaves got corner and
+# end-of-line spacing faults that the router did not see. The router's
+# iterations are capped in each attempt (a clean patch took 3 to 4), and a
+# failed attempt is followed by a new one in a new session, at most this
+# many in all. The leaves' area is checked afresh after the stage.
 set leaf_detour_ratio 2.0
 set leaf_detour_min_um 40
 set leaf_guide_layers {M2 M3 M4 M5}
 set leaf_guide_margin_um 2
 set leaf_trunk_reach_um 0
-set leaf_route_retries 2
-set leaf_route_end_iter 20                ;# the box pass, before the fallback
+set leaf_route_end_iter 12
+set leaf_route_attempts 4
 
 # TRUNK PASS
 # M2 to M4 stay open this far around the trunk pins (um), room for the via
