@@ -216,7 +216,13 @@ $(KEYS)/buffers.key: $(FLOW)/6_2_eco.odb FORCE
 	$(KEY) $@ $(TOOLS) --sections "COMMON,PLACEMENT,CLOCK TREE,ROUTING,PATCH,BUFFER PATCH" flow/eco_buffers.tcl flow/extract_check.tcl flow/held_routes.tcl flow/clock_nets.tcl $(LOAD) $(CONSTRAINTS) $<
 
 $(FLOW)/6_2_eco_buffers.odb: $(KEYS)/buffers.key
-	$(OPENROAD) flow/eco_buffers.tcl > $(LOGS)/eco_buffers.log 2>&1 || (tail -20 $(LOGS)/eco_buffers.log; exit 1)
+	rm -f $(FLOW)/reports/eco_plan.txt $(LOGS)/eco_buffers_*.log
+	for attempt in 1 2 3 4 5; do \
+		if $(OPENROAD) flow/eco_buffers.tcl > $(LOGS)/eco_buffers_$$attempt.log 2>&1; then \
+			cp $(LOGS)/eco_buffers_$$attempt.log $(LOGS)/eco_buffers.log; break; fi; \
+		grep -h "^ECO attempt" $(LOGS)/eco_buffers_$$attempt.log || true; \
+		grep -q "ECO RETRY" $(LOGS)/eco_buffers_$$attempt.log || { tail -20 $(LOGS)/eco_buffers_$$attempt.log; exit 1; }; \
+	done
 	EXTRACT_STAGE=6_2_eco_buffers $(OPENROAD) flow/extract_check.tcl > $(LOGS)/extract_buffers.log 2>&1 \
 		|| (mv $@ $(FLOW)/6_2_eco_buffers_unchecked.odb; tail -20 $(LOGS)/extract_buffers.log; exit 1)
 	grep -h "^ECO\|^EXTRACTED" $(LOGS)/eco_buffers.log $(LOGS)/extract_buffers.log

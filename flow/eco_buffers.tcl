@@ -175,11 +175,80 @@ foreach net [$block getNets] {
 puts "ECO [dict size $added] cells added, [llength $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
 
+# EARLIER ATTEMPTS
+# After a pass that stopped on a pin without access (DRT-1231), a second
+# pass in the same session started with about a hundred violations that no
+# iteration removed, where a new session with that net's wire destroyed up
+# front routed clean. So such a stop, or rule faults left after the passes
+# of a session, ends the attempt: it appends those nets to
+# reports/eco_plan.txt, and the next attempt (Makefile) makes the same edits
+# from the same database and routes those nets again as well. The routing
+# is deterministic, so a net whose own wire breaks a rule routes the same
+# way in a new session; a second pass in the session routes it again beside
+# wires that have settled.
+set plan_file $build_dir/reports/eco_plan.txt
+set extra {}
+set attempt 1
+if {[file exists $plan_file]} {
+  set channel [open $plan_file r]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^route (\S+)$} $line -> name]} {
+      dict set extra $name 1
+    } elseif {[regexp {^attempt (\d+) failed} $line -> number]} {
+      set attempt [expr {$number + 1}]
+    } elseif {[string trim $line] ne ""} {
+      error "unreadable line in reports/eco_plan.txt: $line"
+    }
+  }
+  close $channel
+}
+if {$attempt > $eco_route_attempts} {
+  error "the buffer patch has used its $eco_route_attempts attempts"
+}
+dict for {name -} $extra {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "reports/eco_plan.txt names a net that does not exist: $name"
+  }
+  if {[dict exists $trunk_names $name]} {
+    error "reports/eco_plan.txt names the clock trunk net $name"
+  }
+  if {$net in $rerouted} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $net
+}
+puts "ECO attempt $attempt: [dict size $extra] nets of earlier faults routed again"
+
 # TRUNKS HELD AND DETAILED ROUTE
 # See route_patch in flow/held_routes.tcl: no trunk is held (eco_trunk_reach_um
-# is 0), and the nets of access faults or rule violations
-# route again.
-set route_seconds [route_patch rerouted $added $trunks {} eco $eco_trunk_reach_um $eco_route_retries]
+# is 0).
+if {[catch {route_patch rerouted $added $trunks {} eco $eco_trunk_reach_um $eco_route_retries} route_seconds]} {
+  if {![info exists ::route_patch_failure]} {
+    error $route_seconds
+  }
+  lassign $::route_patch_failure kind report names
+  set plan {}
+  if {$kind ne "violations"} {
+    foreach name $names {
+      if {![dict exists $extra $name] && ![dict exists $trunk_names $name]} {
+        lappend plan "route $name"
+      }
+    }
+  }
+  if {![llength $plan]} {
+    error "buffer patch attempt $attempt: $route_seconds"
+  }
+  set channel [open $plan_file a]
+  foreach line $plan {
+    puts $channel $line
+  }
+  puts $channel "attempt $attempt failed ($kind): [llength $names] nets"
+  close $channel
+  puts "ECO attempt $attempt: $route_seconds"
+  error "ECO RETRY: [llength $plan] nets for attempt [expr {$attempt + 1}] written to reports/eco_plan.txt"
+}
 set strays_after [trunk_strays $trunks]
 if {$strays_after > $strays_before} {
   write_db $build_dir/6_2_eco_failed.odb

@@ -421,9 +421,10 @@ proc rule_faults {file routed added} {
 # unreported in the leaf route stage and were found by sign-off's check on
 # the written database. A pass can stop on
 # a pin without an access point (DRT-1231) on a net that the patch did not
-# touch, and the router's own count can miss a violation that the design rule
-# check finds afterwards: the nets of either lose their wires and route again
-# in the next pass, at most retries passes after the first. The routed nets
+# touch: the patch then fails at once and names those nets, for a new
+# session (see below). The router's own count can miss a violation that the
+# design rule check finds afterwards: the nets of those lose their wires and
+# route again in the next pass, at most retries passes after the first. The routed nets
 # must then have wires and show no violation, and every trunk must be as it
 # was (trunk_signatures, taken before the patch; an empty dictionary leaves
 # that check to the caller); reports and a failed database carry the prefix.
@@ -469,6 +470,12 @@ proc route_patch {rerouted_var added trunks trunk_signatures prefix trunk_reach_
         error "detailed routing failed: $message"
       }
       set cause "pins without access"
+      # A second pass in the session after such a stop started with about
+      # a hundred violations that no iteration removed, where a new session
+      # with these nets' wires destroyed up front routed clean: so the
+      # caller gets the nets and starts a new session.
+      set ::route_patch_failure [list access "" [lmap net $again {$net getName}]]
+      error "detailed routing stopped on [llength $again] pins without access"
     } else {
       set violations [drt::detailed_route_num_drvs]
       if {$violations > 0} {
@@ -498,8 +505,7 @@ proc route_patch {rerouted_var added trunks trunk_signatures prefix trunk_reach_
       set cause "[llength $faults] rule violations"
     }
     if {$attempt >= $retries} {
-      set ::route_patch_failure [list [expr {$failed ? "access" : "rules"}] \
-        $build_dir/reports/${prefix}_check_drc.rpt [lmap net $again {$net getName}]]
+      set ::route_patch_failure [list rules $build_dir/reports/${prefix}_check_drc.rpt [lmap net $again {$net getName}]]
       write_db $build_dir/6_2_${prefix}_failed.odb
       error "detailed routing left $cause after [expr {$attempt + 1}] passes, see reports/${prefix}_check_drc.rpt"
     }

@@ -223,12 +223,12 @@ proc rule_markers {file} {
 }
 
 # DETAILED ROUTE
-# With the flow's layer range; see route_patch in flow/held_routes.tcl. One
-# pass a session: where the boxes of several leaves overlap in a full area,
-# the router has left shorts that no further iteration removed, and a second
-# pass in the session after a stop on a pin without access started with the
-# same violations. So a failed attempt records its cause in the plan and
-# stops; the next attempt starts again from the routed database. A leaf
+# With the flow's layer range; see route_patch in flow/held_routes.tcl. A
+# pass that stopped on a pin without access ends the session: a second pass
+# in the same session started with violations that no iteration removed.
+# So does a pass with router violations, or rule faults left after the
+# second pass. A failed attempt records its cause in the plan and stops;
+# the next attempt starts again from the routed database. A leaf
 # named in a violation, or whose box holds a violation that names no leaf,
 # is left as it was routed (its detour is listed below and its clock pin
 # slew is judged at sign-off); a net without pin access loses its wire up
@@ -236,7 +236,7 @@ proc rule_markers {file} {
 set route_seconds 0
 if {[llength $rerouted]} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_trunk_layers -]
-  if {[catch {route_patch rerouted {} $trunks {} leaf $leaf_trunk_reach_um 0 $leaf_route_end_iter} \
+  if {[catch {route_patch rerouted {} $trunks {} leaf $leaf_trunk_reach_um $leaf_route_retries $leaf_route_end_iter} \
          route_seconds]} {
     if {![info exists ::route_patch_failure]} {
       error $route_seconds

@@ -211,15 +211,17 @@ foreach tag $vt_tags {
 # the margin (um), on these layers. No trunk is held while it routes (reach
 # 0 um): held as special nets, the trunks near the leaves got corner and
 # end-of-line spacing faults that the router did not see. The router's
-# iterations are capped in each attempt (a clean patch took 3 to 4), and a
-# failed attempt is followed by a new one in a new session, at most this
-# many in all. The leaves' area is checked afresh after the stage.
+# iterations are capped in each pass (a clean patch took 3 to 4), a pass
+# follows for rule faults that the router did not count, and a failed
+# attempt is followed by a new one in a new session, at most this many in
+# all. The leaves' area is checked afresh after the stage.
 set leaf_detour_ratio 2.0
 set leaf_detour_min_um 40
 set leaf_guide_layers {M2 M3 M4 M5}
 set leaf_guide_margin_um 2
 set leaf_trunk_reach_um 0
 set leaf_route_end_iter 12
+set leaf_route_retries 1
 set leaf_route_attempts 4
 
 # TRUNK PASS
@@ -269,11 +271,14 @@ set eco_max_utilization 80
 # where the endpoint's setup slack (ps) covers the cell at the slow corner.
 set eco_delay_cell HB2xp67_ASAP7_75t_R
 set eco_delay_setup_guard_ps 60
-# Routing passes after the first, each for nets with a pin left without access
-# or a rule violation, and the distance (um) from a net to route within which
+# Passes after the first in a session, for nets with rule faults that the
+# router did not count; sessions of the patch (a pin without access, or
+# faults left after the passes, end a session, and the next one routes
+# those nets again); and the distance (um) from a net to route within which
 # a trunk is held: none, since the router does not check corner and
 # end-of-line spacing against a held trunk (see the leaf route stage)
-set eco_route_retries 2
+set eco_route_retries 1
+set eco_route_attempts 4
 set eco_trunk_reach_um 0
 set eco_threads $thread_count
 if {[info exists ::env(FLOW_THREADS)]} {
