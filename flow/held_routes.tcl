@@ -412,6 +412,53 @@ proc rule_faults {file routed added} {
   return $faults
 }
 
+# Signal nets of the cells within reach (database units) of the markers of
+# violations that involve a net routed again or a new cell. A net whose own
+# wire breaks a rule next to its pins routes the same way again while its
+# neighbours stay, so the next pass routes those neighbours too.
+proc fault_neighbours {file routed added reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set channel [open $file r]
+  set markers {}
+  set ours 0
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      set ours 0
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {([regexp {^net:(.+)$} $source -> name] && [dict exists $routed $name])
+            || ([regexp {^inst:(.+)$} $source -> name] && [dict exists $added $name])} {
+          set ours 1
+        }
+      }
+    } elseif {[regexp {^\s*bbox\s*=\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+      if {$ours} {
+        lappend markers [lmap v [list $x1 $y1 $x2 $y2] {expr {round($v * $dbu)}}]
+      }
+      set ours 0
+    }
+  }
+  close $channel
+  set names {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach marker $markers {
+      lassign $marker x1 y1 x2 y2
+      if {[$box xMax] < $x1 - $reach || [$box xMin] > $x2 + $reach
+          || [$box yMax] < $y1 - $reach || [$box yMin] > $y2 + $reach} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        if {[$net getName] ni $names} {
+          lappend names [$net getName]
+        }
+      }
+      break
+    }
+  }
+  return $names
+}
+
 # PATCH ROUTING
 # Routes again, on a routed database, the nets in the list named by
 # rerouted_var, which have lost their wires; added holds the names of new
@@ -423,8 +470,9 @@ proc rule_faults {file routed added} {
 # a pin without an access point (DRT-1231) on a net that the patch did not
 # touch: the patch then fails at once and names those nets, for a new
 # session (see below). The router's own count can miss a violation that the
-# design rule check finds afterwards: the nets of those lose their wires and
-# route again in the next pass, at most retries passes after the first. The routed nets
+# design rule check finds afterwards: the nets of those, and the signal nets
+# of the cells within 1 um of their markers, lose their wires and route again
+# in the next pass, at most retries passes after the first. The routed nets
 # must then have wires and show no violation, and every trunk must be as it
 # was (trunk_signatures, taken before the patch; an empty dictionary leaves
 # that check to the caller); reports and a failed database carry the prefix.
@@ -494,12 +542,12 @@ proc route_patch {rerouted_var added trunks trunk_signatures prefix trunk_reach_
       drt::check_drc -output_file $build_dir/reports/${prefix}_check_drc.rpt
       set faults [rule_faults $build_dir/reports/${prefix}_check_drc.rpt $routed $added]
       if {![llength $faults]} break
-      foreach nets $faults {
-        foreach name $nets {
-          set net [$block findNet $name]
-          if {$net ne "NULL" && ![dict exists $trunk_names $name] && $net ni $again} {
-            lappend again $net
-          }
+      set names [concat {*}$faults [fault_neighbours $build_dir/reports/${prefix}_check_drc.rpt $routed $added \
+        [expr {round(1.0 * [$block getDbUnitsPerMicron])}]]]
+      foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![dict exists $trunk_names $name] && $net ni $again} {
+          lappend again $net
         }
       }
       set cause "[llength $faults] rule violations"
