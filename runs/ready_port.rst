@@ -44,37 +44,105 @@ draw (runs/mutants.rst).
 Layout run
 ----------
 
-``make final`` at ``74c0ba4`` (8 threads), from synthesis:
+The first ``make final`` at ``74c0ba4`` (8 threads) routed with no violation and stopped in the
+leaf route stage. That stage then flagged a leaf clock net as detoured when its wire was
+longer than twice the half perimeter of its pins; it found 22 of 1,383 leaves, routed them in
+boxes over their pins and left 162 violations (shorts 90, end-of-line keep-out 60) that did
+not change from the router's 1st iteration to its 64th. They lay where the boxes of the eight
+COST accumulator leaves overlap, about (79, 120) to (87, 136) um, and among PACK
+distance-table leaves of bank 0, about (138, 112) to (161, 134) um. A fallback in the same
+session, which gave those leaves their global route guides back, ended with the same 162.
+
+Two causes were read off that run and the rebuild below:
+
+- No leaf was detoured. The COST and PACK leaves have 18 to 20 pins, and the rectilinear
+  spanning tree over those pins is itself 2.0 to 2.4 times their half perimeter. On the
+  rebuild's routed database every one of the 1,383 leaves is within 1.06 times its spanning
+  tree (a scratch query, not committed)::
+
+      u_cost.g_accumulator[3].accumulator_clk        pins 18 hp 22.2 tree 52.3 wire 53.9
+      u_pack.u_dist.g_bank[0].g_code[2].entry_clk    pins 20 hp 36.3 tree 82.4 wire 87.7
+      sram_clock_9                                   pins  2 hp 51.0 tree 51.0 wire 54.0
+
+- The router was run twice in one session. Its first pass stopped on a pin without access
+  point (DRT-1231, ``u_hdr.u_builder.next_code[23]`` scan enable, a net the patch did not
+  touch) and its second pass, in the same session with that net's wire destroyed, started with
+  violations that no iteration removed. The buffer patch met the same on the rebuild: 456
+  violations after the second pass's first iteration, 102 from its 5th iteration to its 64th.
+  Run in a new session with that net's wire destroyed up front, the same patch routed to 0
+  router violations in four iterations (354, 5, 5, 0).
+
+The leaf route stage now measures a detour against the spanning tree of the pins (ratio 2.0
+and 40 um as before, ``69c4111``). A stop on a pin without access now ends the session
+(``a15f53a``): the make rule starts the stage again from its input, and the new session
+destroys the named nets' wires up front. The buffer patch and the leaf route stage run so, at
+most four attempts each; the leaf stage also leaves the leaves named in its violations as
+routed in the next attempt. Rule faults that the router did not count get a second pass in
+the session, which also routes the signal nets of the cells within 1 um of each fault
+(``be05075``): routed alone again, the one net of such faults on the rebuild (``net21820``,
+a hold buffer's output to the next hold buffer, end-of-line and spacing on M3 beside its pins)
+took the same wire with the same six faults, in a second pass and in a new session alike.
+
+Trial of the leaf stage's attempts (flow of ``69c4111``, one pass a session), on the rebuild's
+routed database with the ratio lowered to 0.9 in a scratch copy of the settings so that 71
+leaves counted as detoured (6 threads, not committed): attempt 1 stopped on the same pin without access; attempt 2 routed the 71 leaves
+to 0 router violations (1,701, 16, 0) and its fresh rule check named one leaf; attempt 3 left
+that leaf as routed and routed 70 (1,657, 14, 0) in 1,214 s; the fresh check of the leaves'
+area passed (227 violations of that check in the area on the routed database, and the same
+227 after the stage). The 71 leaves had 5,145.0 um of wire before and 5,156.3 um after: routing these leaves inside their
+boxes gains nothing.
+
+Rebuild
+-------
+
+``make final`` from synthesis at ``69c4111`` (8 threads), then again from the buffer patch at
+``a15f53a`` and ``be05075``. The stages up to detailed routing repeat the first run's figures
+exactly (run table, runs/runs.csv):
 
 =======================  ===========  ==========  ========  ==================================
 stage                    setup (SS)   hold (FF)   cells     note
 =======================  ===========  ==========  ========  ==================================
 synthesis                                         71,943    SLVT 9.3% of the netlist
 placement and repair     -1.7 ps      +10.2 ps    75,970
-clock tree and repair    -2.5 ps      -43.2 ps    83,961
-global route and repair  -17.5 ps     +9.8 ps     84,885    no overflow; worst path into the
-                                                            prefix store's write data (SRAM
-                                                            pin, estimate)
-detailed route                                    84,885    0 violations
-leaf route stage                                            stopped: 162 violations
+clock tree and repair    -2.5 ps      -43.2 ps    83,961    1,346 hold buffers; skew 117 ps
+                                                            (SS)
+global route and repair  -17.5 ps     +9.8 ps     84,885    868 hold buffers, no overflow
+detailed route                                    84,885    0 violations (1,727, 32, 5, 5, 0)
+leaf route stage                                  84,885    no leaf detoured; 2 s
+threshold patch          +11.4 ps     +3.0 ps     84,885    224 cells faster, 31 slower; on
+                                                            extracted wires before it -10.1
+                                                            ps (SS) and -3.8 ps (FF)
+buffer patch             +11.4 ps     +7.0 ps     85,010    estimate before routing: 2 slew
+                                                            buffers, 123 hold buffers;
+                                                            routing not finished (below)
 =======================  ===========  ==========  ========  ==================================
 
-The leaf route stage found 22 of 1,383 leaf clock nets detoured. Routed inside the boxes of
-their pins, they left 162 violations (shorts 90, end-of-line keep-out 60) that did not change
-from the router's 1st iteration to its 64th::
+The buffer patch routes 249 nets again. At ``be05075`` its first attempt stopped on the pin
+without access, as above; the second routed to 0 router violations (354, 5, 5, 0), and its
+fresh rule check named six faults of one net (``net21820``). The second pass of that session
+routed the net and the 61 signal nets of the cells within 1 um again (277, then 0 router
+violations), and the fresh check then named seven faults of four nets: one beside the code
+builder's work memory's pins (M4, 118.2, 6.0 um) and the rest end-of-line and spacing markers on M3 along
+one track, x = 113.688 to 113.706 um, as ``net21820``'s were. The routed database before any
+patch has the same kind of marker along that track: ``drt::check_drc`` over (110, 20) to
+(117, 48) um on it finds 19 markers, 15 of them on that track, while the router counted 0 for
+that database. Sign-off does not count those: ``signoff run --only routing`` (4 jobs, an
+``--out`` of its own) on a scratch checkout whose final database was that routed database
+passed 6 of 6 items in 428 s. The bare checker, which the patch's fresh check runs, reports
+markers that sign-off leaves out (its description of the ``routing`` check names false
+markers at the bare checker's tiles' edges), so the patch stops on markers of a kind that
+sign-off did not count on the routed database; a check over a window centred on each marker
+still shows them. Sign-off has not judged the patched wiring itself, and the marker beside
+the memory's pins is not of that kind.
 
-    [INFO DRT-0199]   Number of violations = 162.
-    Error: leaf_route.tcl, 114 162 routing violations after the patch, see reports/leaf_drc.rpt
+A third attempt routed the 312 nets of both sessions from the start: its first pass ended with
+0 router violations and 18 markers of its fresh check, and its second pass routed 426 nets
+again (1,195 router violations after its first iteration). The make run was stopped there,
+before this record was committed.
 
-The faults lie where the boxes of several leaves overlap: the eight COST accumulator leaves,
-whose gates stand in one column at x = 83 um and whose boxes all cover about (79, 120) to
-(87, 136) um, and PACK distance-table leaves of bank 0 around (140, 112) to (161, 134) um.
-The stage now caps its box pass at 20 iterations; the leaves that are still in violations
-then get their global route guides back and are routed again with the other nets of those
-violations, so they keep a detour rather than a fault (``leaf_route_end_iter``,
-flow/leaf_route.tcl).
+What remains is a fresh check in the patches that judges the markers as sign-off does, or
+one that compares each marker with the bare checker's markers on the routed database before
+the patch; neither is written yet.
 
-Not done: the stage with this fallback had not finished when this record was written, so the
-downstream stages, the views, the sign-off run and the project's own checks have not been
-run on the mended RTL. The database of ``127cfa8`` (runs/release_fixes.rst) has the former
-RTL and the fault.
+Not done on the mended RTL: fill, the views, the sign-off run and the project's own checks.
+The database of ``127cfa8`` (runs/release_fixes.rst) has the former RTL and the fault.

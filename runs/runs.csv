@@ -53,3 +53,6 @@ cts_ready,74c0ba4,clock tree and repair,-2.5,-3.1,-43.2,,,83961,11599.2,ready_po
 grt_ready,74c0ba4,global route and repair,-17.5,-170.0,9.8,0,,84885,11673.2,ready_port.rst
 route_ready,74c0ba4,detailed route,,,,,0,84885,11673.2,ready_port.rst
 leaf_ready,74c0ba4,leaf route stage (stopped: 162 violations in the boxes of 22 leaves),,,,,162,84885,11673.2,ready_port.rst
+leaf_rebuild,69c4111,leaf route stage (spanning-tree measure: no leaf detoured),,,,,0,84885,11673.2,ready_port.rst
+eco_rebuild,69c4111,threshold patch (extracted),11.4,0.0,3.0,,,84885,11673.2,ready_port.rst
+buffers_rebuild,be05075,buffer patch (estimate before routing; routing stopped on 7 rule-check markers after 2 passes),11.4,,7.0,,,85010,,ready_port.rst

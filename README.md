@@ -45,10 +45,13 @@ The RTL at the head of main differs from that database: `tok_ready` now follows 
 state at the port, so it falls under `enable` 0 once the last group has closed at its closing
 token's handshake, also while that group's tokens still wait for their token bank (`3e4f2b0`,
 bench `open_group`). The database of `127cfa8` has the former RTL, in which such a short
-group kept `tok_ready` running. The layout run of the mended RTL (`make final` at `74c0ba4`)
-routed with no violation and stopped in the leaf route stage, and the stage's fallback for
-that stop has not yet completed a run (runs/ready_port.rst), so no figure in the table below
-comes from the mended RTL except those of the bench, coverage and mutants.
+group kept `tok_ready` running. The mended RTL has been laid out through detailed routing
+(0 violations), the leaf route stage and the threshold patch (setup +11.4 ps at SS, hold
++3.0 ps at FF in the flow), but not yet through the buffer patch, whose fresh rule check
+stops on end-of-line markers along one M3 track, of a kind that the routed database already
+has before any patch and that sign-off's `routing` check did not count on that database
+(runs/ready_port.rst). So no figure in the table below comes from the mended RTL
+except those of the bench, coverage and mutants.
 
 Release 1.2 (tag `v1.2` on `621ff6c`) is the database of the flow of `db2ee2a` with the RTL of
 `fd1e344`: SIGNOFF PASS in the full `signoff run --record` at `db2ee2a` and in the release
@@ -105,11 +108,21 @@ with their planted bad cases; integration notes (doc/integration.rst). The fault
 (runs/release_fixes.rst).
 
 Open (each in `signoff/pending` or listed here):
-- Layout of the ready mend: the RTL of `3e4f2b0` has not been laid out to the end. Its run
-  stopped in the leaf route stage with 162 violations where the boxes of several leaf clock
-  nets overlap; the stage now caps that pass and routes such leaves on their global route
-  guides, which has not yet been run (runs/ready_port.rst). Sign-off, views and the project's
-  checks of the mended RTL are therefore not run.
+- Layout of the ready mend: the RTL of `3e4f2b0` is laid out through the threshold patch, and
+  the buffer patch does not yet route clean. In its second session (`be05075`) the router
+  counts 0 violations, and the fresh `drt::check_drc` names seven markers on the nets it
+  routed: six end-of-line and spacing markers on M3 along one track (x = 113.688 to 113.706
+  um) and one beside the code builder's work memory's pins. The routed database already has
+  the same kind of marker along that track before any patch, and sign-off's `routing` check
+  passes on that database (a probe with `--only routing`), so the patch's check with the bare
+  checker stops on markers of a kind that sign-off leaves out; the patch needs a check that
+  judges them as sign-off does. The marker beside the memory's pins is not of that kind, and
+  sign-off has not judged the patched wiring. Fill, views, sign-off and the project's checks of the mended RTL are
+  therefore not run (runs/ready_port.rst).
+- Patch routing: a router pass that stops on a pin without access point (DRT-1231, the scan
+  enable of `u_hdr.u_builder.next_code[23]`, a net no patch touches) now ends the session,
+  because a second pass in the same session started with violations that no iteration
+  removed; each patch then needs a second session (about 12 minutes more).
 - Throughput: the restored workload gives 2,553 cycles a group against the goal of 2,500, set
   by a group split (0..0)(1..7) with 257 and 286 used symbols; one-block groups of 286 symbols
   measure 2,511 and two blocks of 286 each 2,516 (specification, Throughput as built;
