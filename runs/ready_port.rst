@@ -140,9 +140,16 @@ A third attempt routed the 312 nets of both sessions from the start: its first p
 again (1,195 router violations after its first iteration). The make run was stopped there,
 before this record was committed.
 
-What remains is a fresh check in the patches that judges the markers as sign-off does, or
-one that compares each marker with the bare checker's markers on the routed database before
-the patch; neither is written yet.
+Over the whole routed database (before any patch) the bare checker finds 354 markers in 83 s
+on 8 threads (end-of-line keep-out 212, metal spacing 47, corner spacing 43, end-of-line
+spacing 32, minimum width 20), where sign-off's ``routing`` passed. They gather on a few
+lines evenly spaced about 23.94 um apart (42 routing cells of 0.57 um) in both directions:
+23 on the M3 track at x = 113.688 um, 15 at x = 41.904, 13 at x = 89.748, 10 at x = 65.808,
+and 14 on the M2 track at y = 89.748. That is the pattern of the checker's tile edges.
+
+What remains is a fresh check in the patches that judges these markers as sign-off does (by
+the tile edges, or against the bare checker's markers on the patch's input); it is not
+written yet.
 
 Not done on the mended RTL: fill, the views, the sign-off run and the project's own checks.
 The database of ``127cfa8`` (runs/release_fixes.rst) has the former RTL and the fault.

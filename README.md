@@ -115,8 +115,9 @@ Open (each in `signoff/pending` or listed here):
   um) and one beside the code builder's work memory's pins. The routed database already has
   the same kind of marker along that track before any patch, and sign-off's `routing` check
   passes on that database (a probe with `--only routing`), so the patch's check with the bare
-  checker stops on markers of a kind that sign-off leaves out; the patch needs a check that
-  judges them as sign-off does. The marker beside the memory's pins is not of that kind, and
+  checker stops on markers of a kind that sign-off leaves out. On the whole routed database
+  the bare checker finds 354 markers, gathered on lines about 23.94 um apart, the pattern of
+  its tile edges; the patch needs a check that judges them as sign-off does. The marker beside the memory's pins is not of that kind, and
   sign-off has not judged the patched wiring. Fill, views, sign-off and the project's checks of the mended RTL are
   therefore not run (runs/ready_port.rst).
 - Patch routing: a router pass that stops on a pin without access point (DRT-1231, the scan
