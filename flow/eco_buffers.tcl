@@ -28,6 +28,18 @@ proc flavour {master_name} {
 }
 
 # STATE BEFORE THE EDITS
+# The fresh rule check of the input, against which route_patch holds the
+# patch (see patch_faults in flow/held_routes.tcl).
+set input_check $build_dir/reports/eco_input_check_drc.rpt
+file delete $input_check
+drt::check_drc -output_file $input_check
+if {![file exists $input_check]} {
+  error "the rule check of the input wrote no report"
+}
+set input_markers [read_markers $input_check]
+set baseline [marker_counts $input_markers]
+puts "ECO input: [llength $input_markers] markers of the fresh rule check"
+
 # A cell keeps its wires while its place, orientation and master stem stay
 # the same; a net keeps its wire while its pins and their cells do.
 proc cell_footprint {inst} {
@@ -224,11 +236,11 @@ puts "ECO attempt $attempt: [dict size $extra] nets of earlier faults routed aga
 # TRUNKS HELD AND DETAILED ROUTE
 # See route_patch in flow/held_routes.tcl: no trunk is held (eco_trunk_reach_um
 # is 0).
-if {[catch {route_patch rerouted $added $trunks {} eco $eco_trunk_reach_um $eco_route_retries} route_seconds]} {
+if {[catch {route_patch rerouted $added $trunks {} eco $eco_trunk_reach_um $eco_route_retries 0 $baseline} route_seconds]} {
   if {![info exists ::route_patch_failure]} {
     error $route_seconds
   }
-  lassign $::route_patch_failure kind report names
+  lassign $::route_patch_failure kind report names boxes
   set plan {}
   if {$kind ne "violations"} {
     foreach name $names {

@@ -382,68 +382,110 @@ proc access_fault_nets {text} {
   return $nets
 }
 
-# Violations of the check that involve a net routed again or a new cell,
-# as lists of their nets
-proc rule_faults {file routed added} {
-  set block [ord::get_db_block]
+# Markers of a rule check report, as lists {type layer sources box}, with
+# the sources sorted and the box in database units. Every marker must have a
+# type, sources and a box, and the count must equal the report's count of
+# violation types, or the report is not read.
+proc read_markers {file} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set channel [open $file r]
-  set faults {}
-  foreach line [split [read $channel] "\n"] {
-    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-    set nets {}
-    set ours 0
-    # Words, not a Tcl list: a list would drop the backslashes of escaped
-    # names, which then match no net of the database.
-    foreach source [regexp -all -inline {\S+} $sources] {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        lappend nets $name
-        if {[dict exists $routed $name]} {
-          set ours 1
-        }
-      } elseif {[regexp {^inst:(.+)$} $source -> name] && [dict exists $added $name]} {
-        set ours 1
+  set text [read $channel]
+  close $channel
+  set markers {}
+  set type ""
+  set sources {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*violation type:\s*(.+?)\s*$} $line -> type]} {
+      set sources {}
+    } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> words]} {
+      # Words, not a Tcl list: a list would drop the backslashes of escaped
+      # names, which then match no net of the database.
+      set sources [lsort [regexp -all -inline {\S+} $words]]
+    } elseif {[regexp {^\s*bbox\s*=\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s+on Layer\s+(\S+)} $line -> x1 y1 x2 y2 layer]} {
+      if {$type eq ""} {
+        error "a marker without a violation type in $file: $line"
       }
-    }
-    if {$ours} {
-      lappend faults $nets
+      lappend markers [list $type $layer $sources [lmap v [list $x1 $y1 $x2 $y2] {expr {round($v * $dbu)}}]]
+      set type ""
     }
   }
-  close $channel
+  set types [regexp -all -line {^\s*violation type:} $text]
+  if {$types != [llength $markers]} {
+    error "$file has $types violation types but [llength $markers] markers were read"
+  }
+  return $markers
+}
+
+# Whether a marker involves a net routed again or a new cell
+proc marker_ours {marker routed added} {
+  foreach source [lindex $marker 2] {
+    if {([regexp {^net:(.+)$} $source -> name] && [dict exists $routed $name])
+        || ([regexp {^inst:(.+)$} $source -> name] && [dict exists $added $name])} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Counts of markers by type, layer and sources
+proc marker_counts {markers} {
+  set counts {}
+  foreach marker $markers {
+    dict incr counts [lrange $marker 0 2]
+  }
+  return $counts
+}
+
+# The markers of a fresh check that the patch is held to: those that involve
+# a net routed again or a new cell, of each type, layer and set of sources
+# that has more markers than in the check of the patch's input (baseline, a
+# dictionary of marker_counts; empty for none). The bare checker also
+# reports false markers at the edges of its tiles, so a rerouted net that
+# crosses such an edge again keeps markers of the same type, layer and
+# sources, often at another place on the same edge; sign-off's routing check
+# leaves those out, and passed the routed database with 354 of them.
+proc patch_faults {markers routed added baseline} {
+  set ours {}
+  foreach marker $markers {
+    if {[marker_ours $marker $routed $added]} {
+      lappend ours $marker
+    }
+  }
+  set counts [marker_counts $ours]
+  set faults {}
+  foreach marker $ours {
+    set key [lrange $marker 0 2]
+    set before [expr {[dict exists $baseline $key] ? [dict get $baseline $key] : 0}]
+    if {[dict get $counts $key] > $before} {
+      lappend faults $marker
+    }
+  }
   return $faults
 }
 
-# Signal nets of the cells within reach (database units) of the markers of
-# violations that involve a net routed again or a new cell. A net whose own
-# wire breaks a rule next to its pins routes the same way again while its
-# neighbours stay, so the next pass routes those neighbours too.
-proc fault_neighbours {file routed added reach} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set channel [open $file r]
-  set markers {}
-  set ours 0
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      set ours 0
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {([regexp {^net:(.+)$} $source -> name] && [dict exists $routed $name])
-            || ([regexp {^inst:(.+)$} $source -> name] && [dict exists $added $name])} {
-          set ours 1
-        }
+# Net names of markers
+proc marker_nets {markers} {
+  set names {}
+  foreach marker $markers {
+    foreach source [lindex $marker 2] {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni $names} {
+        lappend names $name
       }
-    } elseif {[regexp {^\s*bbox\s*=\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
-      if {$ours} {
-        lappend markers [lmap v [list $x1 $y1 $x2 $y2] {expr {round($v * $dbu)}}]
-      }
-      set ours 0
     }
   }
-  close $channel
+  return $names
+}
+
+# Signal nets of the cells within reach (database units) of the markers. A
+# net whose own wire breaks a rule next to its pins routes the same way again
+# while its neighbours stay, so the next pass routes those neighbours too.
+proc fault_neighbours {markers reach} {
+  set block [ord::get_db_block]
   set names {}
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     foreach marker $markers {
-      lassign $marker x1 y1 x2 y2
+      lassign [lindex $marker 3] x1 y1 x2 y2
       if {[$box xMax] < $x1 - $reach || [$box xMin] > $x2 + $reach
           || [$box yMax] < $y1 - $reach || [$box yMin] > $y2 + $reach} continue
       foreach iterm [$inst getITerms] {
@@ -470,18 +512,21 @@ proc fault_neighbours {file routed added reach} {
 # a pin without an access point (DRT-1231) on a net that the patch did not
 # touch: the patch then fails at once and names those nets, for a new
 # session (see below). The router's own count can miss a violation that the
-# design rule check finds afterwards: the nets of those, and the signal nets
-# of the cells within 1 um of their markers, lose their wires and route again
-# in the next pass, at most retries passes after the first. The routed nets
+# design rule check finds afterwards: the patch is held to the markers of
+# that check that patch_faults names against baseline (marker_counts of the
+# same check on the patch's input, read before the edits). Their nets, and
+# the signal nets of the cells within 1 um of their markers, lose their wires
+# and route again in the next pass, at most retries passes after the first. The routed nets
 # must then have wires and show no violation, and every trunk must be as it
 # was (trunk_signatures, taken before the patch; an empty dictionary leaves
 # that check to the caller); reports and a failed database carry the prefix.
 # An end_iter above 0 caps the router's iterations in each pass. When the
 # patch fails on pins without access or on violations, ::route_patch_failure
-# holds the kind (access, violations or rules), the rule report and the names
-# of the nets involved, for a caller that tries again in a new session.
+# holds the kind (access, violations or rules), the rule report, the names
+# of the nets involved and the boxes of the markers held against the patch,
+# for a caller that tries again in a new session.
 # Returns the routing time in seconds.
-proc route_patch {rerouted_var added trunks trunk_signatures prefix trunk_reach_um retries {end_iter 0}} {
+proc route_patch {rerouted_var added trunks trunk_signatures prefix trunk_reach_um retries {end_iter 0} {baseline {}}} {
   upvar 1 $rerouted_var rerouted
   global build_dir
   set block [ord::get_db_block]
@@ -522,27 +567,28 @@ proc route_patch {rerouted_var added trunks trunk_signatures prefix trunk_reach_
       # a hundred violations that no iteration removed, where a new session
       # with these nets' wires destroyed up front routed clean: so the
       # caller gets the nets and starts a new session.
-      set ::route_patch_failure [list access "" [lmap net $again {$net getName}]]
+      set ::route_patch_failure [list access "" [lmap net $again {$net getName}] {}]
       error "detailed routing stopped on [llength $again] pins without access"
     } else {
       set violations [drt::detailed_route_num_drvs]
       if {$violations > 0} {
-        set names {}
-        foreach nets [rule_faults $build_dir/reports/${prefix}_drc.rpt $routed $added] {
-          foreach name $nets {
-            if {$name ni $names} {
-              lappend names $name
-            }
+        set ours {}
+        foreach marker [read_markers $build_dir/reports/${prefix}_drc.rpt] {
+          if {[marker_ours $marker $routed $added]} {
+            lappend ours $marker
           }
         }
-        set ::route_patch_failure [list violations $build_dir/reports/${prefix}_drc.rpt $names]
+        set names [marker_nets $ours]
+        set ::route_patch_failure [list violations $build_dir/reports/${prefix}_drc.rpt $names \
+          [lmap marker $ours {lindex $marker 3}]]
         write_db $build_dir/6_2_${prefix}_failed.odb
         error "$violations routing violations after the patch, see reports/${prefix}_drc.rpt"
       }
       drt::check_drc -output_file $build_dir/reports/${prefix}_check_drc.rpt
-      set faults [rule_faults $build_dir/reports/${prefix}_check_drc.rpt $routed $added]
+      set faults [patch_faults [read_markers $build_dir/reports/${prefix}_check_drc.rpt] $routed $added $baseline]
+      puts "ROUTE $prefix pass $attempt: [llength $faults] markers of the fresh check held against the patch"
       if {![llength $faults]} break
-      set names [concat {*}$faults [fault_neighbours $build_dir/reports/${prefix}_check_drc.rpt $routed $added \
+      set names [concat [marker_nets $faults] [fault_neighbours $faults \
         [expr {round(1.0 * [$block getDbUnitsPerMicron])}]]]
       foreach name $names {
         set net [$block findNet $name]
@@ -553,7 +599,8 @@ proc route_patch {rerouted_var added trunks trunk_signatures prefix trunk_reach_
       set cause "[llength $faults] rule violations"
     }
     if {$attempt >= $retries} {
-      set ::route_patch_failure [list rules $build_dir/reports/${prefix}_check_drc.rpt [lmap net $again {$net getName}]]
+      set ::route_patch_failure [list rules $build_dir/reports/${prefix}_check_drc.rpt [lmap net $again {$net getName}] \
+        [lmap marker $faults {lindex $marker 3}]]
       write_db $build_dir/6_2_${prefix}_failed.odb
       error "detailed routing left $cause after [expr {$attempt + 1}] passes, see reports/${prefix}_check_drc.rpt"
     }

@@ -155,6 +155,20 @@ dict for {name net} [clock_network] {
 }
 puts "LEAF [expr {[dict size $detoured] + [dict size $kept]}] of $leaves leaf clock nets detoured, [dict size $kept] of them left as routed"
 
+# The fresh rule check of the input, against which route_patch holds the
+# patch (see patch_faults in flow/held_routes.tcl), taken before any wire is
+# destroyed.
+set baseline {}
+if {[dict size $detoured]} {
+  set input_check $build_dir/reports/leaf_input_check_drc.rpt
+  file delete $input_check
+  drt::check_drc -output_file $input_check
+  if {![file exists $input_check]} {
+    error "the rule check of the input wrote no report"
+  }
+  set baseline [marker_counts [read_markers $input_check]]
+}
+
 set margin [expr {round($leaf_guide_margin_um * $dbu)}]
 set rerouted {}
 dict for {name item} $detoured {
@@ -201,27 +215,6 @@ if {[llength $rerouted]} {
 }
 close $channel
 
-# Marker boxes of a rule report, in database units
-proc rule_markers {file} {
-  global dbu
-  set channel [open $file r]
-  set markers {}
-  set types 0
-  foreach line [split [read $channel] "\n"] {
-    if {[string match "*violation type:*" $line]} {
-      incr types
-    }
-    if {[regexp {bbox\s*=\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x1 y1 x2 y2]} {
-      lappend markers [lmap v [list $x1 $y1 $x2 $y2] {expr {round($v * $dbu)}}]
-    }
-  }
-  close $channel
-  if {[llength $markers] != $types} {
-    error "$file: [llength $markers] marker boxes read for $types violations"
-  }
-  return $markers
-}
-
 # DETAILED ROUTE
 # With the flow's layer range; see route_patch in flow/held_routes.tcl. A
 # pass that stopped on a pin without access ends the session: a second pass
@@ -236,12 +229,12 @@ proc rule_markers {file} {
 set route_seconds 0
 if {[llength $rerouted]} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_trunk_layers -]
-  if {[catch {route_patch rerouted {} $trunks {} leaf $leaf_trunk_reach_um $leaf_route_retries $leaf_route_end_iter} \
+  if {[catch {route_patch rerouted {} $trunks {} leaf $leaf_trunk_reach_um $leaf_route_retries $leaf_route_end_iter $baseline} \
          route_seconds]} {
     if {![info exists ::route_patch_failure]} {
       error $route_seconds
     }
-    lassign $::route_patch_failure kind report names
+    lassign $::route_patch_failure kind report names boxes
     set plan {}
     foreach name $names {
       if {[dict exists $detoured $name]} {
@@ -251,7 +244,7 @@ if {[llength $rerouted]} {
       }
     }
     if {$kind ne "access" && ![llength $plan]} {
-      foreach marker [rule_markers $report] {
+      foreach marker $boxes {
         lassign $marker mx1 my1 mx2 my2
         dict for {name item} $detoured {
           lassign [pin_box [lindex $item 0]] x1 y1 x2 y2
