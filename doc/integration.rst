@@ -7,13 +7,13 @@ This note gives what the chip team needs to place, supply, clock, time and test 
 ports and their behaviour are specified in the interface note, and the design in the
 specification; neither is repeated here beyond what integration depends on.
 
-Figures of the routed database come from the build of the flow of commit ``127cfa8`` (RTL of
-``08b8a2a``), which mends the faults of release 1.2 in group opening, status after a ring
-reset and shift-mode timing (runs/release_fixes.rst). It is not a release: its throughput
-misses the goal and sign-off is open on it. Release 1.2 (flow of ``db2ee2a``,
-runs/signoff_margin.rst) is the last signed-off database; its outline, pins and grid are the
-same, and its LEF abstract is identical. Where a figure below is release 1.2's, the text says
-so.
+Figures of the routed database come from the build of the flow of commit ``7704eb9`` (RTL of
+``3e4f2b0``), which mends the faults of release 1.2 in group opening, status after a ring
+reset and shift-mode timing (runs/release_fixes.rst), and ``tok_ready`` after a short group
+under enable 0 (runs/ready_port.rst). It is not a release: its throughput misses the goal and
+sign-off is open on it. Release 1.2 (flow of ``db2ee2a``, runs/signoff_margin.rst) is the last
+signed-off database; its outline, pins and grid are the same, and its LEF abstract is
+identical. Where a figure below is release 1.2's, the text says so.
 
 Views
 -----
@@ -82,10 +82,10 @@ two levels add. The block's own drop, fed at its M9 pins, uses its share:
 rail        limit for both levels       block's own static drop      left for the chip
 ==========  ==========================  ===========================  =========================
 ``VDD``     2%                          1.83%                        0.17%
-``VSS``     2%                          1.20%                        0.80%
+``VSS``     2%                          1.17%                        0.83%
 ==========  ==========================  ===========================  =========================
 
-The block's drop is computed by sign-off at the workload's power (71.6 mW at TT), with the
+The block's drop is computed by sign-off at the workload's power (71.3 mW at TT), with the
 SRAM currents taken from the requirements' figures (Estimates, below), fed over the 26 M9 pin
 shapes of each rail.
 The project's own estimate on the placed database of the earlier candidate (commit
@@ -118,9 +118,9 @@ from both reserved tracks, 96 nm edge to edge, while a trunk on a track beside a
 track would be only 32 nm from the chip's wire.
 
 The clock trunk rule is not met. Under the exact check (trunk wire below M5 counted outside
-the via stacks to the pins, with landing lengths derived from the kit) this database has 5,712
+the via stacks to the pins, with landing lengths derived from the kit) this database has 5,775
 trunk pieces on M2 to M4, and release 1.2's wiring 7,129 (runs/trunk_exact.rst); the former
-check, which excused wire within 0.5 um of a pin, counted 136 and 189. These pieces lie below M5 inside the block
+check, which excused wire within 0.5 um of a pin, counted 142 and 189. These pieces lie below M5 inside the block
 and take no chip track. Trunk spacing to other nets and to the reserved tracks, measured on
 the routed shapes, is clean.
 
@@ -171,8 +171,8 @@ FF      156.9 to 292.5 ps                178.5 to 223.1 ps                83.9 t
 In release 1.2 the skew of ``clk`` over all its registers is 177.7 ps (flat, SRAM clock pins
 included) at SS, and the farthest port register of ``clk`` sits 44.0 ps from the mean at SS.
 The flow aims the port registers at 30 ps from the mean arrival, and sign-off's limit is
-55.5 ps. In this database the clock at the ``clk`` port registers spans 271.0 to 327.6 ps at
-SS, 204.6 to 248.4 ps at TT and 166.7 to 203.8 ps at FF (model check, functional ports).
+55.5 ps. In this database the clock at the ``clk`` port registers spans 270.8 to 334.1 ps at
+SS, 205.0 to 253.8 ps at TT and 167.6 to 208.1 ps at FF (model check, functional ports).
 
 The timing model of each corner is written by OpenSTA's model writer from the routed database
 and its parasitics, with the clock trees propagated. It carries setup and hold constraints for
@@ -195,8 +195,8 @@ Note these limits of the model:
 - The clock-to-output arcs agree with flat timing only when the chip derates them by the same
   5%.
 - A Liberty arc has one clock-to-output table, the late one. The early clock-to-output of each
-  output group is in the model check's report (at SS 390.1 ps on ``out_data``, 441.4 ps on
-  ``tok_ready``, 329.7 ps on ``ring_out`` in this database), and the chip's hold checks at its
+  output group is in the model check's report (at SS 392.1 ps on ``out_data``, 439.3 ps on
+  ``tok_ready``, 319.2 ps on ``ring_out`` in this database), and the chip's hold checks at its
   capture registers need it.
 - ``rst_n`` reaches ``tok_ready`` and ``out_valid`` through the asynchronous clear of the core
   reset synchronizer, so both fall as soon as the reset asserts. The model has no arc for
@@ -276,11 +276,11 @@ output, so a chain with an odd number of flops inverts its data.
 =======  ============  ==========================  ==================================
 chain    clock         flops                       inverts
 =======  ============  ==========================  ==================================
-0 to 14  ``clk``       809 or 810                  the eight chains of 809
-15       ``ring_clk``  325                         yes
+0 to 14  ``clk``       812 or 813                  the thirteen chains of 813
+15       ``ring_clk``  326                         no
 =======  ============  ==========================  ==================================
 
-The chains hold 12,467 flops in all. The four reset synchronizer flops are on no chain.
+The chains hold 12,519 flops in all. The four reset synchronizer flops are on no chain.
 
 Estimates
 ---------

@@ -15,14 +15,12 @@ sign-off runs at ``db2ee2a`` and ``621ff6c``. Releases 1.1 and 1.0 are described
 Candidate after release 1.2
 ---------------------------
 
-The RTL of commit ``08b8a2a``, the constraints of ``5dc070d`` and the flow of ``127cfa8`` mend
-three faults of release 1.2, and the clock tree stage builds the clock gates that drive their
-registers. It is not a release, because the throughput goal is missed on the restored workload
-and is pending: ``signoff run signoff/herse_henc.toml --record`` at ``127cfa8`` gives
-``SIGNOFF OPEN`` (28 checks pass, 5 have nothing to judge; ``goals`` is open on the throughput miss).
-Its RTL keeps ``tok_ready`` running under enable 0 while a group that has already closed at
-the port waits for its token bank. The RTL of ``3e4f2b0`` mends that and has not yet been laid
-out to the end (runs/ready_port.rst).
+The RTL of commits ``08b8a2a`` and ``3e4f2b0``, the constraints of ``5dc070d`` and the flow of
+``7704eb9`` mend the faults listed below, and the clock tree stage builds the clock gates
+that drive their registers. It is not a release, because the throughput goal is missed on the
+restored workload and is pending: ``signoff run signoff/herse_henc.toml --record`` at
+``7704eb9`` gives ``SIGNOFF OPEN`` (28 checks pass, 5 have nothing to judge; ``goals`` is open
+on the throughput miss; runs/ready_port.rst).
 
 Changes from 1.2:
 
@@ -39,24 +37,29 @@ Changes from 1.2:
   clock edge through the gates.
 - The bench's workload run holds the largest groups of one and two blocks, and its figure is
   2,553 cycles a group against the goal of 2,500 (1.2 reported 2,480 on smaller groups).
+- ``tok_ready`` follows the group state at the port: a group opens at the handshake of its
+  first well-formed token under enable 1 and closes at the handshake of its closing token. In
+  ``08b8a2a`` ``tok_ready`` followed the take side's state, so under enable 0 it kept rising
+  while a group that had closed at the port waited for its token bank, and the tokens taken
+  then waited until enable 1.
 - Clock gates drive their registers directly where one gate can, and the SRAM clock buffers
   take their clock from feed buffers on the tree level nearest the clock mean.
 
 =================================  ==========================  ===============  ===============
 target                             requirement                 candidate        release 1.2
 =================================  ==========================  ===============  ===============
-core clock, setup, every mode      1.11 ns at SS, slack >= 0   +10.8 ps (SS)    +13.8 ps (SS),
+core clock, setup, every mode      1.11 ns at SS, slack >= 0   +11.2 ps (SS)    +13.8 ps (SS),
                                                                                 estimate
-hold, every mode                   slack >= 0                  +7.0 ps (FF)     +7.2 ps (FF),
+hold, every mode                   slack >= 0                  +6.9 ps (FF)     +7.2 ps (FF),
                                                                                 estimate
 throughput                         2,500 cycles a group        2,553 (open)     2,480 on the
                                                                                 former workload
-cells                              about 50,000 planned        85,167           85,187
-clock trunks on M5 and M6          0 pieces off M5 and M6      5,712 (open)     7,129 (open)
+cells                              about 50,000 planned        85,010           85,187
+clock trunks on M5 and M6          0 pieces off M5 and M6      5,775 (open)     7,129 (open)
 =================================  ==========================  ===============  ===============
 
 Every other figure of the candidate is in the README's target table and
-runs/release_fixes.rst.
+runs/ready_port.rst.
 
 Release 1.2
 -----------

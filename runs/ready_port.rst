@@ -112,9 +112,9 @@ leaf route stage                                  84,885    no leaf detoured; 2 
 threshold patch          +11.4 ps     +3.0 ps     84,885    224 cells faster, 31 slower; on
                                                             extracted wires before it -10.1
                                                             ps (SS) and -3.8 ps (FF)
-buffer patch             +11.4 ps     +7.0 ps     85,010    estimate before routing: 2 slew
-                                                            buffers, 123 hold buffers;
-                                                            routing not finished (below)
+buffer patch             +11.2 ps     +6.9 ps     85,010    2 slew buffers, 123 hold buffers;
+                                                            extracted, at ``7704eb9``
+                                                            (below)
 =======================  ===========  ==========  ========  ==================================
 
 The buffer patch routes 249 nets again. At ``be05075`` its first attempt stopped on the pin
@@ -147,9 +147,75 @@ lines evenly spaced about 23.94 um apart (42 routing cells of 0.57 um) in both d
 23 on the M3 track at x = 113.688 um, 15 at x = 41.904, 13 at x = 89.748, 10 at x = 65.808,
 and 14 on the M2 track at y = 89.748. That is the pattern of the checker's tile edges.
 
-What remains is a fresh check in the patches that judges these markers as sign-off does (by
-the tile edges, or against the bare checker's markers on the patch's input); it is not
-written yet.
+Patch check against its input
+-----------------------------
 
-Not done on the mended RTL: fill, the views, the sign-off run and the project's own checks.
-The database of ``127cfa8`` (runs/release_fixes.rst) has the former RTL and the fault.
+Flow of ``7704eb9``: the buffer patch and the leaf route stage run ``drt::check_drc`` on their
+input before the edits, and ``route_patch`` holds the patch only to the markers of its fresh
+check that involve a net it routed or a cell it added and whose count, for their violation
+type, layer and set of sources, exceeds the input's. A net that crosses one of the checker's
+tile edges again keeps its markers there.
+
+Two scratch queries (not committed) on the patch's input, the threshold patch's database,
+back this:
+
+- A check over a box 3 um wider than each of the 354 markers (``drt::check_drc -box``, one box
+  a marker) repeats 83 of them and drops 271. The 83 are corner spacing (43), minimum width
+  (20) and end-of-line keep-out (20), mostly beside cell pins and via enclosures.
+- The marker at (113.688, 28.553) um of ``net12128``, on the M3 track above, is absent from
+  boxes of 0.4 and 3 um round it, and present in boxes of 20 and 50 um.
+
+Sign-off passed all 354 on the routed database, so both groups are markers that it leaves out.
+Sign-off's own ``routing`` check judges the patched database, below. This check of the
+patch's own shows only that the patch added no marker of a new kind to its nets.
+
+``make final`` at ``7704eb9`` (8 threads) ran from the leaf route stage, whose key had
+changed; its output and the threshold patch were unchanged. The buffer patch's first session
+stopped on the pin without access, as before (about 12 minutes). The second session routed
+the 249 nets and the named net to 0 router violations. Its fresh check then held six
+markers of ``net21820`` against the patch: a new net, so its input had no markers, on the M3
+track at x = 113.688 um. The second pass routed that net and the 61 signal nets of the cells
+within 1 um of it. Its fresh check found 345 markers against the input's 354, 340 of them
+the same. The other five belong to ``net12128``, on the same track at y = 35.5 um, of the same
+types as its one marker group at y = 28.55 um before. No marker was held, and the patch
+passed: 309 nets routed in 1,959 s, the stage in 2,139 s. Extracted: setup +11.2 ps (SS) and
+hold +6.9 ps (FF); 84 drivers without parasitics, the same count as on the routed database, and
+none with loads unreached. Fill and the final
+report: setup +11.2 ps (SS), total negative slack 0, hold +6.9 ps (FF), SLVT 3.0% of the
+cells with fill.
+
+Sign-off
+--------
+
+``make -j 6 views THREADS=2`` and ``make publish-views``, then ``signoff run
+signoff/herse_henc.toml --record -j 10`` on the same build (1,418 s)::
+
+    PASS  slack        39 of 39 items passed, 428 s
+    PASS  routing      6 of 6 items passed, 1198 s
+    PASS  drc          3 of 3 items passed, 1221 s
+    OPEN  goals        2 of 3 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_group_cycles=2553 ... power_mw=71.34 period_ns=1.11 setup_slack_ns=0.011165
+    hold_slack_ns=0.006862 ...
+    SIGNOFF OPEN herse_henc (not signed off): 28 passed; open: goals; not applicable: frozen,
+    antenna, levels, faults, record
+
+``goals`` is open on the throughput alone (2,553 cycles a group against 2,500, pending as
+before). Every other check passes. ``slack``: setup +11.2 ps at SS
+(``u_cb.u_tally.lane_large[7]`` to ``small_count[251]``), hold +6.9 ps at FF (``u_hdr.u_store``
+to ``u_hdr.step_lengths[10]``), +13.9 ps at TT. ``clocks``: worst flop clock pin slew 50.5 ps
+at TT; port-register skew of ``clk`` 27.9 ps at SS against 55.5 ps. ``electrical``: worst data
+slew 285.5 ps against 320 ps (SS). ``ir``: VDD 1.83%, VSS 1.17%. ``power``: 71.3 mW at TT.
+``routing``: 0 violations, no opens or shorts. Also ``drc``, ``lvs``, ``rtl``, ``gatesim``,
+``bench``, ``coverage`` (99.6% lines, 98.8% branches) and ``mutants`` (26 of 30, 18 of 20).
+Sign-off counts 80,388 placed cells, 57.7% utilization and 479,931 um of signal wire.
+
+The project's own checks on the same build: ``check-targets`` (SLVT 4.4% of 80,388 cells,
+frozen outline), ``check-floorplan``, ``scan-check`` (16 of 16 chains: 13 of 813 flops, 2 of 812
+and chain 15 of 326), ``four-state`` and ``model-check`` (418 arcs at each corner, 0 of 21
+groups outside 3 ps or 2%, largest clock-to-output difference 7.7 ps, at SS on ``scan_out[1]``)
+pass. Each ``-bad`` target fails on its damaged input as it must. ``check-manufacturing`` fails
+on the trunk count alone: 5,775 pieces off M5 and M6 (M2 1,689, M3 1,742, M4 2,344), where the
+database of ``127cfa8`` had 5,712. Trunk spacing, trunk neighbours, reserved tracks and padding
+are 0. ``make clock-inventory``: 247 trunk nets, 1,523 clock buffers, the highest bin utilization
+87.7% at (152.2, 122.2) um in the PACK distance tables.

@@ -56,3 +56,5 @@ leaf_ready,74c0ba4,leaf route stage (stopped: 162 violations in the boxes of 22 
 leaf_rebuild,69c4111,leaf route stage (spanning-tree measure: no leaf detoured),,,,,0,84885,11673.2,ready_port.rst
 eco_rebuild,69c4111,threshold patch (extracted),11.4,0.0,3.0,,,84885,11673.2,ready_port.rst
 buffers_rebuild,be05075,buffer patch (estimate before routing; routing stopped on 7 rule-check markers after 2 passes),11.4,,7.0,,,85010,,ready_port.rst
+buffers_ready,7704eb9,buffer patch (extracted; routed in its second session),11.2,0.0,6.9,,0,85010,11682.4,ready_port.rst
+signoff_ready,7704eb9,sign-off (filled database),11.2,,6.9,,0,80388,11547.6,ready_port.rst
