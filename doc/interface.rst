@@ -283,7 +283,9 @@ event                                           timing
 core reset ends                                 the ring sends its current shadow again without
                                                 an update; captures from the 11th ring edge
                                                 after the end read ``pending`` 0 and
-                                                ``core_in_reset`` 0
+                                                ``core_in_reset`` 0, and ``pending`` reads 0
+                                                from the 16th when the reset hit a transfer
+                                                that the core had not yet taken
 core reset ends                                 captures from the 6th to 8th ring edge after
                                                 the end on read the restarted counters; earlier
                                                 ones read the last status from before the reset
