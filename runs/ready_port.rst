@@ -161,7 +161,7 @@ back this:
 
 - A check over a box 3 um wider than each of the 354 markers (``drt::check_drc -box``, one box
   a marker) repeats 83 of them and drops 271. The 83 are corner spacing (43), minimum width
-  (20) and end-of-line keep-out (20), mostly beside cell pins and via enclosures.
+  (20) and end-of-line keep-out (20); where they lie against pins and vias was not read.
 - The marker at (113.688, 28.553) um of ``net12128``, on the M3 track above, is absent from
   boxes of 0.4 and 3 um round it, and present in boxes of 20 and 50 um.
 
