@@ -119,9 +119,9 @@ track would be only 32 nm from the chip's wire.
 
 The clock trunk rule is not met. Under the exact check (trunk wire below M5 counted outside
 the via stacks to the pins, with landing lengths derived from the kit) this database has 5,775
-trunk pieces on M2 to M4, and release 1.2's wiring 7,129 (runs/trunk_exact.rst); the former
-check, which excused wire within 0.5 um of a pin, counted 142 and 189. These pieces lie below M5 inside the block
-and take no chip track. Trunk spacing to other nets and to the reserved tracks, measured on
+trunk pieces on M2 to M4 (runs/ready_port.rst), and release 1.2's wiring 7,129
+(runs/trunk_exact.rst); the former check, which excused wire within 0.5 um of a pin, counted
+142 and 189. These pieces lie below M5 inside the block and take no chip track. Trunk spacing to other nets and to the reserved tracks, measured on
 the routed shapes, is clean.
 
 Clocks and timing model
